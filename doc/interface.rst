@@ -365,7 +365,7 @@ Both resets are asynchronous at the pins and act synchronously inside, each thro
      - 4 cycles of ``reg_clk``
      - the ``reg_clk`` side of the register bridge
 
-``hit_tready``, ``hit_lane_ready`` and ``feat_valid`` are low from the third rising edge of ``clk`` at which ``rst_n`` is low, and stay low until every lane has left reset. A beat taken in the first two of those edges is discarded without a record. A record taken in them is a complete, correct record.
+Let edge 0 be the first rising edge of ``clk`` at which ``rst_n`` is low. After edge 2, ``hit_tready``, ``hit_lane_ready`` and ``feat_valid`` are low, and they stay low until every lane has left reset. A beat taken at edges 0 to 2 is discarded without a record. A record taken at edges 0 to 2 is a complete and correct record of a document that was sent before the reset.
 
 While ``rst_n`` alone is low, a register request waits and completes after the core leaves reset. An access that the core had acknowledged before the reset completes with its data. While ``reg_rst_n`` alone is low, ``reg_ack`` and ``reg_rdata`` are low, the lanes keep working and an access in flight is abandoned. A write that had reached the core stays done.
 
