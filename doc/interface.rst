@@ -174,7 +174,7 @@ A position is 20 bits, ``{field[3:0], offset[15:0]}``, and ascending positions c
 Feature output
 --------------
 
-Each lane answers every document with one record for each field that had merged positions, in ascending field order, the last with the ``last`` flag. A document with no merged position is answered by one record with ``field`` 0, ``last`` 1, ``span`` and ``min_gap`` all ones and the counts zero.
+Each lane answers every document with one record for each field that had merged positions, in ascending field order, the last with the ``last`` flag. A document with no merged position is answered by one record with ``field`` 0, ``last`` 1, ``span`` and ``min_gap`` all ones and ``pair_hits``, ``merged`` and ``coverage`` zero. Like every last record it carries the document's ``drops`` and ``order_errors``.
 
 .. list-table::
    :header-rows: 1
@@ -367,7 +367,11 @@ Both resets are asynchronous at the pins and act synchronously inside, each thro
 
 Let edge 0 be the first rising edge of ``clk`` at which ``rst_n`` is low. After edge 2, ``hit_tready``, ``hit_lane_ready`` and ``feat_valid`` are low, and they stay low until every lane has left reset. A beat taken at edges 0 to 2 is discarded without a record. A record taken at edges 0 to 2 is a complete and correct record of a document that was sent before the reset.
 
+Let edge 0 be the first rising edge of ``reg_clk`` at which ``reg_rst_n`` is low. After edge 2, ``reg_ack`` and ``reg_rdata`` are low and the request to the core is withdrawn.
+
 While ``rst_n`` alone is low, a register request waits and completes after the core leaves reset. An access that the core had acknowledged before the reset completes with its data. While ``reg_rst_n`` alone is low, ``reg_ack`` and ``reg_rdata`` are low, the lanes keep working and an access in flight is abandoned. A write that had reached the core stays done.
+
+From an unknown state both resets are asserted, and ``rst_n`` is released no earlier than ``reg_rst_n``. A reset of one domain alone assumes that the other domain holds a state reached in operation.
 
 Ports of ``pfx_lane``
 ---------------------

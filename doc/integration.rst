@@ -1,0 +1,59 @@
+PFX integration notes
+=====================
+
+PFX is a hard block, about 3:1 wide, with the hit input on the west edge, the feature output on the east edge and the register port, clocks, resets and scan on the south edge. Nothing connects on the north edge, which revision B moves south. The outlines of both revisions are in the PFX design specification, section Floorplan, and port names, widths and timing rules in the PFX interface note.
+
+Clocks
+------
+
+``clk`` and ``reg_clk`` have no phase relation, and both enter on the south edge. In scan shift both are driven at 100 MHz. The block's Liberty model gives the clock insertion delay at each port register, so the chip's tree can balance the west and east interfaces against it.
+
+Resets
+------
+
+Both resets are asynchronous at the pins and active low, and their minimum lengths are in the PFX interface note, section Resets. At power-up:
+
+1. Assert ``rst_n`` and ``reg_rst_n`` together, with both clocks running.
+2. Release ``reg_rst_n`` after its minimum length.
+3. Release ``rst_n`` no earlier than ``reg_rst_n``.
+
+Later either reset may be applied alone for at least its minimum length. ``rst_n`` alone clears every ``clk`` register, the configuration and the score table included, and the lanes with it. ``hit_tready`` and ``hit_lane_ready`` fall within three ``clk`` edges and rise again once the lanes are out of reset. ``reg_rst_n`` alone abandons a register access in flight and leaves the lanes working.
+
+Register programming
+--------------------
+
+Accesses use the four-phase handshake of the PFX interface note, one at a time. After a core reset:
+
+1. Read ``ID`` and ``PARAMS`` to check the block and its ``TERM_SLOTS``.
+2. Load the score table (below).
+3. Write ``SLOT_ENABLE``, ``PAIR_ENABLE`` and ``GAP_LIMIT``.
+4. Write ``COMMIT`` with a new epoch, and read ``EPOCH`` back until it shows that value.
+
+A new configuration can be committed at any time. Each document uses the active set that its lane sampled when the merge started, so a document in flight keeps its old configuration and its old term count. The lane counters can be read at any time and cleared by writing zero. Every write is idempotent and no read has a side effect, so an access abandoned by ``reg_rst_n`` may simply be repeated.
+
+Score table
+-----------
+
+The table resets to zero, which scores every distance 0, so it must be loaded before documents are sent. ``tests/cases/score_table.txt`` holds the 32 entries of the standard table, one per line as ``SEG_BREAK SEG_SLOPE SEG_OFFSET`` in hex, for the addresses ``0x400 + 16k``, ``0x404 + 16k`` and ``0x408 + 16k``. It scores ``65536/(1 + d/8)``, as the PFX design specification derives under Score function and its precision. A table entry written while a record is being scored may give that record the old or the new entry, so the table is written only while no document is in flight.
+
+Hit source
+----------
+
+The source should send a beat for lane ``i`` only while it last sampled ``hit_lane_ready[i]`` high. It samples the bits at a rising edge of ``clk`` and may act on them in the next cycle, and the block allows for the beats it launches before it sees a bit fall. Such a source has every beat taken in the cycle it is presented. A source that ignores the bits still gets correct results, but a lane that runs out of credit then holds ``hit_tready`` low for every lane.
+
+Within a document the beats must come in ascending ``{slot, field, chunk}`` order, and ``hit_tlast`` must mark its last beat. Documents of different lanes may interleave beat by beat.
+
+Feature records
+---------------
+
+Every document is answered. The records of one lane leave in the order in which the lane produced them, one per field in ascending field order, the last with the ``last`` flag. The order between lanes is free, so the ranking core matches records by ``lane`` and ``doc_id``. While all lanes have records waiting, each gets at least an eighth of the output. Holding ``feat_ready`` low stops the lanes' merges once their queues fill, and loses nothing.
+
+Scan
+----
+
+The scan chains are numbered as in the PFX interface note, section Parameters, with their ports on the south edge. Each lane has four, chains 32 and 33 hold the top's ``clk`` flops and chain 34 its ``reg_clk`` flops. In shift, ``scan_en`` and ``test_mode`` are held at 1 and both clocks are driven at 100 MHz. ``scan_en`` also enables every clock gate, and ``test_mode`` bypasses the reset synchronizers. In functional mode both are tied low.
+
+Power
+-----
+
+The block's supply pins are its M9 mesh, fed from bump pads on M9 in a regular array over the block. The lanes' grids join the mesh inside the block, so nothing connects to them from outside. The static drop inside the block is held to 3% per rail, of which the top's mesh takes 2% and the lanes 1%, with each SRAM at 3 mW.
