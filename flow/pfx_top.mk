@@ -1,0 +1,96 @@
+# Settings of the top level, by stage. Lengths in um.
+
+# SOURCES
+# The lanes are hardened: synthesis and layout see only their views.
+RTL_FILES = rtl/pfx_pkg.sv rtl/pfx_clock_gate.sv rtl/pfx_sync.sv \
+  rtl/pfx_reset.sv rtl/pfx_reg_bridge.sv rtl/pfx_config.sv rtl/pfx_dispatch.sv rtl/pfx_dispatch_column.sv \
+  rtl/pfx_collector.sv rtl/pfx_score.sv rtl/pfx_out_stage.sv rtl/pfx_top.sv
+SDC_FILE = constraints/pfx_top.sdc
+LANE_VIEWS ?= build/pfx_lane
+MACRO_LEFS = $(LANE_VIEWS)/pfx_lane.lef
+MACRO_LIBS = $(LANE_VIEWS)/pfx_lane_slow.lib
+MACRO_LIBS_SLOW = $(LANE_VIEWS)/pfx_lane_slow.lib
+MACRO_LIBS_TYPICAL = $(LANE_VIEWS)/pfx_lane_typical.lib
+MACRO_LIBS_FAST = $(LANE_VIEWS)/pfx_lane_fast.lib
+MACRO_GDS = $(LANE_VIEWS)/final.gds
+
+# SYNTHESIS
+# As in the lane: DFFHQNx1 is the only flop, since it has the scan twin SDFHx1.
+SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFHQNx2* DFFHQNx3* DFFL* \
+  DFFASRHQN* DHL* DLL* ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*
+
+# STAGE SCRIPTS
+FLOORPLAN_TCL = top/floorplan.tcl
+PLACE_TCL = top/place.tcl
+LEVEL_TCL_FILES = $(wildcard $(FLOW_DIR)/top/*.tcl)
+
+# FLOORPLAN
+# Two rows of four lanes around the spine, the north row mirrored (MX) so
+# that every pin edge faces it. The outline follows from the lane's LEF.
+PLACE_SITE = asap7sc7p5t
+TAP_DISTANCE = 25
+MACRO_HALO_X = 1.08
+MACRO_HALO_Y = 1.08
+CORE_MARGIN = 0.54
+TOP_LANES = u_lane0 u_lane1 u_lane2 u_lane3 u_lane4 u_lane5 u_lane6 u_lane7
+TOP_SPINE_HEIGHT = 24.3
+TOP_CHANNEL = 8.1
+TOP_EDGE_X = 5.4
+TOP_EDGE_Y = 2.7
+
+# Revision B takes this much from the top of each lane, so the spine moves
+# down by it and the die by twice it.
+TOP_REVB_LANE_CUT = 3.51
+
+# PINS
+PIN_HOR_LAYERS = M4 M6
+PIN_VER_LAYERS = M5 M7
+
+# POWER GRID
+# Rows as in the lane (M1 and M2 rails, M5 straps), then the M8 and M9 mesh,
+# which also reaches down to the lanes' M5 pins.
+PDN_TCL = $(FLOW_DIR)/top/pdn.tcl
+TOP_M5_STRAP_PITCH = 2.16
+TOP_MESH_WIDTH = 1.6
+TOP_M8_PITCH = 5.0
+TOP_M9_PITCH = 8.0
+TOP_STACK_CUT_PITCH = 0.078
+TOP_STACK_ROWS = 3
+TOP_M8_M9_CUT_PITCH = 0.114
+
+# Bump pads modelled for the drop at sign-off
+TOP_BUMP_PITCH = 30
+TOP_BUMP_SIZE = 16
+TOP_BUMP_POINTS = 3
+
+# LAYERS
+SIGNAL_LAYERS = M2-M7
+CLOCK_LAYERS = M4-M7
+TOP_LAYER = M7
+
+# SCAN
+# Chains 32 and 33 take the clk flops, chain 34 the reg_clk flops, so no
+# chain changes clock and none needs a lockup latch.
+SCAN_ENABLE = scan_en
+SCAN_IN = scan_in
+SCAN_OUT = scan_out
+SCAN_NO_END = *_sync.stage?0?*
+SCAN_BAND = 2.16
+TOP_CLK_CHAINS = 32 33
+TOP_REG_CLK_CHAINS = 34
+
+# PLACEMENT
+PLACE_DENSITY = 0.55
+HOLD_MARGIN = 5
+SETUP_MARGIN = 0
+TOP_SPINE_GROUPS = $(FLOW_DIR)/top/spine_groups.tcl
+
+# CLOCK TREE
+CTS_BUFFER = BUFx12_ASAP7_75t_R
+CTS_ROOT_BUFFER = BUFx12_ASAP7_75t_R
+CTS_WIRE_LAYER = M5
+
+export MACRO_LIBS_SLOW MACRO_LIBS_TYPICAL MACRO_LIBS_FAST TOP_LANES TOP_SPINE_HEIGHT TOP_CHANNEL TOP_EDGE_X TOP_EDGE_Y TOP_REVB_LANE_CUT
+export PIN_HOR_LAYERS PIN_VER_LAYERS TOP_M5_STRAP_PITCH TOP_MESH_WIDTH TOP_M8_PITCH TOP_M9_PITCH
+export TOP_STACK_CUT_PITCH TOP_STACK_ROWS TOP_M8_M9_CUT_PITCH TOP_BUMP_PITCH TOP_BUMP_SIZE TOP_BUMP_POINTS
+export TOP_CLK_CHAINS TOP_REG_CLK_CHAINS TOP_SPINE_GROUPS
