@@ -1,0 +1,58 @@
+# TOOLS
+# Synthesis, layout and equivalence, each called through one variable.
+SYNTH_TOOL = gatesyn
+PNR_TOOL = laypnr
+EQUIV_TOOL = eqcheck
+
+# SYNTHESIS
+SYNTH_CMD = $(SYNTH_TOOL) tools/synth.tcl
+SYNTH_REF_CMD = $(SYNTH_TOOL) ref --top $(DESIGN) $(addprefix --lib ,$(SYNTH_LIBS) $(MACRO_LIBS))
+
+# LAYOUT
+# A stage script runs in a fresh session with its own log, whose end is
+# shown when the stage fails.
+PNR_CMD = $(PNR_TOOL) -no_init -no_splash -threads $(THREADS) -exit
+pnr_run = $(PNR_CMD) -log $(LOG_DIR)/$(1).log $(FLOW_DIR)/$(2) > /dev/null || \
+  { tail -n 20 $(LOG_DIR)/$(1).log; exit 1; }
+
+# EQUIVALENCE
+# The checker refuses paths through links and inputs in its own folder, so
+# the job runs in the build folder's real path, its inputs one folder below.
+EQUIV_DIR = $(realpath $(RESULTS_DIR))/equivalence
+define equiv_job
+input_paths:
+  - ['in/ref.v', 'in/ref.v.boxes']
+  - ['in/synth.v', 'in/ref.v.boxes']
+verilog_design1_top: '$(DESIGN)'
+verilog_design2_top: '$(DESIGN)'
+liberty_files: [$(subst $(space),$(comma) ,$(strip $(SYNTH_LIBS) $(MACRO_LIBS)))]
+mode: replace
+golden_x: free
+coarse_cells: true
+clock: ['clk']
+hints: ['in/stages']
+budget_wall_s: 1800
+threads: $(THREADS)
+report_json: 'report.json'
+endef
+export equiv_job
+
+# Proves the synthesized netlist equal to the RTL; only exit 0 passes.
+equiv_run = rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in && \
+  $(SYNTH_REF_CMD) -o $(EQUIV_DIR)/in/ref.v --findings $(EQUIV_DIR)/in/findings.txt $(RTL_FILES) > $(LOG_DIR)/equiv_ref.log 2>&1 && \
+  cp $(SYNTH_NETLIST) $(EQUIV_DIR)/in/synth.v && cp -r $(SYNTH_STAGES) $(EQUIV_DIR)/in/stages && \
+  echo "$$equiv_job" > $(EQUIV_DIR)/job.yaml && \
+  cd $(EQUIV_DIR) && $(EQUIV_TOOL) --config job.yaml > $(realpath $(LOG_DIR))/equiv.log 2>&1
+
+comma := ,
+space := $(empty) $(empty)
+
+# HOOKS
+# Stage scripts source these where the layout tool has a step or an option
+# of its own.
+PNR_SETTINGS_TCL = tools/pnr_settings.tcl
+POST_ROUTE_TCL = tools/route_repair.tcl
+GDS_TCL = tools/write_gds.tcl
+CTS_TOOL_ARGS = -max_skew $(CTS_MAX_SKEW)
+TOOL_HOOKS = tools/tools.mk $(PNR_SETTINGS_TCL) $(POST_ROUTE_TCL) $(GDS_TCL)
+export PNR_SETTINGS_TCL POST_ROUTE_TCL GDS_TCL CTS_TOOL_ARGS
