@@ -1,0 +1,26 @@
+source $::env(FLOW_DIR)/common.tcl
+
+load_stage 4_cts 1
+
+# GLOBAL ROUTE
+# Timing is repaired on the global routes, and the routes follow the moved
+# cells before detailed routing.
+set_global_routing_layer_adjustment $::env(SIGNAL_LAYERS) $::env(ROUTE_ADJUSTMENT)
+global_route -congestion_report_file $reports/5_route_congestion.rpt
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+detailed_placement
+check_placement -verbose
+global_route -congestion_report_file $reports/5_route_congestion.rpt
+estimate_parasitics -global_routing
+report_stage 5_1_grt
+
+# DETAILED ROUTE
+detailed_route -output_drc $reports/5_route_drc.rpt -bottom_routing_layer M2 \
+  -top_routing_layer $::env(TOP_LAYER)
+if {$::env(POST_ROUTE_TCL) ne ""} {
+  source $::env(POST_ROUTE_TCL)
+}
+
+save_stage 5_route

@@ -1,0 +1,166 @@
+# Stages of one level's layout; the level is DESIGN, its settings flow/$(DESIGN).mk
+
+RESULTS_DIR = build/$(DESIGN)
+REPORTS_DIR = $(RESULTS_DIR)/reports
+LOG_DIR = $(RESULTS_DIR)/logs
+FLOW_DIR = flow
+
+SYNTH_NETLIST = $(RESULTS_DIR)/synth.v
+SYNTH_STAGES = $(RESULTS_DIR)/synth_stages
+SYNTH_REPORTS = $(REPORTS_DIR)
+SYNTH_LIBS = $(SLOW_LIBS)
+PNR_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DFFASRHQN* DHL* DLL* SDFL* \
+  ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*
+
+# The FF view of the RVT XOR and XNOR gates lacks their A to Y arcs.
+PNR_DONT_USE += XOR2x*_ASAP7_75t_R XNOR2x*_ASAP7_75t_R
+
+export DESIGN RESULTS_DIR REPORTS_DIR LOG_DIR FLOW_DIR THREADS CORNERS KLAYOUT_TECH
+export SYNTH_NETLIST SYNTH_STAGES SYNTH_REPORTS SYNTH_LIBS MACRO_LIBS MACRO_LEFS
+export MACRO_LIBS_SLOW MACRO_LIBS_FAST MACRO_LIBS_TYPICAL
+export RTL_FILES SDC_FILE TECH_LEF SC_LEFS SLOW_LIBS FAST_LIBS TYPICAL_LIBS SETRC_TCL TRACKS_TCL RCX_RULES
+export PLACE_SITE TAP_CELL TAP_DISTANCE MACRO_HALO_X MACRO_HALO_Y
+export CORE_UTILIZATION CORE_ASPECT CORE_MIN_HEIGHT CORE_MARGIN
+export MACRO_PLACE_TCL PDN_TCL PIN_PLACE_TCL PIN_LAYER PIN_CORNER_KEEPOUT
+export SIGNAL_LAYERS CLOCK_LAYERS TOP_LAYER
+export SCAN_CHAINS SCAN_ENABLE SCAN_IN SCAN_OUT SCAN_NO_END SCAN_BAND SCAN_FANOUT
+export PLACE_DENSITY HOLD_MARGIN SETUP_MARGIN
+export CTS_BUFFER CTS_ROOT_BUFFER CTS_WIRE_LAYER CTS_MAX_SKEW ROUTE_ADJUSTMENT
+export FILL_CELLS SC_GDS MACRO_GDS GDS_ALLOW_EMPTY MACRO_POWER
+export DONT_USE_CELLS = $(PNR_DONT_USE)
+export SYNTH_DONT_USE_CELLS = $(SYNTH_DONT_USE)
+
+# CONTENT HASHES
+# Each stage's database depends on a file of hashes of its inputs and values
+# of its settings, rewritten only when they change.
+stage_inputs = @{ $(foreach v,$(2),printf '%s=%s\n' '$(v)' '$(strip $($(v)))';) } | \
+  python3 scripts/stage_inputs.py $(RESULTS_DIR)/$(1).inputs $(3)
+
+# Stage scripts, relative to FLOW_DIR, and a level's own hooks; a level may
+# name its own in its settings.
+FLOORPLAN_TCL ?= floorplan.tcl
+PLACE_TCL ?= place.tcl
+CTS_TCL ?= cts.tcl
+ROUTE_TCL ?= route.tcl
+FINAL_TCL ?= final.tcl
+VIEWS_TCL ?= views.tcl
+LEVEL_TCL_FILES ?= $(wildcard $(FLOW_DIR)/$(DESIGN)/*.tcl)
+
+COMMON_TCL = $(FLOW_DIR)/common.tcl $(FLOW_DIR)/scan.tcl $(SDC_FILE) $(SETRC_TCL) $(LEVEL_TCL_FILES) $(TOOL_HOOKS)
+# A level's own settings, named in LEVEL_SETTINGS, are exported to its
+# scripts and count in every stage's hash.
+export $(LEVEL_SETTINGS)
+VIEW_SETTINGS = $(LEVEL_SETTINGS) CORNERS TECH_LEF SC_LEFS MACRO_LEFS SLOW_LIBS FAST_LIBS MACRO_LIBS \
+  MACRO_LIBS_SLOW MACRO_LIBS_FAST MACRO_LIBS_TYPICAL DONT_USE_CELLS SIGNAL_LAYERS CLOCK_LAYERS
+
+.PHONY: FORCE
+FORCE:
+
+# SYNTHESIS
+$(RESULTS_DIR)/synth.inputs: FORCE
+	$(call stage_inputs,synth,SYNTH_LIBS MACRO_LIBS SYNTH_DONT_USE_CELLS RTL_FILES,$(RTL_FILES) $(SDC_FILE) tools/synth.tcl)
+
+$(SYNTH_NETLIST): $(RESULTS_DIR)/synth.inputs
+	@mkdir -p $(LOG_DIR) $(REPORTS_DIR)
+	@echo "synthesis of $(DESIGN)"
+	@rm -rf $(SYNTH_STAGES)
+	DONT_USE_CELLS="$(SYNTH_DONT_USE)" $(SYNTH_CMD) > $(LOG_DIR)/1_synth.log 2>&1
+
+# FLOORPLAN
+FLOORPLAN_SETTINGS = $(VIEW_SETTINGS) PLACE_SITE TAP_CELL TAP_DISTANCE MACRO_HALO_X MACRO_HALO_Y \
+  CORE_UTILIZATION CORE_ASPECT CORE_MIN_HEIGHT CORE_MARGIN PIN_LAYER PIN_CORNER_KEEPOUT SCAN_ENABLE
+$(RESULTS_DIR)/2_floorplan.inputs: FORCE $(SYNTH_NETLIST)
+	$(call stage_inputs,2_floorplan,$(FLOORPLAN_SETTINGS),$(SYNTH_NETLIST) $(COMMON_TCL) \
+	  $(FLOW_DIR)/$(FLOORPLAN_TCL) $(MACRO_PLACE_TCL) $(PDN_TCL) $(PIN_PLACE_TCL) $(TRACKS_TCL))
+
+$(RESULTS_DIR)/2_floorplan.odb: $(RESULTS_DIR)/2_floorplan.inputs
+	@echo "floorplan of $(DESIGN)"
+	$(call pnr_run,2_floorplan,$(FLOORPLAN_TCL))
+
+# PLACEMENT
+PLACE_SETTINGS = $(VIEW_SETTINGS) SCAN_CHAINS SCAN_ENABLE SCAN_IN SCAN_OUT SCAN_NO_END SCAN_BAND SCAN_FANOUT \
+  PLACE_DENSITY HOLD_MARGIN SETUP_MARGIN
+$(RESULTS_DIR)/3_place.inputs: FORCE $(RESULTS_DIR)/2_floorplan.odb
+	$(call stage_inputs,3_place,$(PLACE_SETTINGS),$(RESULTS_DIR)/2_floorplan.odb $(COMMON_TCL) \
+	  $(FLOW_DIR)/$(PLACE_TCL))
+
+$(RESULTS_DIR)/3_place.odb: $(RESULTS_DIR)/3_place.inputs
+	@echo "placement of $(DESIGN)"
+	$(call pnr_run,3_place,$(PLACE_TCL))
+
+# CLOCK TREE
+CTS_SETTINGS = $(VIEW_SETTINGS) CTS_TOOL_ARGS CTS_BUFFER CTS_ROOT_BUFFER CTS_WIRE_LAYER CTS_MAX_SKEW HOLD_MARGIN SETUP_MARGIN
+$(RESULTS_DIR)/4_cts.inputs: FORCE $(RESULTS_DIR)/3_place.odb
+	$(call stage_inputs,4_cts,$(CTS_SETTINGS),$(RESULTS_DIR)/3_place.odb $(COMMON_TCL) $(FLOW_DIR)/$(CTS_TCL))
+
+$(RESULTS_DIR)/4_cts.odb: $(RESULTS_DIR)/4_cts.inputs
+	@echo "clock tree of $(DESIGN)"
+	$(call pnr_run,4_cts,$(CTS_TCL))
+
+# ROUTING
+ROUTE_SETTINGS = $(VIEW_SETTINGS) HOLD_MARGIN SETUP_MARGIN ROUTE_ADJUSTMENT TOP_LAYER
+$(RESULTS_DIR)/5_route.inputs: FORCE $(RESULTS_DIR)/4_cts.odb
+	$(call stage_inputs,5_route,$(ROUTE_SETTINGS),$(RESULTS_DIR)/4_cts.odb $(COMMON_TCL) $(FLOW_DIR)/$(ROUTE_TCL))
+
+$(RESULTS_DIR)/5_route.odb: $(RESULTS_DIR)/5_route.inputs
+	@echo "routing of $(DESIGN)"
+	$(call pnr_run,5_route,$(ROUTE_TCL))
+
+# FILL, GDS AND FINAL DATABASE
+FINAL_SETTINGS = $(VIEW_SETTINGS) FILL_CELLS SC_GDS MACRO_GDS GDS_ALLOW_EMPTY MACRO_POWER
+$(RESULTS_DIR)/6_final.inputs: FORCE $(RESULTS_DIR)/5_route.odb
+	$(call stage_inputs,6_final,$(FINAL_SETTINGS),$(RESULTS_DIR)/5_route.odb $(COMMON_TCL) $(FLOW_DIR)/$(FINAL_TCL))
+
+$(RESULTS_DIR)/6_final.odb: $(RESULTS_DIR)/6_final.inputs
+	@echo "fill and GDS of $(DESIGN)"
+	$(call pnr_run,6_final,$(FINAL_TCL))
+	cp $(RESULTS_DIR)/6_final.def $(RESULTS_DIR)/final.def
+	cp $(RESULTS_DIR)/6_final.gds $(RESULTS_DIR)/final.gds
+
+# VIEWS FOR THE PARENT
+# Each corner's timing view comes from a session with that corner alone, and
+# from constraints without the driving cells, which would be counted into
+# every arc of the view.
+VIEW_CORNERS = slow typical fast
+VIEW_FILES = $(RESULTS_DIR)/$(DESIGN).lef $(foreach c,$(VIEW_CORNERS),$(RESULTS_DIR)/$(DESIGN)_$(c).lib) \
+  $(RESULTS_DIR)/$(DESIGN).v $(RESULTS_DIR)/$(DESIGN).spef
+
+$(RESULTS_DIR)/views.sdc: $(SDC_FILE)
+	grep -v set_driving_cell $< > $@
+
+$(RESULTS_DIR)/views.inputs: FORCE $(RESULTS_DIR)/6_final.odb $(RESULTS_DIR)/views.sdc
+	$(call stage_inputs,views,$(VIEW_SETTINGS) TYPICAL_LIBS VIEW_CORNERS,$(RESULTS_DIR)/6_final.odb \
+	  $(RESULTS_DIR)/6_final.spef $(RESULTS_DIR)/views.sdc $(COMMON_TCL) $(FLOW_DIR)/$(VIEWS_TCL))
+
+$(RESULTS_DIR)/views.done: $(RESULTS_DIR)/views.inputs
+	@echo "views of $(DESIGN)"
+	$(foreach c,$(VIEW_CORNERS),CORNERS=$(c) $(call pnr_run,views_$(c),$(VIEWS_TCL)) && ) true
+	cp $(RESULTS_DIR)/6_final.v $(RESULTS_DIR)/$(DESIGN).v
+	cp $(RESULTS_DIR)/6_final.spef $(RESULTS_DIR)/$(DESIGN).spef
+	@touch $@
+
+# EQUIVALENCE
+$(RESULTS_DIR)/equivalence.ok: $(SYNTH_NETLIST) $(RESULTS_DIR)/synth.inputs
+	@echo "equivalence of $(DESIGN)"
+	@rm -f $@
+	$(equiv_run)
+	@grep Verdict $(LOG_DIR)/equiv.log
+	@touch $@
+
+# CHECKS OF THE PLACED LEVEL
+# A constraint that matches nothing only warns in the timer, so its log is
+# searched for those warnings.
+UNMATCHED = STA-0366|STA-0473|STA-0351|STA-0352|STA-0353|STA-0354|not found
+$(RESULTS_DIR)/3_place.checked: $(RESULTS_DIR)/3_place.odb $(FLOW_DIR)/check_place.tcl
+	$(call pnr_run,3_place_check,check_place.tcl)
+	@! grep -E "$(UNMATCHED)" $(LOG_DIR)/3_place_check.log
+	@touch $@
+
+# UTILIZATION
+# Measured at global placement, where the target holds, and recorded routed.
+$(REPORTS_DIR)/utilization.rpt: $(RESULTS_DIR)/6_final.odb scripts/utilization.py
+	{ echo "# global placement"; python3 scripts/utilization.py --def $(RESULTS_DIR)/3_1_gplace.def \
+	    --lef $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS); \
+	  echo "# routed"; python3 scripts/utilization.py --def $(RESULTS_DIR)/6_final.def \
+	    --lef $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) --max-slvt-pct 28; } > $@.new
+	mv $@.new $@
