@@ -40,10 +40,10 @@ set_load 4 [all_outputs]
 
 # PORT BUDGETS
 # Every lane port is one register-to-register path through the top's spine.
-# The lane takes 676 ps of the period on each side, the spine 500 ps.
+# The spine takes 700 ps of the period on each side and the lane keeps 476 ps.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
-set_input_delay {*}$outside -max 500 [all_inputs -no_clocks]
+set_input_delay {*}$outside -max 700 [all_inputs -no_clocks]
 set_input_delay {*}$outside -min 0 [all_inputs -no_clocks]
-set_output_delay {*}$outside -max 500 [all_outputs]
+set_output_delay {*}$outside -max 700 [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]

@@ -1,11 +1,58 @@
 include = "signoff/pfx_top.limits.toml"
 design = "designs/pfx_top.json"
+patience = 3
 
 [files]
 synth = "build/pfx_top/synth.v"
 def = "build/pfx_top/final.def"
 gds = "build/pfx_top/final.gds"
 
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/pfx_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/pfx_top.sdc"]
+
+# HARDENED LANE AND SRAM
+[[macro]]
+name = "pfx_lane"
+lef = "build/pfx_lane/pfx_lane.lef"
+gds = "build/pfx_lane/final.gds"
+lib = { slow = "build/pfx_lane/pfx_lane_slow.lib", typical = "build/pfx_lane/pfx_lane_typical.lib", fast = "build/pfx_lane/pfx_lane_fast.lib" }
+
 [[macro]]
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.sv"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "reg_rst_n"]
+modes = ["func"]
+reason = "each raw reset enters a two-stage synchronizer in its own clock domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "reg_rst_n"]
+modes = ["shift"]
+reason = "test_mode selects the raw resets around their synchronizers so the tester controls them directly"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_bridge.request", "u_reg_bridge.acknowledge"]
+reason = "the register bridge's four-phase request and acknowledge levels"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_bridge.command_*", "u_reg_bridge.held_data*"]
+reason = "command held while the request is up, read data held while the acknowledge is up; each is taken after the synchronized level"
