@@ -58,6 +58,8 @@ module pfx_reset
   assign reg_reset_n = test_mode ? reg_rst_n : reg_synced_n;
 
   // CHECKS
-  ports_after_logic : assert property (@(posedge clk) port_enable === 1'b1 |-> core_reset_n && lane_reset_n == '1);
+  // Judged only while the raw reset is high, so a random power-up state
+  // before the first reset is not flagged.
+  ports_after_logic : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) port_enable === 1'b1 |-> core_reset_n && lane_reset_n == '1);
 
 endmodule
