@@ -29,6 +29,7 @@ module pfx_decoder
 
   // BEAT REGISTER
   logic                 busy;
+  logic                 beat_done;
   logic [BEAT_BITS-1:0] bits;
   logic [3:0]           field;
   logic [7:0]           chunk;
@@ -70,7 +71,9 @@ module pfx_decoder
   logic        beat_error;
   logic        slot_change;
 
-  assign beat_take   = beat_valid & !busy & !finished;
+  // A beat of the same slot can follow in the last cycle of the one before, because it needs
+  // no flush of a part-filled word.
+  assign beat_take   = beat_valid & !finished & (!busy | (beat_done & !last & !beat_error & !slot_change));
   assign closed      = finished & !drop_pending & !store_pending;
   assign beat_slot   = beat_user[3:0];
   assign beat_key    = {beat_user[3:0], beat_user[7:4], beat_user[15:8]};
@@ -145,7 +148,6 @@ module pfx_decoder
   logic [2:0]          wanted;
   logic [2:0]          taken;
   logic                room;
-  logic                beat_done;
   logic [2:0]          filled;
   logic [7:0]          last_taken;
 
@@ -258,7 +260,7 @@ module pfx_decoder
       started      <= 1'b0;
       drop_pending <= 1'b0;
     end else begin
-      started      <= busy;
+      started      <= busy & !beat_take;
       drop_pending <= busy & !room;
       if (beat_take & !beat_error)
         busy <= 1'b1;

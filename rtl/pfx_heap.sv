@@ -18,6 +18,7 @@ module pfx_heap
   input  logic                           room,
   output logic [SLOTS-1:0]               take,
   output logic [SLOTS-1:0]               leading,
+  output logic [SLOTS-1:0]               following,
 
   output logic                           idle,
   output logic                           finishing,
@@ -51,30 +52,40 @@ module pfx_heap
   // COMPARATORS
   // A load copies each head into its next register, so in the first cycle the pair comparators
   // order the heads and the cross comparators order the second positions against the heads.
-  logic [SLOTS-1:0][SLOTS-1:0]    pair_first;
-  logic [SLOTS-1:0][SLOTS-1:0]    cross_first;
+  logic [SLOTS-1:0][SLOTS-1:0] pair_first;
+  logic [SLOTS-1:0][SLOTS-1:0] cross_first;
+  logic [SLOTS-1:0][SLOTS-1:0] third_first;
 
   // Ties go to the higher slot, so the left value wins a tie when its slot is the higher one.
+  // The third comparators order each third position against the other next positions.
   always_comb begin
     pair_first  = '0;
     cross_first = '0;
+    third_first = '0;
     for (int i = 0; i < SLOTS; i++) begin
       for (int j = 0; j < SLOTS; j++) begin
         if (i < j)
           pair_first[i][j] = next[i] < next[j];
-        if (i != j)
+        if (i != j) begin
           cross_first[i][j] = (i > j) ? (third[i] <= head[j]) : (third[i] < head[j]);
+          third_first[i][j] = (i > j) ? (third[i] <= next[j]) : (third[i] < next[j]);
+        end
       end
     end
   end
 
   // POP
+  // A winner whose next register is empty pops and takes its third position straight as the
+  // new head. Other lists with an empty next register refill it in the same cycle as a normal
+  // pop, and the third comparators order them against the next position that becomes a head.
   logic [SLOTS-1:0] winner;
-  logic [SLOTS-1:0] ready;
-  logic             fill;
+  logic [SLOTS-1:0] first_winner;
+  logic [SLOTS-1:0] runner_up;
   logic             run;
   logic             go;
+  logic             through;
   logic [SLOTS-1:0] pop;
+  logic [SLOTS-1:0] fill;
 
   always_comb begin
     for (int i = 0; i < SLOTS; i++) begin
@@ -88,23 +99,44 @@ module pfx_heap
     end
   end
 
-  // A list whose next register ran empty is refilled in a cycle without a pop, because ordering
-  // its third position against a head that moves in the same cycle would need more comparators.
-  assign ready = next_valid | ~pending;
-  assign fill  = |(head_valid & ~next_valid & third_valid);
-  assign run   = active & !init & room & !fill;
-  assign go    = run & |(winner & ready);
-  assign pop   = winner & {SLOTS{go}};
+  always_comb begin
+    for (int i = 0; i < SLOTS; i++) begin
+      runner_up[i] = head_valid[i] & !winner[i];
+      for (int j = 0; j < SLOTS; j++) begin
+        if (i < j)
+          runner_up[i] = runner_up[i] & (!head_valid[j] | winner[j] | head_first[i][j]);
+        if (i > j)
+          runner_up[i] = runner_up[i] & (!head_valid[j] | winner[j] | !head_first[j][i]);
+      end
+    end
+  end
+
+  // In the first cycle the heads are still in the next registers, so the list that will pop
+  // first is found from the pair comparators and its reads can start at once.
+  always_comb begin
+    for (int i = 0; i < SLOTS; i++) begin
+      first_winner[i] = head_valid[i];
+      for (int j = 0; j < SLOTS; j++) begin
+        if (i < j)
+          first_winner[i] = first_winner[i] & (!head_valid[j] | pair_first[i][j]);
+        if (i > j)
+          first_winner[i] = first_winner[i] & (!head_valid[j] | !pair_first[j][i]);
+      end
+    end
+  end
+
+  assign run     = active & !init & room;
+  assign go      = run & |(winner & (next_valid | third_valid | ~pending));
+  assign through = go & !(|(winner & next_valid)) & |(winner & third_valid);
+  assign pop     = winner & {SLOTS{go}};
+  assign fill    = head_valid & ~next_valid & third_valid & ~pop & {SLOTS{active & !init & !through}};
+  assign take    = third_valid & (pop | fill | {SLOTS{init}});
 
   assign idle      = !active;
   assign finishing = active & !init & !(|head_valid) & room;
   assign popping   = go;
-  assign leading   = init ? '0 : winner;
-
-  always_comb begin
-    for (int i = 0; i < SLOTS; i++)
-      take[i] = third_valid[i] & (pop[i] | init | (active & head_valid[i] & !next_valid[i]));
-  end
+  assign leading   = init ? first_winner : winner;
+  assign following = init ? '0 : runner_up;
 
   // LIST UPDATE
   always_ff @(posedge clk) begin
@@ -128,9 +160,9 @@ module pfx_heap
         if (init) begin
           next_valid[i] <= third_valid[i];
         end else if (pop[i]) begin
-          head_valid[i] <= next_valid[i];
-          next_valid[i] <= third_valid[i];
-        end else if (take[i]) begin
+          head_valid[i] <= next_valid[i] | third_valid[i];
+          next_valid[i] <= next_valid[i] & third_valid[i];
+        end else if (fill[i]) begin
           next_valid[i] <= 1'b1;
         end
       end
@@ -142,9 +174,11 @@ module pfx_heap
       if (load) begin
         head[i] <= load_head[i];
         next[i] <= load_head[i];
-      end else if (pop[i]) begin
+      end else if (pop[i] & next_valid[i]) begin
         head[i] <= next[i];
         next[i] <= third[i];
+      end else if (pop[i]) begin
+        head[i] <= third[i];
       end else if (take[i]) begin
         next[i] <= third[i];
       end
@@ -159,15 +193,17 @@ module pfx_heap
           if (init)
             head_first[i][j] <= pair_first[i][j];
           else if (pop[i])
-            head_first[i][j] <= next_first[i][j];
+            head_first[i][j] <= next_valid[i] ? next_first[i][j] : cross_first[i][j];
           else if (pop[j])
-            head_first[i][j] <= !next_first[j][i];
+            head_first[i][j] <= next_valid[j] ? !next_first[j][i] : !cross_first[j][i];
         end
         if (i != j) begin
           if (take[i])
-            next_first[i][j] <= cross_first[i][j];
-          else if (pop[j])
+            next_first[i][j] <= pop[j] ? third_first[i][j] : cross_first[i][j];
+          else if (pop[j] & next_valid[j])
             next_first[i][j] <= (i < j) ? pair_first[i][j] : !pair_first[j][i];
+          else if (pop[j])
+            next_first[i][j] <= !third_first[j][i];
         end
       end
     end

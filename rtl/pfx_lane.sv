@@ -25,6 +25,14 @@ module pfx_lane
 
   localparam int SLOTS = TERM_SLOTS;
 
+  // RESET
+  // The lane takes its reset into a register of its own like every other input, so the
+  // reset net inside the lane has a full cycle to reach its flops.
+  logic reset_n;
+
+  always_ff @(posedge clk)
+    reset_n <= rst_n;
+
   // Chains are stitched in the layout flow.
   assign scan_out = '0;
 
@@ -48,7 +56,7 @@ module pfx_lane
 
   pfx_lane_inbuf u_inbuf (
     .clk        (clk),
-    .rst_n      (rst_n),
+    .rst_n      (reset_n),
     .scan_en    (scan_en),
     .in_valid   (in_valid),
     .in_data    (in_data),
@@ -76,7 +84,7 @@ module pfx_lane
 
   pfx_decoder #(.SLOTS(SLOTS)) u_decoder (
     .clk           (clk),
-    .rst_n         (rst_n),
+    .rst_n         (reset_n),
     .scan_en       (scan_en),
     .beat_valid    (beat_valid),
     .beat_data     (beat_data),
@@ -102,7 +110,7 @@ module pfx_lane
 
   pfx_posbuf u_posbuf (
     .clk           (clk),
-    .rst_n         (rst_n),
+    .rst_n         (reset_n),
     .swap          (swap),
     .write         (write),
     .write_address (write_address),
@@ -154,19 +162,21 @@ module pfx_lane
   // PREFETCHER
   logic [SLOTS-1:0]               take;
   logic [SLOTS-1:0]               leading;
+  logic [SLOTS-1:0]               following;
   logic [SLOTS-1:0]               third_valid;
   logic [SLOTS-1:0][POS_BITS-1:0] third;
   logic [SLOTS-1:0]               pending;
 
   pfx_prefetch #(.SLOTS(SLOTS)) u_prefetch (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (reset_n),
     .scan_en      (scan_en),
     .load         (swap),
     .load_words   (load_words),
     .load_head    (heads),
     .take         (take),
     .leading      (leading),
+    .following    (following),
     .third_valid  (third_valid),
     .third        (third),
     .pending      (pending),
@@ -189,7 +199,7 @@ module pfx_lane
 
   pfx_heap #(.SLOTS(SLOTS)) u_heap (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (reset_n),
     .load            (swap),
     .load_enabled    (slot_enable),
     .load_head_valid (load_head_valid),
@@ -200,6 +210,7 @@ module pfx_lane
     .room            (room),
     .take            (take),
     .leading         (leading),
+    .following       (following),
     .idle            (heap_idle),
     .finishing       (heap_finishing),
     .popping         (popping),
@@ -228,7 +239,7 @@ module pfx_lane
 
   pfx_window #(.SLOTS(SLOTS)) u_window (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (reset_n),
     .enabled        (merge_enabled),
     .pair_enable    (merge_pair_enable),
     .in_pop         (pop),
@@ -273,7 +284,7 @@ module pfx_lane
 
   pfx_features #(.SLOTS(SLOTS)) u_features (
     .clk           (clk),
-    .rst_n         (rst_n),
+    .rst_n         (reset_n),
     .scan_en       (scan_en),
     .doc_id        (feature_doc_id),
     .drops         (feature_drops),
@@ -303,7 +314,7 @@ module pfx_lane
   logic                previous_valid;
 
   always_ff @(posedge clk) begin
-    if (!rst_n | start) begin
+    if (!reset_n | start) begin
       previous_valid <= 1'b0;
     end else if (pop) begin
       previous_valid    <= 1'b1;
@@ -311,14 +322,14 @@ module pfx_lane
     end
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
     pop && previous_valid |-> pop_position >= previous_position);
 
   // With the next document decoded and not empty, its first pop comes two cycles after the switch.
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
     $past(heap_finishing && closed && (|load_head_valid), 2) |-> popping || !room);
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
     swap |-> !read && (pending == '0));
 
 endmodule

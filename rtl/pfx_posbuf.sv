@@ -83,7 +83,7 @@ module pfx_posbuf (
   assign read_data = written ? macro_data[0] : macro_data[1];
 
   // CHECKS
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     (write_request & read_request) == 2'b00);
 
 endmodule

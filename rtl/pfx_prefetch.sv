@@ -14,6 +14,7 @@ module pfx_prefetch
 
   input  logic [SLOTS-1:0]               take,
   input  logic [SLOTS-1:0]               leading,
+  input  logic [SLOTS-1:0]               following,
   output logic [SLOTS-1:0]               third_valid,
   output logic [SLOTS-1:0][POS_BITS-1:0] third,
   output logic [SLOTS-1:0]               pending,
@@ -65,20 +66,32 @@ module pfx_prefetch
   end
 
   // READ CHOICE
-  // The list that holds the smallest head wins a tie, because it is the next to run short.
-  logic [SLOTS-1:0][3:0] level;
+  // The list that runs lowest is read first. The lists that hold the smallest and the second
+  // smallest head go ahead of all others while they have three positions or fewer buffered,
+  // because they can lose one position in every cycle until their reads return.
   logic [SLOTS-1:0][2:0] buffered;
+  logic [SLOTS-1:0][2:0] positions;
+  logic [SLOTS-1:0][1:0] rank;
+  logic [SLOTS-1:0][4:0] level;
   logic [SLOTS-1:0]      eligible;
   logic [SLOTS-1:0]      chosen;
 
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
-      level[s] = {3'd0, !leading[s]};
+      buffered[s]  = 3'(first_valid[s]) + 3'(second_valid[s]) + 3'(in_flight[s]);
+      positions[s] = 3'd0;
       if (first_valid[s])
-        level[s] = {1'b0, first_word[s][61:60] - first_index[s], !leading[s]};
+        positions[s] = 3'(first_word[s][61:60] - first_index[s]);
       if (second_valid[s] | (in_flight[s] != 2'd0))
-        level[s] = {3'd4, !leading[s]};
-      buffered[s] = 3'(first_valid[s]) + 3'(second_valid[s]) + 3'(in_flight[s]);
+        positions[s] = 3'd4;
+      if ((second_valid[s] | (in_flight[s] != 2'd0)) & !first_valid[s])
+        positions[s] = 3'd3;
+      rank[s] = 2'd2;
+      if (following[s] & (positions[s] <= 3'd3))
+        rank[s] = 2'd1;
+      if (leading[s] & (positions[s] <= 3'd3))
+        rank[s] = 2'd0;
+      level[s]    = {rank[s], positions[s]};
       eligible[s] = (unread[s] != 5'd0) & (buffered[s] < 3'd2);
     end
     for (int s = 0; s < SLOTS; s++) begin
