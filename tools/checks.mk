@@ -1,13 +1,12 @@
-# Own checks beside sign-off: four-state reset, SLVT share, scan shift and
-# flat timing. Every command line of the simulator and the timer is here.
-
+# SETTINGS
 CHECKS_DIR = build/checks
-CHECKS_THREADS ?= 4
+CHECKS_THREADS ?= $(or $(THREADS),4)
 CHECKS_PLATFORM ?= $(FLOW_HOME)/platforms/asap7
 CHECKS_LIB_DIR = $(CHECKS_PLATFORM)/lib/NLDM
 
 # TOOLS
-# The scripts fill in {files}, {top}, {args} and {script}.
+# The scripts fill in {files}, {top}, {args} and {script}. Netlists run with
+# zero delay, since the cells' specify blocks are left out.
 CHECKS_SIM_TOOL = poppy
 CHECKS_STA_TOOL = sta
 export CHECKS_SIM = $(CHECKS_SIM_TOOL) sim -f {files} --top {top} --timescale 1ns/1ps -nospecify \
@@ -85,6 +84,7 @@ check-scan-top: $(CHECKS_CELLS)
 
 # The lane's chain 1 with one scan input tied low must shift wrong bits.
 check-scan-fails: $(CHECKS_CELLS)
+	@mkdir -p $(CHECKS_DIR)/scan
 	! python3 scripts/scan_shift.py --netlist $(CHECKS_SCAN_LANE) --models $(CHECKS_MODELS) \
 	  --out $(CHECKS_DIR)/scan/cut --cut-si 1 > $(CHECKS_DIR)/scan/cut.txt
 	grep -E "FAIL, .* [1-9][0-9]* of [0-9]+ shifted bits wrong, on chains 1 " $(CHECKS_DIR)/scan/cut.txt
@@ -107,12 +107,12 @@ check-flat-timing check-flat-timing-fails: VT_TAGS = R L SL
 
 .PHONY: check-flat-timing check-flat-timing-fails
 check-flat-timing:
-	$(call checks_flat,$(CHECKS_FLAT_TOP_NETLIST),$(CHECKS_FLAT_TOP_SPEF)) --out $(CHECKS_DIR)/flat
+	@$(call checks_flat,$(CHECKS_FLAT_TOP_NETLIST),$(CHECKS_FLAT_TOP_SPEF)) --out $(CHECKS_DIR)/flat
 
 # A missing file must fail the check.
 check-flat-timing-fails:
 	@mkdir -p $(CHECKS_DIR)/flat
-	! $(call checks_flat,$(CHECKS_FLAT_TOP_NETLIST),$(CHECKS_DIR)/flat/absent.spef) --out $(CHECKS_DIR)/flat/absent \
+	@! $(call checks_flat,$(CHECKS_FLAT_TOP_NETLIST),$(CHECKS_DIR)/flat/absent.spef) --out $(CHECKS_DIR)/flat/absent \
 	  > $(CHECKS_DIR)/flat/absent.txt
 	grep -E "FAIL, missing .*absent.spef" $(CHECKS_DIR)/flat/absent.txt
 
