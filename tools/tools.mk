@@ -16,8 +16,13 @@ pnr_run = $(PNR_CMD) -log $(LOG_DIR)/$(1).log $(FLOW_DIR)/$(2) > /dev/null || \
   { tail -n 20 $(LOG_DIR)/$(1).log; exit 1; }
 
 # EQUIVALENCE
+# With more than one clock the checker's control rule is off: the crossings
+# are left to sign-off.
+EQUIV_CLOCKS ?= clk
+
 # The checker refuses paths through links and inputs in its own folder, so
-# the job runs in the build folder's real path, its inputs one folder below.
+# the job runs in the build folder's real path, its inputs one folder below,
+# and it gets the real paths of the libraries.
 EQUIV_DIR = $(realpath $(RESULTS_DIR))/equivalence
 define equiv_job
 input_paths:
@@ -25,11 +30,12 @@ input_paths:
   - ['in/synth.v', 'in/ref.v.boxes']
 verilog_design1_top: '$(DESIGN)'
 verilog_design2_top: '$(DESIGN)'
-liberty_files: [$(subst $(space),$(comma) ,$(strip $(SYNTH_LIBS) $(MACRO_LIBS)))]
+liberty_files: [$(subst $(space),$(comma) ,$(strip $(foreach lib,$(SYNTH_LIBS) $(MACRO_LIBS),$(realpath $(lib)))))]
 mode: replace
 golden_x: free
 coarse_cells: true
-clock: ['clk']
+clock: [$(subst $(space),$(comma) ,$(foreach c,$(EQUIV_CLOCKS),'$(c)'))]
+$(if $(word 2,$(EQUIV_CLOCKS)),control_rule: off)
 hints: ['in/stages']
 budget_wall_s: 1800
 threads: $(THREADS)
