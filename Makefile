@@ -3,26 +3,47 @@ SHELL = /bin/bash
 # The machine is shared: a tool gets 4 threads, never more than 8.
 THREADS ?= 4
 override THREADS := $(if $(filter 1 2 3 4 5 6 7 8,$(THREADS)),$(THREADS),8)
-DESIGN ?= pfx_lane
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
-include tools/tools.mk
+# LEVELS
+# Each level is built by a make call of its own, with DESIGN on its command
+# line and its settings in flow/$(DESIGN).mk. The call that starts them reads
+# no level's settings and exports none, so nothing of one level reaches the
+# next. The lane comes first, since the top reads its views.
+LEVELS = pfx_lane $(if $(wildcard flow/pfx_top.mk),pfx_top)
+LEVEL_GOALS = level synth floorplan place cts route final views equivalence utilization \
+  ci-place check-floorplan check-floorplan-fails pnr-script
+TOP_GOALS = top-check top-bumps top-ir top-power-sources top-clock-report top-picture top-timing
+
 -include tools/sim.mk
 include flow/platform.mk
-include flow/$(DESIGN).mk
-include flow/stages.mk
 
-# LEVELS
-# Each level is built by its own make call, with its settings in
-# flow/$(DESIGN).mk. The lane comes first, since the top reads its views.
-LEVELS = pfx_lane $(if $(wildcard flow/pfx_top.mk),pfx_top)
+ifneq ($(origin DESIGN),command line)
 
-.PHONY: all level synth floorplan place cts route final views equivalence utilization
+.PHONY: all $(LEVEL_GOALS) $(TOP_GOALS)
 all:
 	$(foreach name,$(LEVELS),$(MAKE) DESIGN=$(name) level &&) true
 
-level: final views equivalence utilization
+# Without DESIGN, a stage's goal is the lane's.
+$(LEVEL_GOALS):
+	$(MAKE) DESIGN=pfx_lane $@
+
+$(TOP_GOALS):
+	$(MAKE) DESIGN=pfx_top $@
+
+else
+
+include tools/tools.mk
+include flow/$(DESIGN).mk
+include flow/stages.mk
+
+.PHONY: all level synth floorplan place cts route final views equivalence utilization
+all: level
+
+# A level's parts; a level that no parent reads may leave out its views.
+LEVEL_PARTS ?= final views equivalence utilization
+level: $(LEVEL_PARTS)
 utilization: $(REPORTS_DIR)/utilization.rpt
 
 synth: $(SYNTH_NETLIST)
@@ -56,3 +77,53 @@ check-floorplan-fails:
 .PHONY: pnr-script
 pnr-script:
 	$(PNR_CMD) -log $(LOG_DIR)/script.log $(SCRIPT) > /dev/null
+
+# TOP CHECKS AND SUPPLY
+ifeq ($(DESIGN),pfx_top)
+.PHONY: $(TOP_GOALS)
+top-check: $(RESULTS_DIR)/3_place.odb
+	python3 scripts/top_check_floorplan.py --def $(RESULTS_DIR)/3_place.def --lef $(MACRO_LEFS) --placed \
+	  --settings flow/pfx_top.mk --report $(REPORTS_DIR)/floorplan_check.rpt
+
+# Bump pads on the M9 mesh, as sign-off's [power] sources and as source
+# files for the drop analysis of the layout tool.
+BUMP_DEF = $(if $(wildcard $(RESULTS_DIR)/final.def),$(RESULTS_DIR)/final.def,$(RESULTS_DIR)/3_place.def)
+top_bumps = python3 scripts/top_bumps.py $(BUMP_DEF) --pitch $(TOP_BUMP_PITCH) --size $(TOP_BUMP_SIZE) \
+  --points $(TOP_BUMP_POINTS)
+
+top-power-sources: $(RESULTS_DIR)/3_place.odb
+	$(top_bumps) --toml $(RESULTS_DIR)/power_sources.toml
+
+top-bumps: $(RESULTS_DIR)/3_place.odb
+	$(top_bumps) --toml $(RESULTS_DIR)/power_sources.toml --vsrc $(RESULTS_DIR)/bumps_
+
+IR_STAGE ?= 3_place
+top-ir: top-bumps
+	IR_STAGE=$(IR_STAGE) $(call pnr_run,ir_$(IR_STAGE),top/ir.tcl)
+	@grep -h -A4 "Worstcase\|Percentage" $(LOG_DIR)/ir_$(IR_STAGE).log | grep -i "drop" || true
+
+# Skew and insertion at the top, the lanes' registers included.
+CLOCK_STAGE ?= 4_cts
+clock_sinks = $(REPORTS_DIR)/clock_sinks_$(CLOCK_STAGE)_$(1).tsv
+top-clock-report: $(RESULTS_DIR)/$(CLOCK_STAGE).odb
+	$(foreach c,slow fast,CORNERS=$(c) CLOCK_STAGE=$(CLOCK_STAGE) $(call pnr_run,clock_report_$(CLOCK_STAGE)_$(c),top/clock_report.tcl) && ) true
+	python3 scripts/top_clock_report.py $(foreach c,slow fast,--corner $(c) $(call clock_sinks,$(c)) $(LANE_VIEWS)/pfx_lane_$(c).lib) \
+	  --out $(REPORTS_DIR)/clock_report_$(CLOCK_STAGE).rpt
+
+# Timing of the routed top, one corner a session.
+TIMING_STAGE ?= 6_final
+top-timing: $(RESULTS_DIR)/$(TIMING_STAGE).odb
+	$(foreach c,slow fast,CORNERS=$(c) TIMING_STAGE=$(TIMING_STAGE) $(call pnr_run,timing_$(TIMING_STAGE)_$(c),top/timing.tcl) && ) true
+	@grep -h "^$(TIMING_STAGE) at" $(foreach c,slow fast,$(LOG_DIR)/timing_$(TIMING_STAGE)_$(c).log)
+
+# A picture of a stage's DEF, drawn by openroad: cells and the lower metals.
+PICTURE_STAGE ?= 6_final
+PICTURE_LAYERS ?= M1 M2 M3 M4 M5 M6 M7
+top-picture:
+	TECH_LEF=$(TECH_LEF) SC_LEFS="$(SC_LEFS)" MACRO_LEFS="$(MACRO_LEFS)" PICTURE_DEF=$(RESULTS_DIR)/$(PICTURE_STAGE).def \
+	  PICTURE_LAYERS="$(PICTURE_LAYERS)" PICTURE_RESOLUTION=0.25 PICTURE_FILE=$(REPORTS_DIR)/$(PICTURE_STAGE).png \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit $(FLOW_DIR)/top/picture.tcl > $(LOG_DIR)/picture.log 2>&1
+	@echo "picture in $(REPORTS_DIR)/$(PICTURE_STAGE).png"
+endif
+
+endif

@@ -19,10 +19,19 @@ MACRO_GDS = $(LANE_VIEWS)/final.gds
 SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFHQNx2* DFFHQNx3* DFFL* \
   DFFASRHQN* DHL* DLL* ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*
 
+# No level reads the top's views.
+LEVEL_PARTS = final equivalence utilization
+
+# Both clocks go to the equivalence check.
+EQUIV_CLOCKS = clk reg_clk
+
 # STAGE SCRIPTS
 FLOORPLAN_TCL = top/floorplan.tcl
 PLACE_TCL = top/place.tcl
-LEVEL_TCL_FILES = $(wildcard $(FLOW_DIR)/top/*.tcl)
+CTS_TCL = top/cts.tcl
+FINAL_TCL = top/final.tcl
+# Helpers that the stages source; reports and pictures leave the stages be.
+LEVEL_TCL_FILES = $(addprefix $(FLOW_DIR)/top/,views.tcl geometry.tcl scan.tcl spine.tcl spine_groups.tcl pdn.tcl pins.tcl)
 
 # FLOORPLAN
 # Two rows of four lanes around the spine, the north row mirrored (MX) so
@@ -46,13 +55,20 @@ TOP_REVB_LANE_CUT = 3.51
 PIN_HOR_LAYERS = M4 M6
 PIN_VER_LAYERS = M5 M7
 
+# The platform's M6 tracks (offset and pitch), and how far inside a lane's
+# pin edge one of them must run.
+TOP_PIN_TRACK_OFFSET = 0.016
+TOP_PIN_TRACK_PITCH = 0.064
+TOP_PIN_TRACK_INSET = 0.036
+
 # POWER GRID
 # Rows as in the lane (M1 and M2 rails, M5 straps), then the M8 and M9 mesh,
 # which also reaches down to the lanes' M5 pins.
 PDN_TCL = $(FLOW_DIR)/top/pdn.tcl
 TOP_M5_STRAP_PITCH = 2.16
 TOP_MESH_WIDTH = 1.6
-TOP_M8_PITCH = 5.0
+# Straps of 1.6 um on M8 must stand 1.0 um apart, so the pitch is 5.4 um.
+TOP_M8_PITCH = 5.4
 TOP_M9_PITCH = 8.0
 TOP_STACK_CUT_PITCH = 0.078
 TOP_STACK_ROWS = 3
@@ -89,8 +105,20 @@ TOP_SPINE_GROUPS = $(FLOW_DIR)/top/spine_groups.tcl
 CTS_BUFFER = BUFx12_ASAP7_75t_R
 CTS_ROOT_BUFFER = BUFx12_ASAP7_75t_R
 CTS_WIRE_LAYER = M5
+CTS_MAX_SKEW = 30
+TOP_TRUNK_ROOT_BUFFER = BUFx24_ASAP7_75t_R
+TOP_TRUNK_BUFFER = BUFx16f_ASAP7_75t_R
 
-export MACRO_LIBS_SLOW MACRO_LIBS_TYPICAL MACRO_LIBS_FAST TOP_LANES TOP_SPINE_HEIGHT TOP_CHANNEL TOP_EDGE_X TOP_EDGE_Y TOP_REVB_LANE_CUT
-export PIN_HOR_LAYERS PIN_VER_LAYERS TOP_M5_STRAP_PITCH TOP_MESH_WIDTH TOP_M8_PITCH TOP_M9_PITCH
-export TOP_STACK_CUT_PITCH TOP_STACK_ROWS TOP_M8_M9_CUT_PITCH TOP_BUMP_PITCH TOP_BUMP_SIZE TOP_BUMP_POINTS
-export TOP_CLK_CHAINS TOP_REG_CLK_CHAINS TOP_SPINE_GROUPS
+# ROUTING
+ROUTE_ADJUSTMENT = 0.25
+
+# FILL AND GDS
+# The lanes' GDS holds an empty SRAM cell: the platform ships no layout of it.
+GDS_ALLOW_EMPTY = fakeram_256x64
+
+# The top's own settings go to its scripts and into every stage's hash.
+LEVEL_SETTINGS = TOP_LANES TOP_SPINE_HEIGHT TOP_CHANNEL TOP_EDGE_X TOP_EDGE_Y TOP_REVB_LANE_CUT \
+  PIN_HOR_LAYERS PIN_VER_LAYERS TOP_M5_STRAP_PITCH TOP_MESH_WIDTH TOP_M8_PITCH TOP_M9_PITCH \
+  TOP_STACK_CUT_PITCH TOP_STACK_ROWS TOP_M8_M9_CUT_PITCH TOP_BUMP_PITCH TOP_BUMP_SIZE TOP_BUMP_POINTS \
+  TOP_CLK_CHAINS TOP_REG_CLK_CHAINS TOP_SPINE_GROUPS TOP_TRUNK_ROOT_BUFFER TOP_TRUNK_BUFFER \
+  TOP_PIN_TRACK_OFFSET TOP_PIN_TRACK_PITCH TOP_PIN_TRACK_INSET

@@ -14,6 +14,7 @@ detailed_placement
 check_placement -verbose
 global_route -congestion_report_file $reports/5_route_congestion.rpt
 estimate_parasitics -global_routing
+write_db $results/5_1_grt.odb
 report_stage 5_1_grt
 
 # DETAILED ROUTE

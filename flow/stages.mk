@@ -15,6 +15,16 @@ PNR_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DFFASRHQN* DHL* DLL* SDFL
 # The FF view of the RVT XOR and XNOR gates lacks their A to Y arcs.
 PNR_DONT_USE += XOR2x*_ASAP7_75t_R XNOR2x*_ASAP7_75t_R
 
+# A setting that the level leaves out is empty: a value that a shell or an
+# earlier make call left in the environment never stands in for it.
+LEVEL_VARIABLES = MACRO_LIBS MACRO_LEFS MACRO_LIBS_SLOW MACRO_LIBS_FAST MACRO_LIBS_TYPICAL MACRO_GDS \
+  PLACE_SITE TAP_CELL TAP_DISTANCE MACRO_HALO_X MACRO_HALO_Y CORE_UTILIZATION CORE_ASPECT CORE_MIN_HEIGHT \
+  CORE_MARGIN MACRO_PLACE_TCL PDN_TCL PIN_PLACE_TCL PIN_LAYER PIN_CORNER_KEEPOUT SIGNAL_LAYERS CLOCK_LAYERS \
+  TOP_LAYER SCAN_CHAINS SCAN_ENABLE SCAN_IN SCAN_OUT SCAN_NO_END SCAN_BAND SCAN_FANOUT PLACE_DENSITY \
+  HOLD_MARGIN SETUP_MARGIN CTS_BUFFER CTS_ROOT_BUFFER CTS_WIRE_LAYER CTS_MAX_SKEW ROUTE_ADJUSTMENT \
+  GDS_ALLOW_EMPTY MACRO_POWER SYNTH_DONT_USE RTL_FILES SDC_FILE $(LEVEL_SETTINGS)
+$(foreach name,$(LEVEL_VARIABLES),$(if $(filter environment,$(origin $(name))),$(eval $(name) =)))
+
 export DESIGN RESULTS_DIR REPORTS_DIR LOG_DIR FLOW_DIR THREADS CORNERS KLAYOUT_TECH
 export SYNTH_NETLIST SYNTH_STAGES SYNTH_REPORTS SYNTH_LIBS MACRO_LIBS MACRO_LEFS
 export MACRO_LIBS_SLOW MACRO_LIBS_FAST MACRO_LIBS_TYPICAL
@@ -46,7 +56,11 @@ FINAL_TCL ?= final.tcl
 VIEWS_TCL ?= views.tcl
 LEVEL_TCL_FILES ?= $(wildcard $(FLOW_DIR)/$(DESIGN)/*.tcl)
 
-COMMON_TCL = $(FLOW_DIR)/common.tcl $(FLOW_DIR)/scan.tcl $(SDC_FILE) $(SETRC_TCL) $(LEVEL_TCL_FILES) $(TOOL_HOOKS)
+# The macros' views count by their content, so that a level is built again
+# whenever a block below it is.
+MACRO_VIEWS = $(sort $(MACRO_LEFS) $(MACRO_LIBS) $(MACRO_LIBS_SLOW) $(MACRO_LIBS_FAST) $(MACRO_LIBS_TYPICAL))
+COMMON_TCL = $(FLOW_DIR)/common.tcl $(FLOW_DIR)/scan.tcl $(SDC_FILE) $(SETRC_TCL) $(LEVEL_TCL_FILES) $(TOOL_HOOKS) \
+  $(MACRO_VIEWS)
 # A level's own settings, named in LEVEL_SETTINGS, are exported to its
 # scripts and count in every stage's hash.
 export $(LEVEL_SETTINGS)
@@ -58,7 +72,8 @@ FORCE:
 
 # SYNTHESIS
 $(RESULTS_DIR)/synth.inputs: FORCE
-	$(call stage_inputs,synth,SYNTH_LIBS MACRO_LIBS SYNTH_DONT_USE_CELLS RTL_FILES,$(RTL_FILES) $(SDC_FILE) tools/synth.tcl)
+	$(call stage_inputs,synth,SYNTH_LIBS MACRO_LIBS SYNTH_DONT_USE_CELLS RTL_FILES,$(RTL_FILES) $(SDC_FILE) tools/synth.tcl \
+	  $(MACRO_LIBS))
 
 $(SYNTH_NETLIST): $(RESULTS_DIR)/synth.inputs
 	@mkdir -p $(LOG_DIR) $(REPORTS_DIR)
@@ -109,7 +124,8 @@ $(RESULTS_DIR)/5_route.odb: $(RESULTS_DIR)/5_route.inputs
 # FILL, GDS AND FINAL DATABASE
 FINAL_SETTINGS = $(VIEW_SETTINGS) FILL_CELLS SC_GDS MACRO_GDS GDS_ALLOW_EMPTY MACRO_POWER
 $(RESULTS_DIR)/6_final.inputs: FORCE $(RESULTS_DIR)/5_route.odb
-	$(call stage_inputs,6_final,$(FINAL_SETTINGS),$(RESULTS_DIR)/5_route.odb $(COMMON_TCL) $(FLOW_DIR)/$(FINAL_TCL))
+	$(call stage_inputs,6_final,$(FINAL_SETTINGS),$(RESULTS_DIR)/5_route.odb $(COMMON_TCL) $(FLOW_DIR)/$(FINAL_TCL) \
+	  $(MACRO_GDS))
 
 $(RESULTS_DIR)/6_final.odb: $(RESULTS_DIR)/6_final.inputs
 	@echo "fill and GDS of $(DESIGN)"

@@ -33,8 +33,26 @@ set die_height [expr {2 * $edge_y + 2 * $lane_rows_height + $spine}]
 
 # Column c: lane 2c south in R0, lane 2c+1 north in MX, so both pin edges face
 # the spine.
-set south_y   $edge_y
+#
+# The top reaches the lanes' M5 pins from M6. A via there needs an M6 track
+# that crosses the pin with the via's M5 enclosure inside the pin's edge, so
+# each row of lanes moves up by less than one M6 pitch until a track runs
+# that far inside its pin edge (when the lane grew by 1.9 um, its pins in
+# the south row lost every access point).
+set track_offset $::env(TOP_PIN_TRACK_OFFSET)
+set track_pitch  $::env(TOP_PIN_TRACK_PITCH)
+set track_inset  $::env(TOP_PIN_TRACK_INSET)
+proc track_shift {edge target} {
+  global track_offset track_pitch
+  set shift [expr {fmod($track_offset + $target - $edge, $track_pitch)}]
+  if {$shift < 0} {
+    set shift [expr {$shift + $track_pitch}]
+  }
+  expr {round($shift * 1000) / 1000.0}
+}
+set south_y   [expr {$edge_y + [track_shift [expr {$edge_y + $lane_height}] $track_inset]}]
 set north_y   [expr {$edge_y + $lane_rows_height + $spine}]
+set north_y   [expr {$north_y + [track_shift $north_y [expr {-$track_inset}]]}]
 set spine_low  [expr {$south_y + $lane_height}]
 set spine_high $north_y
 set lane_places {}

@@ -18,6 +18,14 @@ stitch_top_chains [dict create clk $::env(TOP_CLK_CHAINS) reg_clk $::env(TOP_REG
 write_db $results/3_1_gplace.odb
 write_def $results/3_1_gplace.def
 
+# The regions have set the groups in order along the spine, and go now.
+# Buffers that repairs add join no region, and the placer keeps such cells
+# out of every region, so they would land in the channels and at the die's
+# edges, far from their nets.
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
+
 # PORT BUFFERS
 buffer_ports -inputs -outputs
 
