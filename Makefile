@@ -18,6 +18,7 @@ TOP_GOALS = top-check top-bumps top-ir top-power-sources top-clock-report top-pi
 
 -include tools/sim.mk
 include flow/platform.mk
+include tools/checks.mk
 
 ifneq ($(origin DESIGN),command line)
 
@@ -31,6 +32,21 @@ $(LEVEL_GOALS):
 
 $(TOP_GOALS):
 	$(MAKE) DESIGN=pfx_top $@
+
+# The README's test command: function at both levels, both levels through
+# placement with their checks, and the project's own checks.
+.PHONY: ci
+ci:
+	scripts/ci.sh
+
+# Sign-off of both levels from the committed files: every level to GDS,
+# the sign-off command at each level, then the project's own checks.
+SIGNOFF_JOBS ?= 8
+.PHONY: signoff
+signoff: all
+	signoff run signoff/pfx_lane.toml -j $(SIGNOFF_JOBS)
+	signoff run signoff/pfx_top.toml -j $(SIGNOFF_JOBS)
+	$(MAKE) checks-rtl checks-lane checks-top
 
 else
 

@@ -1,4 +1,4 @@
-include = "signoff/pfx_top.limits.toml"
+include = ["signoff/pfx_top.limits.toml", "signoff/pfx_top.power.toml"]
 design = "designs/pfx_top.json"
 patience = 3
 
