@@ -1,9 +1,9 @@
 PFX design review
 =================
 
-The block architecture was reviewed before any design work, by working concrete cases through it and recomputing its budgets. Each fault below came with a failing case. The specification has been changed for each, and each is covered by a bench run or a CI check. R1 to R10 keep the numbering of "Design review of the block architecture". L1 to L4 were found later, when the specification was written, and had the same review.
+The block architecture was reviewed before any design work, by working concrete cases through it and recomputing its budgets. Each fault below came with a failing case. The specification has been changed for each, and each is covered by a testbench run or a layout check. R1 to R10 keep the numbering of "Design review of the block architecture". L1 to L4 were found later, when the specification was written, and had the same review.
 
-Bench runs: workload, mixed densities, ignore-ready, directed, backpressure/commit, resets, random start. CI checks: the floorplan check script and the utilization script.
+The testbench's runs are ``workload``, ``mixed``, ``ignore_ready``, ``directed``, ``backpressure``, ``resets``, ``random_start`` and ``registers``. The layout checks are ``scripts/check_floorplan.py`` (lane), ``scripts/top_check_floorplan.py`` (top) and ``scripts/utilization.py``.
 
 .. list-table::
    :header-rows: 1
@@ -18,71 +18,71 @@ Bench runs: workload, mixed densities, ignore-ready, directed, backpressure/comm
      - Eight slots needed eight first-word reads after the swap, so the first pop came ten cycles after the last. At 256 positions a document that gives 7,699 merged per 1,000 cycles, below the 7,800 goal.
      - high
      - The decoder copies each slot's first word into a head bank, and the heads load from it at the swap. At most two idle cycles per switch.
-     - workload run (``merged_per_kcycle`` and an assertion on the idle cycles between documents)
+     - ``workload`` run (``merged_per_kcycle``), ``directed`` run (at most 2 idle cycles at every document switch) and the lane's assertion on the first pop after a switch
    * - R2
      - Each beat started a new word. One hit in each of 40 chunks filled 32 words with 32 positions and dropped 8, beats of 8 positions capped a slot at 86, and sparse lists merged at half rate.
      - high
      - A part-full word carries into the next beat of the same slot and is written when full, at a slot change or at ``hit_tlast``.
-     - directed run (40 chunks of one hit, 8-position beats to 96 and past 96, a sparse list at one pop per cycle)
+     - ``directed`` run (40 chunks of one hit, 8-position beats to 96 and past 96, part-full words across slot changes, sparse lists at the document switches)
    * - R3
      - A dropped last beat naming slot 9 left the document open, so the next document was merged into it and never answered.
      - high
      - ``hit_tlast`` closes the document on every beat. Only the beat's bits are dropped, and the error is counted in the last record.
-     - directed run (invalid slot, out-of-order key and empty beat, each with ``hit_tlast``, then a clean document)
+     - ``directed`` run (invalid slot, out-of-order key and empty beat, each with ``hit_tlast``, then a clean document)
    * - R4
      - The lane outline was sized from the synthesized area, so scan flops and taps took it to about 56% at global placement, and to 59% in revision B.
      - high
      - The outline is sized from the netlist with scan flops and taps, and 53% is held at global placement.
-     - utilization script on the placed lane, revisions A and B
+     - ``scripts/utilization.py`` and ``scripts/check_floorplan.py`` on the placed lane, revision A (revision B is not built yet)
    * - R5
      - Lane 0's beats twice as dense as the others ran it out of credit, and its waiting beat held ``hit_tready`` low for everyone. The block fell to about 4.3 positions per cycle.
      - high
      - The registered output ``hit_lane_ready`` tells the source which lanes can take a beat. Ignoring it is allowed and may stall every lane.
-     - mixed-density run (throughput), ignore-ready run (results only)
+     - ``mixed`` run (throughput), ``ignore_ready`` run (results only)
    * - R6
      - A registered ``hit_tready`` is set before the next beat's ``hit_tdest`` is known, so a credit check at the pins gave one beat in two cycles or none.
      - medium
      - A two-entry skid at the west pins takes any beat, and the credit check is made where a beat leaves the skid.
-     - mixed-density run (one beat per cycle assertion), port timing of ``hit_tready`` at sign-off
+     - ``mixed`` run (the testbench fails whenever ``hit_tready`` falls under an obeying source), port timing of ``hit_tready`` at sign-off
    * - R7
      - The drop and order-error counts had no path from the lane to the registers, and revision B freezes the lane's pins.
      - medium
      - Each document's last record carries its saturating counts, and the top accumulates them per lane.
-     - directed run (counters read through the register port after known drops and order errors)
+     - ``directed`` run (counters read through the register port after known drops and order errors)
    * - R8
      - With a two-flop synchronizer the port handshakes cleared with the logic behind them, so a beat was handed over in that cycle, and an acknowledge in flight could return reset data.
      - medium
      - Port handshakes clear one stage ahead of the logic. The stop latency of each port is specified, and an access acknowledged by the core completes with its data.
-     - resets run (each reset in every cycle of a register access and in mid-stream on both streams)
+     - ``resets`` run (each reset in every cycle of a register access and in mid-stream on both streams)
    * - R9
      - Two slots sharing a position gave ``span - (terms - 1) = -1``, read as 65,535, the worst score for a perfect match.
      - medium
      - The excess span saturates at zero.
-     - directed run (two and three slots sharing a position)
+     - ``directed`` run (two and three slots sharing a position)
    * - R10
      - The west band that the spine covers in both revisions was 16.7 um, and the hit pins needed 97% of its M4 and M6 slots.
      - medium
      - The spine is 24 um high, giving a band of at least 20 um, and the hit pins alternate between M4 and M6.
-     - floorplan check script (pin edges, and every west, east and south pin where revision B keeps it)
+     - ``scripts/top_check_floorplan.py`` (pin edges, and every west, east and south pin where revision B keeps it)
    * - L1
      - A repeated-word query ("bora bora", both slots at offsets 5 and 6, gap limit 1) lost its pair hit, because ties popped the lower slot first and slot 1 at 6 then met slot 0 at 6.
      - high
      - Fixed. Ties go to the higher slot, so slot ``k+1`` at ``p`` is tested against slot ``k``'s occurrences before ``p``.
-     - directed run
+     - ``directed`` run (the repeated-word case)
    * - L2
      - Port handshakes were cleared from the first synchronizer stage, which may be metastable, and its fanout reached ports 515 um apart.
      - medium
-     - Fixed. Handshakes clear from the last synchronizer stage and the logic from a further register, and the streaming ports open only after the lanes have left reset.
-     - resets run
+     - Fixed. Handshakes clear from the last synchronizer stage and the logic from further registers, and the streaming ports open only after the lanes have left reset.
+     - ``resets`` run, ``random_start`` run
    * - L3
      - A COMMIT during a merge let the score unit use the term count of the new configuration for a document merged with the old one.
      - medium
      - Fixed. Every record carries ``terms``, sampled at the start of its document's merge.
-     - backpressure/commit run
+     - ``backpressure`` run (COMMIT of random settings during traffic)
    * - L4
      - With a two-beat lane buffer and a source that reacts to ``hit_lane_ready`` through a register, the bit had to fall after every beat, so an obeying source could not keep the stream full and head-of-line blocking returned.
      - high
      - Fixed. The lane buffer holds four beats, and ``hit_lane_ready`` is high only while the lane's credits cover the beats the source may already have launched.
-     - mixed-density run (one beat per cycle assertion)
+     - ``mixed`` run (the ``hit_tready`` check under an obeying source)
 
-The random-start run covers both resets applied together from a random state, at their minimum lengths.
+The ``random_start`` run applies both resets together from a random state. The ``registers`` run covers the register map and the reset values.

@@ -29,6 +29,8 @@ Accesses use the four-phase handshake of the PFX interface note, one at a time. 
 3. Write ``SLOT_ENABLE``, ``PAIR_ENABLE`` and ``GAP_LIMIT``.
 4. Write ``COMMIT`` with a new epoch, and read ``EPOCH`` back until it shows that value.
 
+An access in flight while ``rst_n`` alone is low completes once the core leaves reset. A read then returns the value from before the reset if the core had already answered it, and the value after the reset otherwise.
+
 A new configuration can be committed at any time. Each document uses the active set that its lane sampled when the merge started, so a document in flight keeps its old configuration and its old term count. The lane counters can be read at any time and cleared by writing zero. Every write is idempotent and no read has a side effect, so an access abandoned by ``reg_rst_n`` may simply be repeated.
 
 Score table

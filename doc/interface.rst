@@ -376,7 +376,7 @@ From an unknown state both resets are asserted, and ``rst_n`` is released no ear
 Ports of ``pfx_lane``
 ---------------------
 
-The lane is a hardened partition with all its pins on the north edge. Every input is taken into a register inside the lane and every output leaves a register, so each boundary path is one register-to-register path through the spine.
+The lane is a hardened partition with all its pins on the north edge. Every input reaches a register inside the lane through at most its enable and pointer logic (``in_valid`` and ``rec_ready``), and every output leaves a register, so each boundary path is one register-to-register path through the spine.
 
 .. list-table::
    :header-rows: 1

@@ -20,33 +20,33 @@ A lane works on one document at a time. Its units form a chain in data-flow orde
      - ``LANE_BEATS`` beats
      - one credit pulse per beat that leaves
    * - decoder
-     - beat register, part-full word per slot, head bank
-     - three positions per cycle, lowest first
+     - beat register, part-full word, word stage, head bank
+     - one word of up to three positions per cycle, lowest first
    * - position buffers
      - two ``pfx_sram_256x64``
      - one access per cycle each
    * - prefetcher
-     - head, next and one word per slot
+     - two words per slot
      - one SRAM read per cycle, data two cycles later
    * - position heap
-     - registered comparison matrix
+     - head and next position per slot, registered comparison matrices
      - one pop per cycle
    * - window tracker
      - last occurrence per slot, seen mask
      - pipelined behind the heap
    * - feature formation
-     - field accumulators, two-record output queue
+     - field accumulators, four-record queue, output register
      - one record per field
 
 Input buffer
 ~~~~~~~~~~~~
 
-Every input pin of the lane goes straight into a register. The buffer entries are those registers, written from ``in_data``, ``in_user`` and ``in_last`` when ``in_valid`` is high. The top sends only against a credit, so the buffer never overflows. A beat leaves when the decoder takes it, and ``in_credit`` pulses in the next cycle. The depth is derived under Credits and ``hit_lane_ready``.
+The hit bus goes straight into the buffer entries, while ``in_valid`` also drives their clock-gate enables and the write pointer. The entries are written from ``in_data``, ``in_user`` and ``in_last`` when ``in_valid`` is high. The top sends only against a credit, so the buffer never overflows. A beat leaves when the decoder takes it, and ``in_credit`` pulses in the next cycle. The depth is derived under Credits and ``hit_lane_ready``.
 
 Decoder
 ~~~~~~~
 
-The decoder loads a beat into its beat register (clock-gated) and checks its key ``{slot, field, chunk}`` against the last good key of the document. An order error takes one cycle and only counts. A good beat gives up to three set bits per cycle, lowest first, as positions ``{field, chunk*256 + bit}``.
+The decoder loads a beat into its beat register (clock-gated) and checks its key ``{slot, field, chunk}`` against the last good key of the document. An order error takes one cycle and only counts. A good beat gives one word per cycle, filled with the lowest set bits not yet taken, as positions ``{field, chunk*256 + bit}``. A word that carries positions from the previous beat takes only the one or two it lacks. The next beat of the same slot is loaded in the last cycle of the one before, and a slot change costs one idle cycle. The three bit indices are registered and packed into the word one cycle later, so the bit search has its cycle to itself.
 
 Positions are packed three to a 64-bit word at address ``slot*32 + word``.
 
@@ -66,36 +66,38 @@ Positions are packed three to a 64-bit word at address ``slot*32 + word``.
    * - 63:62
      - zero
 
-A part-full word is carried into the next beat of the same slot. It is written when it fills, at a slot change or at the beat with ``hit_tlast``, so only a slot's last word can be part-full and a slot holds exactly 96 positions. Once a slot is full, the rest of a beat is counted by population count and dropped in one cycle. A beat with no room left takes one cycle.
+A part-full word is carried into the next beat of the same slot. It is written when it fills, at a slot change or at the beat with ``hit_tlast``, so only a slot's last word can be part-full and a slot holds at most 96 positions in 32 words. The decoder counts words per slot, not positions. Once a slot's 32nd word is written, the rest of a beat leaves in one cycle and its bits are counted over two cycles. Eight partial counts of 32 bits are registered, and their total is added to the document's drop count in the next cycle. A beat with no room left also takes one cycle. The document is reported closed only after the word stage has written and the drop count has been added.
 
-As the decoder writes a slot's first word it also copies it into the head bank of the buffer it is filling. Each of the two buffers has its own head bank of eight words, together with the per-slot position counts, the ``doc_id`` and the document's drop and order-error counts (saturating at 255). All of that travels to the merge side at the swap.
+As the decoder writes a slot's first word it also copies it into the head bank, one 64-bit word per slot (clock-gated). The head bank, the word count per slot, the ``doc_id`` and the document's drop and order-error counts (saturating at 255) are loaded into the merge side at the swap in one cycle, after which the decoder clears its counts and starts the next document. A single head bank is therefore enough for both position buffers.
 
 Position buffers
 ~~~~~~~~~~~~~~~~
 
-The two SRAMs act as ping-pong buffers. The decoder writes one while the prefetcher reads the other. They swap when the decoder has closed a document and the merge side has finished its own. Both are single-port, and neither is read and written in one cycle. 256 words hold eight slots of 32 words, so ``TERM_SLOTS`` can be 6, 7 or 8 and the values 9 and 10 of the accepted range are excluded.
+The two SRAMs act as ping-pong buffers. The decoder writes one while the prefetcher reads the other. They swap when the decoder has closed a document and the merge side has finished its own. Both are single-port, and neither is read and written in one cycle. The enable, write, address and data of each SRAM are registered in front of it, so a read returns its word two cycles after the request. 256 words hold eight slots of 32 words, so ``TERM_SLOTS`` can be 6, 7 or 8 and the values 9 and 10 of the accepted range are excluded.
 
 Prefetcher
 ~~~~~~~~~~
 
-The prefetcher keeps, for each slot, the head position, the next position and one more word. At the swap the heads and next positions load from the head bank in one cycle, and the first pop follows in the next. The merge of a new document therefore starts at most two cycles after the last pop of the previous one (PFX design review, R1). After that, one SRAM read per cycle serves the enabled slot with the fewest positions on hand. A read returns three positions two cycles after its request. The heap takes at most one position from a list per cycle, so two words of buffering keep every head ready, even for a list whose words hold one position each.
+The prefetcher keeps two words for each slot. The first supplies the list's third position to the heap (the heap holds the head and the next), and the second is the word after it. At the swap the heap's head and next registers and the prefetcher's first word load from the head bank in one cycle. The next cycle orders the new heads, and the first pop follows in the cycle after that. The merge of a new document therefore starts at most two cycles after the last pop of the previous one (PFX design review, R1).
+
+After that, one SRAM read per cycle is issued for a slot that has words left and fewer than two words buffered or in flight. The lists that hold the smallest and the second smallest head go first while they have three positions or fewer buffered, because they can lose a position in every cycle until their reads return. Among the rest, the list with the fewest positions on hand is read first. A read returns three positions two cycles after its request, so two words of buffering keep every list ahead of the heap, even for a list whose words hold one position each.
 
 Position heap
 ~~~~~~~~~~~~~
 
-The heap pops the smallest head every cycle, and among equal heads the higher slot comes first. This is the loop that must close in one cycle: pop the root, refill from the list it came from, and update coverage with the all-terms test. We keep registered comparisons of every head against every other head, of every head against each list's next position, and of every next position against every other next position. The pop is an AND across one row of the head matrix. The refill takes the popped slot's next position, whose comparisons against the other heads are already in the registers, so no 20-bit comparison sits inside the loop. The comparisons for the position that becomes the new next are made in the same cycle from registered values and selected by the pop.
+The heap pops the smallest head every cycle, and among equal heads the higher slot comes first. This is the loop that must close in one cycle: pop the root, refill from the list it came from, and update coverage with the all-terms test. We keep two registered matrices, every head against every other head and every list's next position against every head. The pop is an AND across one row of the head matrix. The refill takes the popped slot's next position, whose comparisons against the other heads are already in the registers, so no 20-bit comparison sits inside the loop. Three sets of comparators work on registered values in every cycle, next against next, third against head and third against next, and the pop selects which of their results load the matrices. With the third comparators a list whose next register has run empty refills in the same cycle as a pop, and a winner with an empty next register pops its third position straight into the head.
 
 An exhausted list or a disabled slot has no head and loses every comparison. The merge of a document ends when no slot has a head.
 
 Window tracker
 ~~~~~~~~~~~~~~
 
-The seen mask is updated in the loop by an OR of the popped slot, and the all-terms test is an AND across ``seen | ~enabled``. A popped position of a new field clears the seen mask in the same cycle. Everything else is pipelined behind the loop and never feeds it: the last occurrence per slot, the minimum over the last occurrences, the covering span, and the pair test against slot ``s-1``.
+The seen mask is updated in the loop by an OR of the popped slot, and the all-terms test is an AND across ``seen | ~enabled``. A popped position of a new field clears the seen mask in the same cycle. Everything else is pipelined behind the loop and never feeds it: the last occurrence per slot, the enabled slot popped longest ago (whose last occurrence is the smallest), and the pair test against slot ``s-1``. The gap limit test and the span subtraction are made in the feature stage.
 
 Feature formation
 ~~~~~~~~~~~~~~~~~
 
-For each field it accumulates the smallest span, the pair hits, the smallest gap, the merged count and the coverage, and emits one lane record at the end of the field. The rules and the record layout are in the PFX interface note, sections Merge and features and Lane record. The record carries ``terms``, the number of enabled slots in the configuration that the lane sampled at the start of the merge, so a later COMMIT cannot change the score of a document in flight. Records wait in a two-entry queue behind ``rec_valid`` and ``rec_ready``. When the queue is full the heap stalls, so an output held by ``feat_ready`` stops the merge.
+For each field it accumulates the smallest span, the pair hits, the smallest gap, the merged count and the coverage, and emits one lane record at the end of the field. The rules and the record layout are in the PFX interface note, sections Merge and features and Lane record. The record carries ``terms``, the number of enabled slots in the configuration that the lane sampled at the start of the merge, so a later COMMIT cannot change the score of a document in flight. Records wait in a four-entry queue in front of the output register that drives ``rec_valid`` and ``rec_data``. Three records can still arrive from the pipeline behind a pop, so the heap pops only while the queue holds at most one record. An output held by ``feat_ready`` therefore stops the merge and loses nothing.
 
 Top
 ---
@@ -108,7 +110,7 @@ A two-entry skid at the west pins takes any beat, so ``hit_tready`` is a registe
 Credits and ``hit_lane_ready``
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A lane in column ``j`` (0 at the west) returns a credit ``2j + 4 + w`` cycles after the dispatcher spent it, where ``w`` is the time the beat waits for the decoder.
+A lane in column ``j`` (0 at the west) returns a credit ``2j + 4 + w`` cycles after the dispatcher spent it, where ``w`` is the time the beat waits in the lane's input buffer for the decoder.
 
 .. list-table::
    :header-rows: 1
@@ -125,23 +127,27 @@ A lane in column ``j`` (0 at the west) returns a credit ``2j + 4 + w`` cycles af
      - decoder takes the beat, ``in_credit`` high in the next cycle
    * - ``t + j + 3 + w``
      - credit in the return stage of column ``j``
+   * - ``t + 2j + 3 + w``
+     - credit in the return stage of column 0, seen by the ready flags
    * - ``t + 2j + 4 + w``
      - credit counter incremented
 
-A beat of eight positions holds the decoder for three cycles, so ``w`` is at most 2 and the round trip is at most 12 cycles in column 3.
+A beat of up to 12 positions holds the decoder for at most five cycles, and a slot change adds one. At one beat in eight cycles for each lane, the decoder has finished the previous beat when the next one arrives, so ``w`` is 0 unless the decoder waits for the merge side to take a closed document.
 
-The source reacts to ``hit_lane_ready`` through a register, as the PFX interface note describes under Hit input. When the block computes the bit for cycle ``n+1``, two beats for that lane may still arrive that it has not seen: the one the source presents in cycle ``n+1`` on the strength of the bit in cycle ``n``, and the one it presents in cycle ``n+2`` on the strength of the new bit. The rule is therefore
+The source reacts to ``hit_lane_ready`` through a register, as the PFX interface note describes under Hit input. A flag computed at edge ``f`` is sampled by the source at edge ``f+1`` and allows the beat taken at edge ``f+2``. The beats taken at ``f`` and ``f+1`` were sent on earlier flags, and neither is in the skid state that the flag sees. Every flag must therefore cover three beats, and the rule is
 
-``hit_lane_ready[i](n+1) = credits[i] - skid[i] - hit_lane_ready[i](n) >= 1``
+``hit_lane_ready[i] = credits[i] + returning[i] - skid[i] >= 3``
 
-where ``credits[i]`` and ``skid[i]`` are the lane's free credits and its beats in the skid after edge ``n+1``, the beat taken at that edge included. The logic is a tdest decode and a small compare next to the west pins. With this rule every beat that an obeying source sends finds a credit when it reaches the head of the skid, so it never waits there and ``hit_tready`` never falls.
+where ``credits[i]`` is the lane's credit counter, ``returning[i]`` the credit arriving from column 0 in this cycle and ``skid[i]`` the lane's beats in the skid, all registered state before edge ``f``. The logic is a lane decode of the two skid entries and a small compare next to the west pins.
 
-At full rate the eight lanes are interleaved and each lane receives one beat in eight cycles. For the bit to stay high the lane needs two credits for the source's reaction and one for every beat inside the round trip. A round trip of at most 12 cycles holds at most two beats at one beat per eight cycles, so ``LANE_BEATS`` is 2 + 2 = 4. With the two beats of the PFX block architecture (section Lane) the bit would fall after every beat, and a source that obeys it could not keep the stream full (PFX design review, L4).
+With this rule every beat that an obeying source sends leaves the skid in the cycle after it is taken. If that holds for the earlier beats, the skid holds before edge ``f`` at most the beat taken at ``f-1``, which the rule subtracts and which leaves at edge ``f``. The beats taken at ``f`` and ``f+1`` spend at most two of the three credits at edges ``f+1`` and ``f+2``, so the beat taken at ``f+2`` finds a credit at edge ``f+3``. The skid never holds two beats, and ``hit_tready`` never falls.
+
+Three credits are held for the source's reaction and the fourth covers one beat in the credit loop, so ``LANE_BEATS`` is 4 and the flag is high while at most one of the lane's beats is outstanding. A beat is outstanding from the edge at which it leaves the skid until its credit is seen at column 0, which is ``2j + 3 + w`` edges and 9 edges for the far column with ``w = 0``. At the interleaved rate of one beat in eight cycles, the flag that allows a lane's next beat is computed six edges after the previous beat was taken, when at most that beat is outstanding. A lane of the far column can be fed one beat every six cycles with the flag high (seven with ``w = 2``), and a lane of column 0 one beat every three cycles. With the two beats of the PFX block architecture (section Lane) the flag would fall after every beat, and a source that obeys it could not keep the stream full (PFX design review, L4).
 
 Register bridge and configuration
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The port is synchronous to ``reg_clk``, and all registers live in the ``clk`` domain. The ``reg_clk`` side registers ``reg_req`` and captures the command with it. Only two levels cross, each through ``pfx_sync``: the forwarded request into ``clk`` and the core acknowledge into ``reg_clk``. The command is held while the request is high, and the read data is held in a ``clk`` register while the acknowledge is high, so both are qualified by the synchronized level.
+The port is synchronous to ``reg_clk``, and all registers live in the ``clk`` domain. Only two levels cross, each through ``pfx_sync``: the forwarded request into ``clk`` and the core's acknowledge into ``reg_clk``. The command is captured with the forwarded request and held while it is up. The read data is held in a ``clk`` register from the acknowledge until the next access completes, so both are qualified by the synchronized level.
 
 .. list-table::
    :header-rows: 1
@@ -152,40 +158,46 @@ The port is synchronous to ``reg_clk``, and all registers live in the ``clk`` do
      - action
    * - 1
      - ``reg_clk``
-     - ``reg_req`` high and the acknowledge seen low
+     - ``reg_req`` high, ``reg_ack`` low, no request forwarded, synchronized acknowledge low
      - forward the request and capture the command
    * - 2
      - ``clk``
-     - synchronized request high
-     - do the access, load the read data, raise the acknowledge
+     - synchronized request high, not yet answered, ports open
+     - register the command and do the access in the next cycle
    * - 3
-     - ``reg_clk``
-     - synchronized acknowledge high
-     - ``reg_ack`` high, ``reg_rdata`` from the held read data
+     - ``clk``
+     - one cycle after the access
+     - load the read data, raise the acknowledge, mark the request answered
    * - 4
      - ``reg_clk``
-     - ``reg_req`` low
-     - withdraw the request
+     - synchronized acknowledge high while the request is forwarded
+     - ``reg_ack`` high, ``reg_rdata`` from the held read data, withdraw the request
    * - 5
      - ``clk``
      - synchronized request low
-     - lower the acknowledge
+     - lower the acknowledge, clear the answered mark
    * - 6
      - ``reg_clk``
-     - synchronized acknowledge low
+     - ``reg_req`` low
      - ``reg_ack`` and ``reg_rdata`` low
 
-Writes go to the shadow set, and COMMIT copies it into the active set and sets the epoch. The active set reaches every lane through one register stage per column and the lane's input register. The shadow set, the lane counters and the coefficient table are clock-gated flops.
+The request is withdrawn as soon as the acknowledge is seen, so the acknowledge is high for only a few cycles of each clock. Step 1 waits for the synchronized acknowledge to be low, which keeps an acknowledge of the previous access from being taken for the next one.
+
+Writes go to the shadow set, and COMMIT copies it into the active set and sets the epoch. The active set goes to every column's spine stage in parallel and reaches each lane through that register and the lane's input register, two cycles after COMMIT. The shadow set and the lane counters are plain flops with enables. The coefficient table is clock-gated, one gate for each breakpoint, slope and offset word, and reset opens the gates to load zero.
+
+The collector registers the counts of a last record in the cycle in which it takes the record from the lane, and the lane counter adds them at the next edge. A write to the counter at that edge leaves the written value plus the addition, and the sum saturates at 0xFFFFFFFF.
 
 Collector
 ~~~~~~~~~
 
-One stage per column forms a chain toward the east edge. The stage of column ``j`` chooses between the records arriving from the west and those of its two lanes with weights ``2j : 1 : 1``, so every lane gets an eighth of the records when all are backlogged. Each stage holds two records and returns a registered ready, and a lane's records stay in order along the chain.
+One stage per column forms a chain toward the east edge. The stage of column ``j`` serves a cycle of ``2j + 2`` grants, ``2j`` for the records arriving from the west and one for each of its two lanes, so the weights are ``2j : 1 : 1`` and every lane gets an eighth of the records when all are backlogged. When the source due for a grant has nothing waiting, the grant falls back to the next source in the order west, south, north, and the cycle still advances.
+
+Grants are registered and serve as the readies of the west and of the lanes. A source is granted only when it will still hold a record in the next cycle, so no grant is wasted. A lane therefore gets at most every second grant of its stage, and the west, which signals whether it holds a second record, can be granted in every cycle. Each stage holds two records and grants only while one will be free. A lane's records stay in order along the chain.
 
 Score unit
 ~~~~~~~~~~
 
-The score unit forms the two distances of a record (PFX interface, section Scores) and scores them in two identical pipelines.
+The score unit forms the two distances of a record (PFX interface, section Scores) as the last collector stage hands the record over, and scores them in two identical pipelines.
 
 .. list-table::
    :header-rows: 1
@@ -193,22 +205,22 @@ The score unit forms the two distances of a record (PFX interface, section Score
    * - stage
      - work
    * - 1
-     - distances from ``span``, ``min_gap`` and ``terms``
+     - distances from ``span``, ``min_gap`` and ``terms``, registered
    * - 2
      - 31 comparisons of ``d`` against ``b[1]`` to ``b[31]``, population count to the index ``k``
    * - 3
-     - table read, ``d - b[k]`` as a 17-bit signed number
-   * - 4, 5
-     - ``c1[k] * (d - b[k])``, 32 by 17 bits
-   * - 6
-     - arithmetic shift by 16, add ``c0[k]``, clamp to 0 and 65535
+     - table read of ``b[k]``, ``c1[k]`` and ``c0[k]``, ``d - b[k]`` as a 17-bit signed number
+   * - 4
+     - two partial products of ``c1[k]`` with the low 9 and the high 8 bits of ``d - b[k]``
+   * - output
+     - sum of the partial products and ``c0[k]`` shifted up by 16, upper half clamped to 0 and 65535, into the output FIFO or register
 
 The score unit drops ``terms`` and adds ``lane`` and both scores to form the 128-bit record.
 
 Output stage
 ~~~~~~~~~~~~
 
-An eight-record FIFO and the output register sit at the east edge, so ``feat_data`` leaves a flop with nothing but a buffer after it. The last collector stage sends a record into the score unit only while the FIFO has a free entry for every record already in the score pipeline, so the pipeline itself never stalls.
+A five-record FIFO and the output register sit at the east edge, so ``feat_data`` leaves a flop with nothing but a buffer after it. A record taken from the last collector stage is in flight for five cycles (four score stages and the output register) before it can leave the port. The stage counts the places that records hold from their take until they leave, and one more place covers its registered ready, so it allows six. The FIFO holds what the output register cannot, five records, and the port runs at one record per cycle. The last collector stage hands over a record only while a place is free, so the score pipeline itself never stalls. ``feat_ready`` only selects between precomputed next states.
 
 Score function and its precision
 --------------------------------
@@ -271,11 +283,15 @@ Memories
    * - input buffer
      - lane
      - 1 per lane
-     - 4 beats of 289 bits, flops
-   * - head banks
+     - 4 beats of 289 bits, clock-gated flops
+   * - head bank
      - lane
-     - 2 per lane
-     - 8 words of 64 bits with counts, flops
+     - 1 per lane
+     - 8 words of 64 bits, clock-gated flops
+   * - record queue
+     - lane
+     - 1 per lane
+     - 4 records of 97 bits and the output register, clock-gated flops
    * - coefficient table
      - top
      - 1
@@ -283,7 +299,7 @@ Memories
    * - output FIFO
      - top
      - 1
-     - 8 records of 128 bits, flops
+     - 5 records of 128 bits, clock-gated flops
 
 Clocks and crossings
 --------------------
@@ -308,18 +324,20 @@ Clocks and crossings
      - 10 ns (100 MHz) each
      - scan shift
 
-The crossings are the two bridge levels (``pfx_sync``, two flops), the held command and read data, and the two reset inputs. Nothing else crosses. The held buses are qualified by the synchronized levels and are constrained by a maximum data-path delay instead of a false path.
+The crossings are the two bridge levels (``pfx_sync``, two flops), the held command and read data, and the two reset inputs. Nothing else crosses. The held buses are qualified by the synchronized levels and are constrained by a maximum data-path delay of one ``clk`` period (1.176 ns) instead of a false path. The two levels into their synchronizers get the same bound.
 
-* The command path into ``clk`` is held to one ``clk`` period. The command is captured at the same ``reg_clk`` edge that raises the forwarded request, and the core uses it only after two ``clk`` edges have passed the request through the synchronizer.
-* The read data path into ``reg_clk`` is held to one ``reg_clk`` period. The data is loaded at or before the edge that raises the acknowledge and stays until the acknowledge falls, and ``reg_rdata`` takes it two ``reg_clk`` edges later.
+* The command is captured at the same ``reg_clk`` edge that raises the forwarded request, and the core registers it only after two ``clk`` edges have passed the request through the synchronizer.
+* The read data is loaded at the ``clk`` edge that raises the acknowledge and stays until the next access completes. ``reg_rdata`` takes it two ``reg_clk`` edges later, after the acknowledge has passed its synchronizer.
 
 Resets
 ------
 
-Both resets are synchronous inside the design, because the scan flop ``SDFHx1`` has no asynchronous reset. Each raw reset enters a ``pfx_sync`` in its own domain, and ``test_mode`` bypasses both synchronizers. Port handshakes are cleared from the last synchronizer stage, and the logic from a further register, so no port takes a transfer while the logic behind it is in reset (PFX design review, R8 and L2).
+Both resets are synchronous inside the design, because the scan flop ``SDFHx1`` has no asynchronous reset. Each raw reset enters a ``pfx_sync`` in its own domain, and ``test_mode`` bypasses both synchronizers. Port handshakes are cleared from the last synchronizer stage, and the core logic from further registers, so no port takes a transfer while the logic behind it is in reset (PFX design review, R8 and L2).
 
 Core reset
 ~~~~~~~~~~
+
+The core reset passes two synchronizer stages. One register behind them (``core_reset_n``) resets the top's logic, and one register per column, all four fed from ``core_reset_n`` in parallel, drives the lanes of that column (``lane_reset_n``). Every lane registers its ``rst_n`` pin once more, so every lane leaves reset in the same cycle. The ports stop from the last synchronizer stage and open three cycles after the top's logic leaves reset, once every lane has left it too.
 
 Let edge 0 be the first ``clk`` edge at which the first synchronizer stage samples ``rst_n`` low, and let ``S`` be the number of edges at which it samples it low.
 
@@ -331,34 +349,34 @@ Let edge 0 be the first ``clk`` edge at which the first synchronizer stage sampl
    * - 0
      - first synchronizer stage low
    * - 1
-     - last synchronizer stage low
+     - last synchronizer stage low, ports and the bridge's core side stopped
    * - 2
-     - ``hit_tready``, ``hit_lane_ready`` and ``feat_valid`` cleared, bridge takes no new request, top reset register asserted
+     - ``hit_tready``, ``hit_lane_ready``, ``feat_valid`` and the bridge's acknowledge low, top reset register asserted
    * - 3
-     - top logic cleared: skid, spine stages, credit counters, collector, score unit, registers, configuration and table
-   * - 3 to 6
-     - four column reset stages, padded in the western columns so every lane sees the same depth
-   * - 7
-     - lane's own reset register
-   * - 8
-     - lane logic cleared
+     - top logic cleared: skid, spine stages, credit counters, collector, score unit, output FIFO, registers, configuration and table, column reset registers asserted
+   * - 4
+     - lane's own reset register asserted
+   * - 5
+     - lane logic cleared, ``in_credit`` and ``rec_valid`` low
    * - ``S + 2``
      - last edge at which the top logic is held in reset
-   * - ``S + 7``
-     - last edge at which the lane logic is held in reset
-   * - ``S + 8``
+   * - ``S + 4``
+     - last edge at which the lane logic is held in reset, ports released
+   * - ``S + 5``
      - ``hit_tready``, ``hit_lane_ready`` and ``feat_valid`` may rise again
 
-The lanes stop emitting credits and records only at edge 8, and the top's credit and collector stages capture those outputs at that edge. They must still be in reset then, so ``S + 2 >= 8`` and ``S >= 6``. An asynchronous assertion may lose one edge to metastability, so ``rst_n`` must be low for at least 7 ``clk`` periods. We specify 8 ``clk`` cycles (9.4 ns, 2 ``reg_clk`` cycles), which keeps one cycle for a repeater stage in the reset distribution if placement asks for one. The interface note's figure stands.
+The lanes stop emitting credits and records only at edge 5, and the top's credit and collector stages capture those outputs up to that edge. They must still be in reset then, so ``S + 2 >= 5`` and ``S >= 3``. Between edges ``S + 3`` and ``S + 4`` the top runs while the lanes are still in reset, and the closed ports keep it from sending them anything. An asynchronous assertion may lose one edge to metastability, so ``rst_n`` must be low for at least 4 ``clk`` periods. The interface note asks for 8 ``clk`` cycles (9.4 ns, 2 ``reg_clk`` cycles), which leaves four cycles for repeater stages in the reset distribution if placement asks for them. The interface note's figure stands.
 
-While ``rst_n`` alone is low, the ``reg_clk`` side keeps its state. A request waits until the core leaves reset. An acknowledge that the core had already raised stays high until the request falls, and the held read data is not reset, so that access completes with its data.
+While ``rst_n`` alone is low, the ``reg_clk`` side keeps its state and the core side starts no access, so a request waits until the ports open. The acknowledge falls at edge 2, but the answered mark and the held read data are not reset. A request that the core had answered and that is still forwarded (the register side had not yet seen the acknowledge) is acknowledged again with the held data after the reset, without running the access again. An access that finishes while the ports are stopped is not marked answered and not acknowledged, so it runs again after the reset. A write is idempotent, and a read then returns the value after the reset.
 
 Register port reset
 ~~~~~~~~~~~~~~~~~~~
 
-Let edge 0 be the first ``reg_clk`` edge at which the first stage samples ``reg_rst_n`` low, and ``S`` the number of such edges. At edge 2 the last synchronizer stage clears ``reg_ack``, ``reg_rdata`` and the forwarded request, which stay low through edge ``S + 1``. A further register resets the captured command from edge 3. The core sees the request fall and lowers its acknowledge within three ``clk`` periods of edge 2 (synchronizer, second stage, acknowledge register), about 3.6 ns, which lies before edge 3. The ``reg_clk`` synchronizer then shows the acknowledge low from cycle 4. A new request is forwarded at edge ``S + 2`` at the earliest, decided on the acknowledge seen in cycle ``S + 1``, so no stale acknowledge can be taken for a new access when ``S + 1 >= 4``. With one edge lost to metastability, ``reg_rst_n`` must be low for at least 4 ``reg_clk`` cycles (20 ns, 18 ``clk`` cycles), as the interface note states.
+Let edge 0 be the first ``reg_clk`` edge at which the first stage samples ``reg_rst_n`` low, and ``S`` the number of such edges. The last synchronizer stage clears ``reg_ack``, ``reg_rdata`` and the forwarded request at edge 2, and they stay low through edge ``S + 1``. The captured command is not reset, because it is loaded again with the next request.
 
-While ``reg_rst_n`` alone is low, the lanes keep working and an access in flight is abandoned. A write that reached the core stays done.
+A stale acknowledge can rise only at a ``clk`` edge at which the core still sees the withdrawn request. The last such edge comes at most 3.5 ns after edge 2, which is the request's path bound, the wait for the next ``clk`` edge and the second synchronizer stage, each at most 1.176 ns. The acknowledge's own path bound brings this to 4.7 ns, so from edge 3 on no acknowledge of the abandoned access can rise at the ``reg_clk`` synchronizer. A new request is forwarded at edge ``S + 2`` at the earliest, decided on the acknowledge sampled at edge ``S`` and only when that is low, so no stale acknowledge can be taken for a new access when ``S >= 3``. With one edge lost to metastability, ``reg_rst_n`` must be low for at least 4 ``reg_clk`` cycles (20 ns, 18 ``clk`` cycles), as the interface note states.
+
+While ``reg_rst_n`` alone is low, the lanes keep working and an access in flight is abandoned. A write that reached the core stays done, and its acknowledge is never taken.
 
 Both resets
 ~~~~~~~~~~~
@@ -370,63 +388,82 @@ Scan and clock gating
 
 Full scan replaces every flop by ``SDFHx1`` after the floorplan. Chains are stitched by location after the first global placement, four in each lane and three in the top (PFX interface, section Parameters).
 
-* Top chains 32 and 33 hold the ``clk`` flops and chain 34 the ``reg_clk`` flops. A chain that still passes from one clock to another gets a lockup latch there.
+* Top chains 32 and 33 hold the ``clk`` flops and chain 34 the ``reg_clk`` flops, so no chain passes from one clock to another and none needs a lockup latch.
 * No chain ends on a synchronizer's first stage.
 * ``test_mode`` bypasses the reset synchronizers.
 * The shift mode holds ``scan_en`` and ``test_mode`` at 1 by case analysis and clocks both clock ports at 10 ns. The functional mode holds ``test_mode`` at 0.
 
-Clock gating uses ``pfx_clock_gate`` with ``scan_en`` as its test enable, for the prefetch buffers, the decoder's beat register, the configuration shadow set, the coefficient table and the collector FIFOs.
+Clock gating uses ``pfx_clock_gate`` with ``scan_en`` as its test enable. Each lane has 26 gates: the four input buffer entries, the decoder's beat register, the eight head bank words, the eight prefetch word buffers, the four record queue entries and the output register. The top has 111: the two skid entries, the 96 words of the coefficient table, the two entries of each collector stage and the five output FIFO entries.
 
 Floorplan
 ---------
 
 The block is about 3:1 wide. Four lanes stand in a south row in R0 and four in a north row flipped (MX), so that every lane's pin edge faces the horizontal spine between the rows. The spine holds the top logic in data-flow order from west to east: the skid and credit counters, the dispatcher and collector stages at each column, the register bridge and configuration near the middle, and the score unit and output stage at the east end. The top routes over the lanes on M6 and M7 and places buffers only in the spine, the channels and the edge margins.
 
-Inside a lane the two SRAMs sit in the outer corners, flush with the side and outer edges. The fakeram's signal pins are all on its left edge in M4, so the left SRAM is mirrored (MY) and both pin edges face the centre. The decoder sits near the pins, the prefetcher and heap between the SRAM pin edges, and the window tracker and feature formation toward the pin edge. Each SRAM has a placement halo of 1 um on its two inner sides.
+Inside a lane the two SRAMs sit in the outer corners, flush with the side and outer edges. The fakeram's signal pins are all on its left edge in M4, so the left SRAM is mirrored (MY) and both pin edges face the centre. The decoder sits near the pins, the prefetcher and heap between the SRAM pin edges, and the window tracker and feature formation toward the pin edge. Each SRAM has a placement halo of 1.08 um at its sides and 0.54 um at its top and bottom.
 
 Lane outline
 ~~~~~~~~~~~~
 
-Utilization is the placed standard-cell area (taps included, fill and decap left out) plus the macro area, over the lane's core area. It is measured at global placement, when scan flops and taps are in, and the routed figure is recorded beside it (PFX design review, R4). The outline is therefore derived from the netlist with scan flops swapped in and taps added, at 53%, with at least 24 um of rows above the 42 um SRAMs in revision B.
+Utilization is the placed standard-cell area (taps included, fill and decap left out) plus the macro area, over the lane's core area. It is measured at global placement, when scan flops and taps are in, and the routed figure is recorded beside it (PFX design review, R4). The floorplan script derives the outline from the netlist with scan flops swapped in and taps added, at 53%, with at least 24 um of rows above the 42 um SRAMs in revision B. The first estimate used the same method on an assumed netlist of about 2,700 flops, and synthesis gives 4,816, so the measured lane is wider.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - first estimate
-   * - standard cells with scan flops and taps
-     - about 3,000 um2
+     - measured
+   * - standard cells with scan flops
+     - about 3,000 um2 with taps
+     - 3,511.84 um2 (4,816 flops)
+   * - taps
+     -
+     - 34.47 um2
    * - two SRAMs of 16.72 by 42 um
      - 1,405 um2
-   * - core area at 53%
-     - 8,310 um2
+     - 1,404.48 um2
+   * - core
+     - 8,310 um2 at 53%
+     - 130.086 x 71.820 um, 52.99%
    * - lane, revision A
-     - 117 by 71 um, 29 um of rows above the SRAMs
+     - 117 x 71 um, 29 um of rows above the SRAMs
+     - 131.166 x 72.900 um, 30.36 um of rows above the SRAMs
    * - lane, revision B
-     - 117 by 67.6 um, 25.6 um of rows above the SRAMs, 55.7%
+     - 117 x 67.6 um, 25.6 um of rows above the SRAMs, 55.7%
+     - 131.166 x 69.390 um, 26.85 um of rows above the SRAMs, 55.7% (derived, not built)
 
-The estimate predates the four-beat input buffer, which adds about 580 flops (about 210 um2 as scan flops). The outline is re-derived at first synthesis from the real netlist, and the measured figures replace these.
+The measured column is the lane floorplan report of the flow at commit 16f7507 (lane RTL of commit 2722af2). The routed utilization of that run is 57.31%. The SRAM area and pin positions come from the kit's abstract of ``fakeram_256x64``. ``TERM_SLOTS`` stays 8, the largest value that fits the SRAMs.
 
 Block outline
 ~~~~~~~~~~~~~
+
+The top's floorplan derives the block outline from the lane's LEF. With the lane ``W`` by ``H``, the column pitch ``P = W + 8.1`` um snapped to the site, edge margins of 5.4 um (x) and 2.7 um (y) and a spine of 24.3 um:
+
+``width = 2 x 5.4 + 3 P + W``, ``height = 2 x 2.7 + 2 H + 24.3``
+
+Each row of lanes is then moved by less than one M6 pitch so that an M6 track runs over its pins, which makes the spine 24.312 um.
 
 .. list-table::
    :header-rows: 1
 
    * - dimension
-     - revision A
+     - first estimate
+     - measured, revision A
      - revision B
-   * - width (margins, four lanes, three channels)
-     - 8.5 + 4 x 117 + 3 x 10 + 8.5 = 515 um
+   * - width
      - 515 um
-   * - height (south margin, lane, spine, lane, north margin)
-     - 3 + 71 + 24 + 71 + 3 = 172 um
-     - 3 + 67.6 + 24 + 67.6 + 3 = 165.2 um
+     - 559.764 um
+     - 559.764 um
+   * - height
+     - 172 um
+     - 175.500 um
+     - 168.480 um
    * - spine
      - y from 74 to 98 um
-     - y from 70.6 to 94.6 um
+     - y from 75.636 to 99.948 um
+     - 3.51 um further south
 
-Revision B gives up 6.8 um (4%) at the north edge. The south row keeps its outer edge, so both lanes of a column shorten at their pin edges and the spine moves south by 3.4 um. The band that the spine covers in both revisions runs from y = 74 to 94.6 um, 20.6 um high. Channels stay at 10 um in both revisions.
+The measured figures are the top's outline report of the flow at commit 16f7507. They rest on the lane's abstract, so they hold only while the lane keeps its outline. Revision B takes 3.51 um from the pin edge of every lane, which moves the spine south by that much and the die's north edge by twice that. The band that the spine covers in both revisions runs from y = 75.636 to 96.438 um, 20.802 um high. The block is 3.19 times as wide as it is high, and the channels are 8.1 um wide.
 
 Pins
 ~~~~
@@ -441,28 +478,33 @@ Pins of the west, east and south edges are placed only where they stay in revisi
      - layers
      - slots
      - use
-   * - west, 20.6 um band
+   * - west, 20.8 um band
      - 302 (hit input and ``hit_lane_ready``)
      - M4 (48 nm), M6 (64 nm)
-     - 214 + 160 = 374
-     - 81%
-   * - east, 20.6 um band
+     - 216 + 162 = 378
+     - 80%
+   * - east, 20.8 um band
      - 130 (feature output)
      - M4, M6
-     - 374
-     - 35%
-   * - south, 515 um
-     - 155 (register port, clocks, resets, scan)
-     - M7 (64 nm)
-     - 4,023
-     - 4%
-   * - lane north edge, 117 um
+     - 378
+     - 34%
+   * - south, middle channel, 8.1 um
+     - 91 (register port, clocks, resets, test controls, top chains)
+     - M5 (48 nm), M7 (64 nm)
+     - 84 + 63 = 147
+     - 62%
+   * - south, edge margins and outer channels
+     - 16 per column (the column's lane chains)
+     - M5, M7
+     - at least 56 + 42 = 98
+     - at most 16%
+   * - lane north edge, 131.2 um
      - 432
-     - M5 (48 nm)
-     - 1,218
-     - 35%
+     - M5
+     - 1,366
+     - 32%
 
-The west figure is the case of PFX design review R10, recomputed for the wider band. The hit pins alternate between M4 and M6. The south pins use M7 because the lanes block M1 to M5 under most of the south edge. The lane's pins are the ports of the PFX interface note, section Ports of ``pfx_lane``. M4 is the horizontal pin layer and serves only side edges, so the lane's north edge takes M5 alone.
+The west figure is the case of PFX design review R10, recomputed for the measured band. The hit pins alternate between M4 and M6. The south pins sit only below the channels and the edge margins, so that their wires reach the spine without crossing a lane. The lane's pins are the ports of the PFX interface note, section Ports of ``pfx_lane``. M4 is the horizontal pin layer and serves only side edges, so the lane's north edge takes M5 alone.
 
 Power
 -----
@@ -499,6 +541,31 @@ Timing
 
 A lane input comes from a spine register up to one column away, about 130 um of buffered M6 and M7 plus the drop to the pin. A lane output runs the same distance to the spine register of its column. The lane's side of each path is short, because its input buffer and output registers sit along its pin edge. We therefore give the top's part 0.70 ns of the period, in both directions, and the lane the rest. The lane's clock insertion delay is part of its timing model, and the top's clock tree balances the spine registers against it.
 
+Measured timing
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - level, stage
+     - setup at SS
+     - hold at FF
+     - source
+   * - lane, routed and extracted
+     - +30.0 ps
+     - +10.1 ps
+     - lane flow at commit 16f7507
+   * - top on the lane's views, routed and extracted
+     - +47.5 ps
+     - +5.6 ps
+     - commit d72ceb3
+   * - block, flat
+     - not recorded
+     - -0.6 ps on the ``feat_ready`` path
+     - commit 74fa61a
+
+All three are estimates. The SRAM has a typical view only, which the constraints derate by 10% at every corner, and the top is timed on the lane's timing abstract.
+
 Area and cells
 ~~~~~~~~~~~~~~
 
@@ -506,15 +573,35 @@ Area and cells
    :header-rows: 1
 
    * - item
-     - figure
+     - estimate
+     - synthesis
+     - placed
+     - routed
    * - lane
-     - about 26,000 cells, ``TERM_SLOTS`` = 8
+     - about 26,000 cells
+     - 21,085 cells, 4,816 flops
+     - 22,410
+     - 25,270
    * - top's own logic
-     - about 16,000 cells, about 8,000 of them flops (estimate)
+     - about 16,000 cells, about 8,000 of them flops
+     - 22,737 cells, 7,300 flops
+     - 31,949
+     - 36,927
    * - block
-     - about 224,000 placed cells and 16 SRAMs
+     - about 224,000 cells and 16 SRAMs
+     - 191,417
+     - 211,229
+     - 239,087
+
+Cells are counted without taps, fill and the SRAMs, from the netlists of the flow at commit 16f7507. The lane is below its estimate at every stage. The top's own logic is above its estimate by 6,700 cells at synthesis and by 20,900 once routed, although its flop count is below the estimate. The combinational logic of the top came out at about twice the estimate, and placement and routing add buffers along the 560 um spine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure
    * - SLVT share
-     - at most 28% of cells, measured by the project's own script
+     - at most 28% of cells, measured by the project's own script, 0% in both routed levels
    * - layers
      - lane M1 to M5, top M1 to M7 for signals, M8 and M9 for power
 
