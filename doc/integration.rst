@@ -53,7 +53,7 @@ Every document is answered. The records of one lane leave in the order in which 
 Scan
 ----
 
-The scan chains are numbered as in the PFX interface note, section Parameters, with their ports on the south edge. Each lane has four, chains 32 and 33 hold the top's ``clk`` flops and chain 34 its ``reg_clk`` flops. In shift, ``scan_en`` and ``test_mode`` are held at 1 and both clocks are driven at 100 MHz. ``scan_en`` also enables every clock gate, and ``test_mode`` bypasses the reset synchronizers. In functional mode both are tied low.
+The scan chains are numbered as in the PFX interface note, section Parameters, with their ports on the south edge. Each lane has four, chains 32 and 33 hold the top's ``clk`` flops and chain 34 its ``reg_clk`` flops. In shift, ``scan_en`` and ``test_mode`` are held at 1 and both clocks are driven at 100 MHz. ``scan_en`` also enables every clock gate, and ``test_mode`` lets each reset pin assert its reset directly, around the synchronizer. In functional mode both are tied low.
 
 Power
 -----

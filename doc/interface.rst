@@ -350,7 +350,7 @@ An access is a four-phase handshake on ``reg_clk``. The requester raises ``reg_r
 Resets
 ------
 
-Both resets are asynchronous at the pins and act synchronously inside, each through a synchronizer in its own domain. ``test_mode`` bypasses the synchronizers.
+Both resets are asynchronous at the pins and act synchronously inside, each through a synchronizer in its own domain. With ``test_mode`` high a reset pin asserts its reset directly, around the synchronizer, and the release still passes the synchronizer.
 
 .. list-table::
    :header-rows: 1

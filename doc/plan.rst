@@ -332,7 +332,7 @@ The crossings are the two bridge levels (``pfx_sync``, two flops), the held comm
 Resets
 ------
 
-Both resets are synchronous inside the design, because the scan flop ``SDFHx1`` has no asynchronous reset. Each raw reset enters a ``pfx_sync`` in its own domain, and ``test_mode`` bypasses both synchronizers. Port handshakes are cleared from the last synchronizer stage, and the core logic from further registers, so no port takes a transfer while the logic behind it is in reset (PFX design review, R8 and L2).
+Both resets are synchronous inside the design, because the scan flop ``SDFHx1`` has no asynchronous reset. Each raw reset enters a ``pfx_sync`` in its own domain, and with ``test_mode`` high each reset pin asserts its reset around the synchronizer, while the release still passes the synchronizer's scanned stages. Port handshakes are cleared from the last synchronizer stage, and the core logic from further registers, so no port takes a transfer while the logic behind it is in reset (PFX design review, R8 and L2).
 
 Core reset
 ~~~~~~~~~~
@@ -390,7 +390,7 @@ Full scan replaces every flop by ``SDFHx1`` after the floorplan. Chains are stit
 
 * Top chains 32 and 33 hold the ``clk`` flops and chain 34 the ``reg_clk`` flops, so no chain passes from one clock to another and none needs a lockup latch.
 * No chain ends on a synchronizer's first stage.
-* ``test_mode`` bypasses the reset synchronizers.
+* ``test_mode`` lets the reset pins assert the resets around their synchronizers. The bypass is an AND-OR term rather than a mux, so that with ``test_mode`` at 0 the raw reset is blocked gate by gate and reaches only the synchronizers' first stages.
 * The shift mode holds ``scan_en`` and ``test_mode`` at 1 by case analysis and clocks both clock ports at 10 ns. The functional mode holds ``test_mode`` at 0.
 
 Clock gating uses ``pfx_clock_gate`` with ``scan_en`` as its test enable. Each lane has 26 gates: the four input buffer entries, the decoder's beat register, the eight head bank words, the eight prefetch word buffers, the four record queue entries and the output register. The top has 111: the two skid entries, the 96 words of the coefficient table, the two entries of each collector stage and the five output FIFO entries.

@@ -23,7 +23,10 @@ module pfx_reset
     .data_out (core_synced_n)
   );
 
-  assign core_level_n = test_mode ? rst_n : core_synced_n;
+  // In test mode the pin asserts the reset around the synchronizer, while the
+  // release still passes its (scanned) stages. An AND-OR form rather than a
+  // mux keeps the raw reset structurally blocked when test_mode is 0.
+  assign core_level_n = core_synced_n && (rst_n || !test_mode);
 
   // LOGIC AND LANE STAGES
   always_ff @(posedge clk)
@@ -55,7 +58,7 @@ module pfx_reset
     .data_out (reg_synced_n)
   );
 
-  assign reg_reset_n = test_mode ? reg_rst_n : reg_synced_n;
+  assign reg_reset_n = reg_synced_n && (reg_rst_n || !test_mode);
 
   // CHECKS
   // Judged only while the raw reset is high, so a random power-up state
