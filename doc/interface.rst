@@ -148,7 +148,7 @@ Ports of ``pfx_top``
      - in
      - 1
      -
-     - bypasses the reset synchronizers; 0 in functional mode
+     - lets the reset pins assert their resets around the synchronizers; 0 in functional mode
    * - ``scan_in``
      - in
      - 35
