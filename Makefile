@@ -135,9 +135,10 @@ top-timing: $(RESULTS_DIR)/$(TIMING_STAGE).odb
 # A picture of a stage's DEF, drawn by openroad: cells and the lower metals.
 PICTURE_STAGE ?= 6_final
 PICTURE_LAYERS ?= M1 M2 M3 M4 M5 M6 M7
+PICTURE_RESOLUTION ?= 0.25
 top-picture:
 	TECH_LEF=$(TECH_LEF) SC_LEFS="$(SC_LEFS)" MACRO_LEFS="$(MACRO_LEFS)" PICTURE_DEF=$(RESULTS_DIR)/$(PICTURE_STAGE).def \
-	  PICTURE_LAYERS="$(PICTURE_LAYERS)" PICTURE_RESOLUTION=0.25 PICTURE_FILE=$(REPORTS_DIR)/$(PICTURE_STAGE).png \
+	  PICTURE_LAYERS="$(PICTURE_LAYERS)" PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) PICTURE_FILE=$(REPORTS_DIR)/$(PICTURE_STAGE).png \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit $(FLOW_DIR)/top/picture.tcl > $(LOG_DIR)/picture.log 2>&1
 	@echo "picture in $(REPORTS_DIR)/$(PICTURE_STAGE).png"
 endif
