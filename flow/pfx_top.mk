@@ -19,8 +19,8 @@ MACRO_GDS = $(LANE_VIEWS)/final.gds
 SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFHQNx2* DFFHQNx3* DFFL* \
   DFFASRHQN* DHL* DLL* ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*
 
-# No level reads the top's views.
-LEVEL_PARTS = final equivalence utilization
+# The chip reads the top's views, as the top reads the lane's.
+LEVEL_PARTS = final views equivalence utilization
 
 # Both clocks go to the equivalence check.
 EQUIV_CLOCKS = clk reg_clk
