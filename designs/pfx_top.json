@@ -70,7 +70,8 @@
       "+test=backpressure +seed=15",
       "+test=resets +seed=6",
       "+test=random_start +seed=7 +verilator+rand+reset+2 +verilator+seed+7",
-      "+test=registers +seed=8"
+      "+test=registers +seed=8",
+      "+test=merge +seed=21"
     ]
   },
   "spec": "doc/plan.rst",
