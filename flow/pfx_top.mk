@@ -97,7 +97,9 @@ TOP_REG_CLK_CHAINS = 34
 
 # PLACEMENT
 PLACE_DENSITY = 0.55
-HOLD_MARGIN = 5
+# Flat timing counts the port budgets from the mean arrival over the lanes'
+# registers too, which left feat_ready 0.6 ps short of hold at 5 ps.
+HOLD_MARGIN = 12
 SETUP_MARGIN = 0
 TOP_SPINE_GROUPS = $(FLOW_DIR)/top/spine_groups.tcl
 
