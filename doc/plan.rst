@@ -613,3 +613,24 @@ Within a document each lane merges one position per cycle, and it loses at most 
 At the smallest document of the workload, ``N = 256``, the ceiling is 7,938. The goal of 7,800 leaves 138 (1.7%) for cycles that a lane loses while the source serves other lanes, which is an average of 6.5 lost cycles per document with the two of the switch included. Ten idle cycles at the switch would give 7,699 (PFX design review, R1).
 
 The workload run keeps every lane busy. Its configuration enables all eight slots and pairs with a gap limit of 16, and ``feat_ready`` stays high. Each document has 288 positions, 12 for every slot in each of three fields, sent as one beat per slot and field at random offsets. Its source obeys ``hit_lane_ready``. It prints ``FIGURE merged_per_kcycle N``, the positions merged by all lanes per 1,000 ``clk`` cycles over the window in which every lane has a document queued. At 288 positions the ceiling is 7,945.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 507e202, after line and branch coverage passed 90% at both levels. Every later RTL change names the report, review finding or failing test that calls for it. The outline at freeze, for the limits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - die
+     - core
+     - utilization at global placement
+   * - ``pfx_lane``
+     - 131.166 x 72.900 um (9,562 um2)
+     - 130.086 x 71.820 um
+     - 52.99%
+   * - ``pfx_top``
+     - 559.764 x 175.500 um (98,239 um2)
+     - 558.684 x 174.420 um
+     - lanes as macros, 84.0%

@@ -1,0 +1,78 @@
+Runs
+====
+
+One row for each run that decided something. Slack is setup WNS at SS and hold WNS at the worst corner, from the flow's own timing unless the stage says sign-off. Overflow is global-route overflow, DRC the router's or sign-off's markers outside stock classes. runs/signoff.csv holds the figures of the last recorded sign-off runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - record
+     - commit
+     - level
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - area
+   * - lane_rtl_timing.rst
+     - 2722af2
+     - lane
+     - synthesis at 1.076 ns
+     - +4 ps (estimate)
+     - 0
+     -
+     -
+     -
+     - 21,166 cells
+   * - lane_first_layout.rst
+     - 1a13202
+     - lane
+     - routed, extracted
+     - +28.1 ps
+     - 0
+     - +10.7 ps
+     - 0
+     - 0
+     - 128.088 x 71.010 um
+   * - top_standin_placement.rst
+     - 8440211
+     - top on stand-in lanes
+     - placed, ideal clocks
+     - +56.5 ps
+     - 0
+     - +10.3 ps
+     -
+     -
+     - 503.172 x 171.720 um
+   * - bench_first_runs.rst
+     - 1a13202
+     - both
+     - RTL simulation
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 7,221 merged per 1,000 cycles
+   * - top_route.rst
+     - 507e202
+     - top
+     - routed, extracted
+     - +47.5 ps
+     - 0
+     - +5.6 ps
+     - 0
+     - 0
+     - 559.764 x 175.500 um
+   * - first_signoff.rst
+     - 2722af2, 16f7507
+     - both
+     - sign-off
+     - lane +41.5 ps, top +58.2 ps
+     - 0
+     - lane +10.0 ps, top +6.1 ps
+     - 0
+     - top 8 (M4.S.2)
+     - 

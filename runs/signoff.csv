@@ -1,0 +1,16 @@
+name,figure,value
+pfx_lane,bench_cycles,18578
+pfx_lane,bench_merged_per_kcycle,7929
+pfx_lane,bench_mixed_merged_per_kcycle,7562
+pfx_lane,cell_area_um2,3915.43
+pfx_lane,core_area_um2,9342.78
+pfx_lane,die_area_um2,9562
+pfx_lane,excepted_endpoints,0
+pfx_lane,exceptions,1
+pfx_lane,hold_slack_ns,0.010045
+pfx_lane,period_ns,1.176
+pfx_lane,power_mw,14.4933
+pfx_lane,setup_slack_ns,0.041463
+pfx_lane,synth_cells,21085
+pfx_lane,timed_endpoints,24660
+pfx_lane,wire_length_um,150817
