@@ -14,3 +14,19 @@ pfx_lane,setup_slack_ns,0.041463
 pfx_lane,synth_cells,21085
 pfx_lane,timed_endpoints,24660
 pfx_lane,wire_length_um,150817
+pfx_top,bench_cycles,18578
+pfx_top,bench_merged_per_kcycle,7929
+pfx_top,bench_mixed_merged_per_kcycle,7562
+pfx_top,cell_area_um2,5960.07
+pfx_top,core_area_um2,97445.7
+pfx_top,die_area_um2,98238.6
+pfx_top,excepted_endpoints,17343
+pfx_top,exceptions,17
+pfx_top,hold_slack_ns,0.009446
+pfx_top,max_delays_ns,11.176
+pfx_top,period_ns,1.176
+pfx_top,power_mw,126.514
+pfx_top,setup_slack_ns,0.048421
+pfx_top,synth_cells,23283
+pfx_top,timed_endpoints,42479
+pfx_top,wire_length_um,669644
