@@ -76,3 +76,13 @@ One row for each run that decided something. Slack is setup WNS at SS and hold W
      - 0
      - top 8 (M4.S.2)
      - 
+   * - final_signoff.rst
+     - 9e7a0fc, 9d27655
+     - both
+     - sign-off, lane PASS, top OPEN
+     - lane +41.5 ps, top +48.4 ps
+     - 0
+     - lane +10.0 ps, top +9.4 ps
+     - 0
+     - top 8 (M4.S.2, tool row)
+     - top 559.764 x 175.500 um, 84.8% with lanes

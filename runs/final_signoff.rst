@@ -51,3 +51,40 @@ Flat timing
     hold WNS 9.7 ps (func/fast, u_collect_column1.fifo[0].stored[31] to u_collect_column1.fifo[1].stored[31])
 
 With the earlier hold margin of 5 ps the same check had missed hold by 0.6 ps on ``feat_ready`` to ``u_out_stage.feat_data[99]``, because the flat run counts the port budget from the mean clock arrival over the lanes' registers too.
+
+Top
+---
+
+The whole top ran on commit 9d27655 with ``signoff run signoff/pfx_top.toml -j 10 --record``, after the lane's pass, which its levels check found on the same GDS and RTL:
+
+::
+
+    PASS  slack        33 of 33 items passed
+    PASS  mutants      2 of 2 items passed
+    OPEN  drc          3 of 4 items passed
+        fail rule/M4.S.2: 8 of 'Min. horizontal spacing between M4 : 40nm' at (161.36, 2.79) in pfx_top ... [open: tool: ...]
+    PASS  levels       1 of 1 items passed
+    PASS  goals        1 of 1 items passed
+    SIGNOFF OPEN pfx_top (not signed off): 28 passed; open: drc
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - setup slack (func, SS)
+     - +48.4 ps
+   * - hold slack (func, FF)
+     - +9.4 ps
+   * - clock latency, skew, port skew, slew
+     - 549 ps, 81.3 ps, 37.4 ps, 31.3 ps
+   * - placed cells of the top's own
+     - 37,297
+   * - power on the workload
+     - 126.5 mW, 115.9 mW of it the eight lanes at their own run's 14.49 mW
+   * - static drop from 16 um bumps on a 30 um M9 array
+     - 0.30% (limit 2%)
+   * - throughput goal
+     - 7,929 merged per 1,000 cycles (goal 7,800)
+
+The top is timed on the lane's Liberty views, so its slack leaves out paths inside the lanes; the flat timing above covers them. The DRC markers are those of the first run (see first_signoff.rst) in a new window draw, and stand as a tool row in signoff/pending. Not run: a second window draw of either DRC, and revision B.
