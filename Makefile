@@ -46,7 +46,19 @@ SIGNOFF_JOBS ?= 8
 signoff: all
 	signoff run signoff/pfx_lane.toml -j $(SIGNOFF_JOBS)
 	signoff run signoff/pfx_top.toml -j $(SIGNOFF_JOBS)
-	$(MAKE) checks-rtl checks-lane checks-top
+	$(MAKE) checks-rtl checks-lane checks-top check-sram-abstract check-sram-abstract-fails
+
+# The top's M4 spacing markers must all lie where the kit's SRAM abstract
+# breaks the rule by itself; the planted marker file has one that does not.
+SRAM_LEF = $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef
+sram_abstract = python3 scripts/sram_abstract_spacing.py --sram-lef $(SRAM_LEF) --lane-lef build/pfx_lane/pfx_lane.lef \
+  --lane-def build/pfx_lane/final.def --top-def build/pfx_top/final.def
+.PHONY: check-sram-abstract check-sram-abstract-fails
+check-sram-abstract:
+	$(sram_abstract) --markers build/signoff/pfx_top/drc/violations.txt
+
+check-sram-abstract-fails:
+	! $(sram_abstract) --markers tests/cases/drc_markers_outside.txt
 
 else
 

@@ -33,7 +33,7 @@ The lane is signed off: `signoff run signoff/pfx_lane.toml` gives SIGNOFF PASS (
 
 Open items, each in signoff/pending with its reason or in the list below:
 
-- `pfx_top:drc:rule/M4.S.2` is a `tool:` row. The markers lie between two shapes of the kit's own `fakeram_256x64` abstract, which sign-off draws from its LEF because the kit ships no layout for it. No placement or routing of the project can move them. No check of the project's own stands in for it yet: the markers' places were matched to the abstract's pin and stripe rows by reading the LEF (runs/first_signoff.rst).
+- `pfx_top:drc:rule/M4.S.2` is a `tool:` row. The markers lie between two shapes of the kit's own `fakeram_256x64` abstract, which sign-off draws from its LEF because the kit ships no layout for it. No placement or routing of the project can move them. The project's own `make check-sram-abstract` stands in: it maps the abstract's own gaps under 40 nm into every SRAM of every lane and holds each marker to them (all 8 inside), and `make check-sram-abstract-fails` shows it failing on a planted marker.
 - The top's RTL assertions use the internal `core_reset_n` in their `disable iff`, so from a random power-up state they are meaningful only once a reset has acted. The testbench keeps assertions off for the first ten cycles of its power-up reset.
 - `make signoff` has not yet been run as one command from a clean checkout. Its parts (`make`, both sign-off runs, the own checks) were run one after another on this tree.
 - Five mutants survive at the top and one at the lane, within the bars, and still want better tests: an SRAM write enable and an SRAM enable stuck at 1 (the extra access hits a word already read), the unread count of an empty list, the heap's refill outside its through cycles (seen only when two lists lack their next position in one cycle), the decoder's part-full word kept after an order-error beat with `hit_tlast`, and the decoder's fast path switched off (one cycle more per beat, which no port rule bounds).
@@ -53,6 +53,7 @@ The project needs the installed `signoff` command, OpenROAD, Verilator, KLayout 
 | `make signoff` | everything above, then the sign-off command at both levels and the own checks |
 | `make sim` | every testbench run in the simulator and in Verilator |
 | `make checks-rtl checks-lane checks-top` | the own checks: four-state reset simulation, SLVT share, scan shift, flat timing |
+| `make check-sram-abstract` | holds the top's M4 spacing markers to the SRAM abstract's own gaps, after a sign-off run |
 
 ## Layout of the repository
 
