@@ -49,16 +49,46 @@ signoff: all
 	$(MAKE) checks-rtl checks-lane checks-top check-sram-abstract check-sram-abstract-fails
 
 # The top's M4 spacing markers must all lie where the kit's SRAM abstract
-# breaks the rule by itself; the planted marker file has one that does not.
+# breaks the rule by itself, in every draw of windows at both levels. The
+# lane's check also reads the deck's own window reports, because sign-off
+# drops every marker on a black box's pins before it lists them.
 SRAM_LEF = $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef
-sram_abstract = python3 scripts/sram_abstract_spacing.py --sram-lef $(SRAM_LEF) --lane-lef build/pfx_lane/pfx_lane.lef \
-  --lane-def build/pfx_lane/final.def --top-def build/pfx_top/final.def
-.PHONY: check-sram-abstract check-sram-abstract-fails
-check-sram-abstract:
-	$(sram_abstract) --markers build/signoff/pfx_top/drc/violations.txt
+DRC_SEEDS ?= 2 3
+TOP_DRC_MARKERS ?= build/signoff/pfx_top/drc/violations.txt \
+  $(foreach seed,$(DRC_SEEDS),build/signoff_runs/drc_top_s$(seed)/drc/violations.txt)
+LANE_DRC_MARKERS ?= build/signoff/pfx_lane/drc/violations.txt \
+  $(foreach seed,$(DRC_SEEDS),build/signoff_runs/drc_lane_s$(seed)/drc/violations.txt)
+sram_abstract = python3 scripts/sram_abstract_spacing.py --sram-lef $(SRAM_LEF) --lane-def build/pfx_lane/final.def
+sram_abstract_top = $(sram_abstract) --lane-lef build/pfx_lane/pfx_lane.lef --top-def build/pfx_top/final.def
 
-check-sram-abstract-fails:
-	! $(sram_abstract) --markers tests/cases/drc_markers_outside.txt
+.PHONY: check-sram-abstract check-sram-abstract-fails check-sram-abstract-lane check-sram-abstract-lane-fails
+check-sram-abstract: check-sram-abstract-lane $(TOP_DRC_MARKERS)
+	$(sram_abstract_top) --markers $(TOP_DRC_MARKERS)
+
+check-sram-abstract-lane: $(LANE_DRC_MARKERS)
+	$(sram_abstract) --markers $(LANE_DRC_MARKERS)
+
+# A missing draw is run here. Each takes the whole deck again, about 10
+# minutes for the lane and 40 for the top, so DRC_SEEDS= skips them.
+build/signoff_runs/drc_top_s%/drc/violations.txt:
+	signoff run signoff/pfx_top.toml --only drc --seed $* -j $(THREADS) --out build/signoff_runs/drc_top_s$*
+
+build/signoff_runs/drc_lane_s%/drc/violations.txt:
+	signoff run signoff/pfx_lane.toml --only drc --seed $* -j $(THREADS) --out build/signoff_runs/drc_lane_s$*
+
+check-sram-abstract-fails: check-sram-abstract-lane-fails
+	out=$$($(sram_abstract_top) --markers tests/cases/drc_top_outside/drc/violations.txt); test $$? -eq 1 && \
+	  grep -q "marker listed at (300.000, 130.000) lies outside" <<< "$$out"
+	@echo "the SRAM abstract check fails on tests/cases/drc_top_outside as it must"
+
+check-sram-abstract-lane-fails:
+	out=$$($(sram_abstract) --markers tests/cases/drc_lane_outside/drc/violations.txt); test $$? -eq 1 && \
+	  grep -q "marker drawn by the deck at (114.556, 36.396) lies outside" <<< "$$out"
+	out=$$($(sram_abstract) --markers tests/cases/drc_lane_unrun/drc/violations.txt); test $$? -eq 1 && \
+	  grep -q "does not say that the deck ran" <<< "$$out"
+	out=$$($(sram_abstract) --markers tests/cases/no_such_run/drc/violations.txt); test $$? -eq 1 && \
+	  grep -q "no report.json beside" <<< "$$out"
+	@echo "the lane's SRAM abstract check fails on tests/cases/drc_lane_* as it must"
 
 else
 

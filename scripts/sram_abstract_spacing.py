@@ -1,18 +1,22 @@
 #!/usr/bin/env python3
-"""Holds M4 spacing markers of the top's DRC to the places where the SRAM abstract breaks the rule itself."""
+"""Holds the M4 spacing markers of DRC draws to the places where the SRAM abstract breaks the rule by itself."""
 import argparse
+import glob
+import hashlib
+import json
+import os
 import re
 import sys
 
 SPACING_UM = 0.040
-SLACK_UM = 0.015
+GRID_UM = 0.0005
 
 
 def read_abstract(path, macro):
     text = open(path).read()
     body = re.search(r"MACRO %s\b(.*?)END %s\b" % (macro, macro), text, re.S)
     if not body:
-        sys.exit(f"no macro {macro} in {path}")
+        sys.exit(f"FAIL: no macro {macro} in {path}")
     body = body.group(1)
     width, height = map(float, re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", body).groups())
     shapes = []
@@ -25,17 +29,24 @@ def read_abstract(path, macro):
     return width, height, shapes
 
 
-# Gaps under the spacing rule between shapes of different pins that face each other in x
-def abstract_gaps(shapes):
-    gaps = []
+# Places of the abstract's own spacing faults, in macro coordinates
+#
+# Two shapes of different pins that face each other in x closer than the rule
+# give one zone: their common rows, from one rule distance into the left
+# shape to one rule distance into the right one. Metal that a block draws on
+# either shape merges into it once the SRAM is drawn, so a marker edge there
+# still measures the abstract's own gap.
+def abstract_zones(shapes):
+    zones = []
     for index, (name, (x1, y1, x2, y2)) in enumerate(shapes):
         for other, (u1, v1, u2, v2) in shapes[index + 1:]:
             if other == name or min(y2, v2) <= max(y1, v1):
                 continue
-            left, right = (x2, u1) if x2 <= u1 else (u2, x1)
+            (left_start, left), (right, right_end) = ((x1, x2), (u1, u2)) if x2 <= u1 else ((u1, u2), (x1, x2))
             if 0 < right - left < SPACING_UM:
-                gaps.append((left, max(y1, v1), right, min(y2, v2)))
-    return gaps
+                zones.append((max(left_start, left - SPACING_UM), max(y1, v1),
+                              min(right_end, right + SPACING_UM), min(y2, v2)))
+    return zones
 
 
 def transform(box, orient, width, height, origin):
@@ -56,53 +67,117 @@ def placements(def_path, master):
     return found
 
 
+def inside(marker, zone):
+    x1, y1, x2, y2 = marker
+    return (zone[0] - GRID_UM <= min(x1, x2) and max(x1, x2) <= zone[2] + GRID_UM and
+            zone[1] - GRID_UM <= min(y1, y2) and max(y1, y2) <= zone[3] + GRID_UM)
+
+
+def sha256(path):
+    return hashlib.sha256(open(path, "rb").read()).hexdigest()
+
+
+def deck_markers(folder, rule):
+    """The deck's own markers in every window, before sign-off drops those on a black box's pins."""
+    markers, unread = [], 0
+    for path in glob.glob(os.path.join(folder, "window*.lyrdb")):
+        for item in re.findall(r"<item>.*?</item>", open(path).read(), re.S):
+            if re.search(r"<category>'?%s'?</category>" % re.escape(rule), item):
+                edges = re.findall(r"<value>edge: \(([-\d.e]+),([-\d.e]+);([-\d.e]+),([-\d.e]+)\)</value>", item)
+                markers += [tuple(map(float, edge)) for edge in edges]
+                unread += not edges
+    return markers, unread
+
+
+def check_draw(markers_path, rule, zones, layouts):
+    folder = os.path.dirname(markers_path)
+    report_path = os.path.join(os.path.dirname(folder), "report.json")
+    if not os.path.isfile(report_path):
+        return [f"no report.json beside {markers_path}, so nothing says that the deck ran"], ""
+    report = json.load(open(report_path))
+    drc = report.get("checks", {}).get("drc")
+    items = {item["name"]: item for item in (drc or {}).get("items", [])}
+    deck = items.get("deck", {})
+    named = re.search(r"markers in (\S+)/violations\.txt", deck.get("text", ""))
+    if deck.get("status") != "pass" or not named:
+        return [f"{report_path} does not say that the deck ran"], ""
+    if not os.path.isfile(markers_path):
+        return [f"{markers_path} is missing"], ""
+    if os.path.realpath(named.group(1)) != os.path.realpath(folder):
+        return [f"{report_path} names the markers in {named.group(1)}, not {folder}"], ""
+
+    problems = []
+    for path in layouts:
+        recorded = report.get("inputs", {}).get(os.path.relpath(path))
+        if recorded and recorded != sha256(path):
+            problems.append(f"the run read another {path} than the one given")
+
+    listed = []
+    for line in open(markers_path):
+        fields = line.split()
+        if len(fields) == 5 and fields[0] == rule:
+            listed.append(tuple(map(float, fields[1:])))
+    item = items.get(f"rule/{rule}")
+    counted = int(re.match(r"(\d+) of", item["text"]).group(1)) if item else 0
+    if counted != len(listed):
+        problems.append(f"the report counts {counted} {rule} markers and {markers_path} lists {len(listed)}")
+
+    windows = re.search(r"ran on (\d+) of the die's (\d+) windows", " ".join(drc.get("notes", [])))
+    reports = len(glob.glob(os.path.join(folder, "window*.lyrdb")))
+    if not reports or (windows and reports != int(windows.group(1))):
+        problems.append(f"{folder} holds {reports} window reports, the run read "
+                        f"{windows.group(1) if windows else 'an unknown number of'} windows")
+    raw, unread = deck_markers(folder, rule)
+    if unread:
+        problems.append(f"{unread} {rule} markers of the window reports are not edges and were not read")
+
+    for source, found in (("listed", listed), ("drawn by the deck", raw)):
+        for marker in found:
+            if not any(inside(marker, zone) for zone in zones):
+                problems.append(f"{rule} marker {source} at ({min(marker[0], marker[2]):.3f}, {min(marker[1], marker[3]):.3f}) "
+                                f"lies outside the SRAM abstract's own gaps")
+    read = f"{windows.group(1)} of {windows.group(2)}" if windows else f"{reports} of {reports}"
+    return problems, f"{read} windows, {len(listed)} {rule} markers listed, {len(raw)} drawn by the deck"
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--sram-lef", required=True)
-    parser.add_argument("--lane-lef", required=True)
     parser.add_argument("--lane-def", required=True)
-    parser.add_argument("--top-def", required=True)
-    parser.add_argument("--markers", required=True, help="rule x1 y1 x2 y2 lines, um, in top coordinates")
+    parser.add_argument("--lane-lef", help="with --top-def, for markers in the top's coordinates")
+    parser.add_argument("--top-def")
+    parser.add_argument("--markers", required=True, nargs="+", help="violations.txt of each draw, in its run folder")
     parser.add_argument("--rule", default="M4.S.2")
     args = parser.parse_args()
+    if bool(args.top_def) != bool(args.lane_lef):
+        parser.error("--top-def and --lane-lef go together")
 
     sram_width, sram_height, shapes = read_abstract(args.sram_lef, "fakeram_256x64")
-    gaps = abstract_gaps(shapes)
-    lane_text = open(args.lane_lef).read()
-    lane_width, lane_height = map(float, re.search(r"MACRO pfx_lane.*?SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", lane_text, re.S).groups())
+    own = abstract_zones(shapes)
     srams = placements(args.lane_def, "fakeram_256x64")
-    lanes = placements(args.top_def, "pfx_lane")
-    if not gaps or len(srams) != 2 or len(lanes) != 8:
-        sys.exit(f"FAIL: read {len(gaps)} abstract gaps, {len(srams)} SRAMs, {len(lanes)} lanes")
+    zones = [transform(zone, orient, sram_width, sram_height, origin) for _, origin, orient in srams for zone in own]
+    layouts = [args.lane_def]
+    lanes = [("lane", (0.0, 0.0), "N")]
+    if args.top_def:
+        lane_text = open(args.lane_lef).read()
+        lane_size = re.search(r"MACRO pfx_lane.*?SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", lane_text, re.S).groups()
+        lanes = placements(args.top_def, "pfx_lane")
+        zones = [transform(zone, orient, *map(float, lane_size), origin) for _, origin, orient in lanes for zone in zones]
+        layouts = [args.top_def, args.lane_lef]
+    if not own or len(srams) != 2 or not lanes:
+        sys.exit(f"FAIL: read {len(own)} abstract gaps, {len(srams)} SRAMs, {len(lanes)} lanes")
+    print(f"sram abstract spacing: {len(own)} gaps in the abstract, {len(zones)} places in "
+          f"{len(lanes)} lane{'s' * (len(lanes) > 1)} of 2 SRAMs")
 
-    boxes = []
-    for _, sram_origin, sram_orient in srams:
-        for gap in gaps:
-            in_lane = transform(gap, sram_orient, sram_width, sram_height, sram_origin)
-            for _, lane_origin, lane_orient in lanes:
-                boxes.append(transform(in_lane, lane_orient, lane_width, lane_height, lane_origin))
-
-    markers = []
-    for line in open(args.markers):
-        fields = line.split()
-        if len(fields) == 5 and fields[0] == args.rule:
-            markers.append(tuple(map(float, fields[1:])))
-    if not markers:
-        sys.exit(f"FAIL: no {args.rule} marker in {args.markers}")
-
-    outside = []
-    for x1, y1, x2, y2 in markers:
-        inside = any(b[0] - SLACK_UM <= min(x1, x2) and max(x1, x2) <= b[2] + SLACK_UM and
-                     b[1] - SLACK_UM <= min(y1, y2) and max(y1, y2) <= b[3] + SLACK_UM for b in boxes)
-        if not inside:
-            outside.append((x1, y1))
-    if outside:
-        print(f"sram abstract spacing: FAIL, {len(outside)} of {len(markers)} {args.rule} markers lie outside "
-              f"the SRAM abstract's own gaps, first at {outside[0]}")
-        return 1
-    print(f"sram abstract spacing: PASS, all {len(markers)} {args.rule} markers lie in the {len(gaps)} gaps of the "
-          f"SRAM abstract itself ({len(boxes)} places in the block)")
-    return 0
+    failed = 0
+    for markers_path in args.markers:
+        problems, figures = check_draw(markers_path, args.rule, zones, layouts)
+        print(f"{markers_path}: {'FAIL' if problems else 'PASS'}{', ' + figures if figures else ''}")
+        for problem in problems:
+            print(f"  {problem}")
+        failed += bool(problems)
+    print(f"sram abstract spacing: {'FAIL' if failed else 'PASS'}, {len(args.markers) - failed} of {len(args.markers)} draws hold")
+    return 1 if failed else 0
 
 
 if __name__ == "__main__":
