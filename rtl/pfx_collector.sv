@@ -174,10 +174,23 @@ module pfx_collector
       count_order_errors[side] <= lane_record[side].order_errors;
     end
 
+  // POWER-UP OF THE CHECKS
+  // A check is judged from power-up on, once the core reset has been low for
+  // eight cycles, the least that the interface asks of rst_n, which defines
+  // every register that the check reads.
+  logic [3:0] reset_cycles = '0;
+  logic       reset_acted;
+
+  always_ff @(posedge clk)
+    if (!reset_acted)
+      reset_cycles <= reset_n === 1'b0 ? reset_cycles + 4'd1 : 4'd0;
+
+  assign reset_acted = reset_cycles == 4'd8;
+
   // CHECKS
-  one_grant     : assert property (@(posedge clk) disable iff (reset_n !== 1'b1) $onehot0(grant));
-  grant_taken   : assert property (@(posedge clk) disable iff (reset_n !== 1'b1) (grant & ~take) == '0);
-  no_overflow   : assert property (@(posedge clk) disable iff (reset_n !== 1'b1) count <= 2'd2);
-  pop_has_entry : assert property (@(posedge clk) disable iff (reset_n !== 1'b1) east_ready |-> east_valid);
+  one_grant     : assert property (@(posedge clk) disable iff (!reset_acted || reset_n !== 1'b1) $onehot0(grant));
+  grant_taken   : assert property (@(posedge clk) disable iff (!reset_acted || reset_n !== 1'b1) (grant & ~take) == '0);
+  no_overflow   : assert property (@(posedge clk) disable iff (!reset_acted || reset_n !== 1'b1) count <= 2'd2);
+  pop_has_entry : assert property (@(posedge clk) disable iff (!reset_acted || reset_n !== 1'b1) east_ready |-> east_valid);
 
 endmodule

@@ -25,6 +25,19 @@ module pfx_dispatch
   input  logic [LANES-1:0]     credit_return
 );
 
+  // POWER-UP OF THE CHECKS
+  // A check is judged from power-up on, once the core reset has been low for
+  // eight cycles, the least that the interface asks of rst_n, which defines
+  // every register that the check reads.
+  logic [3:0] reset_cycles = '0;
+  logic       reset_acted;
+
+  always_ff @(posedge clk)
+    if (!reset_acted)
+      reset_cycles <= reset_n === 1'b0 ? reset_cycles + 4'd1 : 4'd0;
+
+  assign reset_acted = reset_cycles == 4'd8;
+
   // A source samples hit_lane_ready[i] at one edge and may present a beat for
   // lane i in the next cycle, so a flag computed at edge f still admits the
   // beats taken at f and f+1 besides the one it allows at f+2. It is raised
@@ -123,7 +136,7 @@ module pfx_dispatch
     always_ff @(posedge clk)
       hit_lane_ready[lane] <= port_enable && available >= (CREDIT_BITS+1)'(pending) + (CREDIT_BITS+1)'(READY_CREDITS);
 
-    credit_bound : assert property (@(posedge clk) disable iff (reset_n !== 1'b1) credit_count[lane] <= CREDIT_BITS'(LANE_BEATS));
+    credit_bound : assert property (@(posedge clk) disable iff (!reset_acted || reset_n !== 1'b1) credit_count[lane] <= CREDIT_BITS'(LANE_BEATS));
   end
 
   // DISPATCH
@@ -135,7 +148,7 @@ module pfx_dispatch
   assign beat_last  = head.last;
 
   // CHECKS
-  no_beat_in_reset : assert property (@(posedge clk) hit_tvalid && hit_tready |-> reset_n);
-  free_entry       : assert property (@(posedge clk) disable iff (reset_n !== 1'b1) accept |-> !entry_valid[write_pointer]);
+  no_beat_in_reset : assert property (@(posedge clk) disable iff (!reset_acted) hit_tvalid && hit_tready |-> reset_n);
+  free_entry       : assert property (@(posedge clk) disable iff (!reset_acted || reset_n !== 1'b1) accept |-> !entry_valid[write_pointer]);
 
 endmodule

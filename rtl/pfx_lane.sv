@@ -322,14 +322,27 @@ module pfx_lane
     end
   end
 
-  assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+  // POWER-UP OF THE CHECKS
+  // A check is judged from power-up on, once the lane reset has been low for
+  // eight cycles, the least that the top's rst_n gives it, which defines
+  // every register that the check reads.
+  logic [3:0] reset_cycles = '0;
+  logic       reset_acted;
+
+  always_ff @(posedge clk)
+    if (!reset_acted)
+      reset_cycles <= reset_n === 1'b0 ? reset_cycles + 4'd1 : 4'd0;
+
+  assign reset_acted = reset_cycles == 4'd8;
+
+  assert property (@(posedge clk) disable iff (!reset_acted || reset_n !== 1'b1)
     pop && previous_valid |-> pop_position >= previous_position);
 
   // With the next document decoded and not empty, its first pop comes two cycles after the switch.
-  assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (!reset_acted || reset_n !== 1'b1)
     $past(heap_finishing && closed && (|load_head_valid), 2) |-> popping || !room);
 
-  assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (!reset_acted || reset_n !== 1'b1)
     swap |-> !read && (pending == '0));
 
 endmodule

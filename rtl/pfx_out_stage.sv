@@ -139,10 +139,23 @@ module pfx_out_stage
     if (load)
       feat_data <= empty ? result : head;
 
+  // POWER-UP OF THE CHECKS
+  // A check is judged from power-up on, once the core reset has been low for
+  // eight cycles, the least that the interface asks of rst_n, which defines
+  // every register that the check reads.
+  logic [3:0] reset_cycles = '0;
+  logic       reset_acted;
+
+  always_ff @(posedge clk)
+    if (!reset_acted)
+      reset_cycles <= reset_n === 1'b0 ? reset_cycles + 4'd1 : 4'd0;
+
+  assign reset_acted = reset_cycles == 4'd8;
+
   // CHECKS
-  no_record_in_reset : assert property (@(posedge clk) feat_valid && feat_ready |-> reset_n);
-  place_bound        : assert property (@(posedge clk) disable iff (reset_n !== 1'b1) places <= PLACE_BITS'(PLACES));
-  fifo_bound         : assert property (@(posedge clk) disable iff (reset_n !== 1'b1) count <= (POINTER_BITS+1)'(DEPTH));
-  free_entry         : assert property (@(posedge clk) disable iff (reset_n !== 1'b1) result_valid |-> count < (POINTER_BITS+1)'(DEPTH));
+  no_record_in_reset : assert property (@(posedge clk) disable iff (!reset_acted) feat_valid && feat_ready |-> reset_n);
+  place_bound        : assert property (@(posedge clk) disable iff (!reset_acted || reset_n !== 1'b1) places <= PLACE_BITS'(PLACES));
+  fifo_bound         : assert property (@(posedge clk) disable iff (!reset_acted || reset_n !== 1'b1) count <= (POINTER_BITS+1)'(DEPTH));
+  free_entry         : assert property (@(posedge clk) disable iff (!reset_acted || reset_n !== 1'b1) result_valid |-> count < (POINTER_BITS+1)'(DEPTH));
 
 endmodule

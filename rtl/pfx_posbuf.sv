@@ -82,8 +82,21 @@ module pfx_posbuf (
   // Reads never cross a switch, so the buffer read two cycles ago is still the one not written.
   assign read_data = written ? macro_data[0] : macro_data[1];
 
+  // POWER-UP OF THE CHECKS
+  // A check is judged from power-up on, once the lane reset has been low for
+  // eight cycles, the least that the top's rst_n gives it, which defines
+  // every register that the check reads.
+  logic [3:0] reset_cycles = '0;
+  logic       reset_acted;
+
+  always_ff @(posedge clk)
+    if (!reset_acted)
+      reset_cycles <= rst_n === 1'b0 ? reset_cycles + 4'd1 : 4'd0;
+
+  assign reset_acted = reset_cycles == 4'd8;
+
   // CHECKS
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (!reset_acted || rst_n !== 1'b1)
     (write_request & read_request) == 2'b00);
 
 endmodule

@@ -119,9 +119,31 @@ module pfx_reg_bridge (
   always_ff @(posedge clk)
     acknowledge <= port_enable && request_synced && (answered || phase[1]);
 
+  // POWER-UP OF THE CHECKS
+  // A check is judged from power-up on, once its reset has been low for the
+  // least length that the interface asks (eight cycles of clk, four of
+  // reg_clk), which defines every register that the check reads.
+  logic [3:0] reset_cycles = '0;
+  logic       reset_acted;
+
+  always_ff @(posedge clk)
+    if (!reset_acted)
+      reset_cycles <= reset_n === 1'b0 ? reset_cycles + 4'd1 : 4'd0;
+
+  assign reset_acted = reset_cycles == 4'd8;
+
+  logic [3:0] reg_reset_cycles = '0;
+  logic       reg_reset_acted;
+
+  always_ff @(posedge reg_clk)
+    if (!reg_reset_acted)
+      reg_reset_cycles <= reg_reset_n === 1'b0 ? reg_reset_cycles + 4'd1 : 4'd0;
+
+  assign reg_reset_acted = reg_reset_cycles == 4'd4;
+
   // CHECKS
-  answer_kept   : assert property (@(posedge clk) disable iff (reset_n !== 1'b1) phase[1] |-> !answered);
-  answered_data : assert property (@(posedge clk) disable iff (reset_n !== 1'b1) acknowledge |-> answered);
-  one_access    : assert property (@(posedge reg_clk) disable iff (reg_reset_n !== 1'b1) start |-> !acknowledge_synced && !request);
+  answer_kept   : assert property (@(posedge clk) disable iff (!reset_acted || reset_n !== 1'b1) phase[1] |-> !answered);
+  answered_data : assert property (@(posedge clk) disable iff (!reset_acted || reset_n !== 1'b1) acknowledge |-> answered);
+  one_access    : assert property (@(posedge reg_clk) disable iff (!reg_reset_acted || reg_reset_n !== 1'b1) start |-> !acknowledge_synced && !request);
 
 endmodule

@@ -61,8 +61,18 @@ module pfx_reset
   assign reg_reset_n = reg_synced_n && (reg_rst_n || !test_mode);
 
   // CHECKS
-  // Judged only while the raw reset is high, so a random power-up state
-  // before the first reset is not flagged.
-  ports_after_logic : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) port_enable === 1'b1 |-> core_reset_n && lane_reset_n == '1);
+  // The check is judged from power-up on, once rst_n has been low for the
+  // eight cycles that the interface asks. They cover the synchronizer's two
+  // stages, the logic and lane stages and the release stages.
+  logic [3:0] reset_cycles = '0;
+  logic       reset_acted;
+
+  always_ff @(posedge clk)
+    if (!reset_acted)
+      reset_cycles <= rst_n === 1'b0 ? reset_cycles + 4'd1 : 4'd0;
+
+  assign reset_acted = reset_cycles == 4'd8;
+
+  ports_after_logic : assert property (@(posedge clk) disable iff (!reset_acted || rst_n !== 1'b1) port_enable === 1'b1 |-> core_reset_n && lane_reset_n == '1);
 
 endmodule
