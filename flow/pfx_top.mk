@@ -74,10 +74,12 @@ TOP_STACK_CUT_PITCH = 0.078
 TOP_STACK_ROWS = 3
 TOP_M8_M9_CUT_PITCH = 0.114
 
-# Bump pads modelled for the drop at sign-off
-TOP_BUMP_PITCH = 30
-TOP_BUMP_SIZE = 16
-TOP_BUMP_POINTS = 3
+# Micro-bumps of the chip over the block, for the drop at sign-off
+# With 16 points across a 25 um pad the points stand 1.56 um apart, within
+# the strap width, so each strap is fed along its whole chord under the pad.
+TOP_BUMP_PITCH = 45
+TOP_BUMP_SIZE = 25
+TOP_BUMP_POINTS = 16
 
 # LAYERS
 SIGNAL_LAYERS = M2-M7
