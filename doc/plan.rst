@@ -511,7 +511,34 @@ Power
 
 The lanes carry M1 and M2 rails and vertical straps up to M5. M5 straps run across each SRAM and reach its horizontal M4 supply pins. The lane's supply pins are its M5 straps. The top's own rows get the same lower grid. M8 and M9 form the block's mesh and join the lanes' M5 pins through via stacks at every crossing of an M8 strap with a lane strap.
 
-Static drop is held to 3% per rail in total. The drops of the levels add, so the lane takes 1% from its pins and the top 2% from its sources. The sources are bump pads on M9 in a regular array over the block, each pad a square with several source points. Each SRAM is taken at 3 mW, and the logic at the activity of the workload run.
+Static drop is held to 3% per rail in total. The drops of the levels add, so the lane takes 1% from its pins and the top 2% from the chip's bumps. Each SRAM is taken at 3 mW, and the logic at the activity of the workload run. At 126.5 mW the block draws about 181 mA on each rail, 1.29 W/mm2 over its outline.
+
+Supply
+~~~~~~
+
+We assume that the die sits on a silicon interposer and carries micro-bumps over its whole face. The block takes the chip's array as it comes, with every site over the block a supply bump:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - array
+     - 45 um pitch in x and y, the coarse end of interposer micro-bump pitches
+   * - pads
+     - round, 25 um across
+   * - pattern
+     - VDD and VSS in a checkerboard
+   * - alignment for sign-off
+     - a VDD bump at (22.5, 22.5) um from the block's south-west corner
+   * - bumps over the block
+     - 26 VDD and 26 VSS in both revisions, about 7 mA each
+
+Each pad is joined through V9 to every M9 strap of its own net that lies wholly under it, along the strap's chord under the pad. A pad that reaches over the block's edge is joined to the straps it covers. The array is anchored at the south-west corner, so revision B, whose north edge moves 7.02 um south, keeps the same bumps and loses only part of the northern row's reach. The pads, the V9 arrays and all above them are taken as ideal, and their drop belongs to the chip.
+
+A flip-chip array of C4 bumps or copper pillars (130 to 150 um) would put two to five pads of each rail over the block. ASAP7 has no thick metal above M9 to spread their current, so the drop would depend on where the chip's bumps fall. Micro-bumps feed the mesh every 45 um wherever the block is placed.
+
+``scripts/top_bumps.py`` lays the array over the routed DEF and writes the source points of the sign-off drop check, 16 across each pad on every strap under it, to ``signoff/pfx_top.power.toml``. Its settings are ``TOP_BUMP_PITCH``, ``TOP_BUMP_SIZE`` and ``TOP_BUMP_POINTS`` in ``flow/pfx_top.mk``. Revision B runs it on its own DEF into a file of its own.
 
 Budgets
 -------
