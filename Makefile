@@ -23,8 +23,15 @@ include tools/checks.mk
 ifneq ($(origin DESIGN),command line)
 
 .PHONY: all $(LEVEL_GOALS) $(TOP_GOALS)
-all:
+all: revb
+
+.PHONY: reva revb
+reva:
 	$(foreach name,$(LEVELS),$(MAKE) DESIGN=$(name) level &&) true
+
+# Revision B is an ECO on revision A's databases, lane first.
+revb: reva
+	$(foreach name,$(LEVELS),$(MAKE) DESIGN=$(name) REVISION=b level &&) true
 
 # Without DESIGN, a stage's goal is the lane's.
 $(LEVEL_GOALS):
@@ -50,8 +57,9 @@ signoff: all
 
 # The top's M4 spacing markers must all lie where the kit's SRAM abstract
 # breaks the rule by itself, in every draw of windows at both levels. The
-# lane's check also reads the deck's own window reports, because sign-off
-# drops every marker on a black box's pins before it lists them.
+# checks also read the deck's own window reports, because sign-off drops
+# every marker on a black box's pins before it lists them, and the lane's
+# check looks at both SRAMs of its GDS whole, which a draw may not reach.
 SRAM_LEF = $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef
 DRC_SEEDS ?= 2 3
 TOP_DRC_MARKERS ?= build/signoff/pfx_top/drc/violations.txt \
@@ -66,7 +74,7 @@ check-sram-abstract: check-sram-abstract-lane $(TOP_DRC_MARKERS)
 	$(sram_abstract_top) --markers $(TOP_DRC_MARKERS)
 
 check-sram-abstract-lane: $(LANE_DRC_MARKERS)
-	$(sram_abstract) --markers $(LANE_DRC_MARKERS)
+	$(sram_abstract) --lane-gds build/pfx_lane/final.gds --markers $(LANE_DRC_MARKERS)
 
 # A missing draw is run here. Each takes the whole deck again, about 10
 # minutes for the lane and 40 for the top, so DRC_SEEDS= skips them.
@@ -88,12 +96,17 @@ check-sram-abstract-lane-fails:
 	  grep -q "does not say that the deck ran" <<< "$$out"
 	out=$$($(sram_abstract) --markers tests/cases/no_such_run/drc/violations.txt); test $$? -eq 1 && \
 	  grep -q "no report.json beside" <<< "$$out"
+	out=$$($(sram_abstract) --lane-gds tests/cases/drc_lane_gds/pfx_lane.gds); test $$? -eq 1 && \
+	  grep -q "as drawn at (16.590, 0.200) lies outside" <<< "$$out"
 	@echo "the lane's SRAM abstract check fails on tests/cases/drc_lane_* as it must"
 
 else
 
 include tools/tools.mk
 include flow/$(DESIGN).mk
+ifeq ($(REVISION),b)
+include eco/revb.mk
+endif
 include flow/stages.mk
 
 .PHONY: all level synth floorplan place cts route final views equivalence utilization

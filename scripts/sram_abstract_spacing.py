@@ -10,6 +10,7 @@ import sys
 
 SPACING_UM = 0.040
 GRID_UM = 0.0005
+M4_GDS_LAYER = 40
 
 
 def read_abstract(path, macro):
@@ -140,23 +141,60 @@ def check_draw(markers_path, rule, zones, layouts):
     return problems, f"{read} windows, {len(listed)} {rule} markers listed, {len(raw)} drawn by the deck"
 
 
+# Every M4 gap under the rule at the SRAMs of the lane's own GDS, with and
+# without the abstract, since a draw of windows may miss both SRAM pin edges.
+def check_gds(path, srams, sram_size, shapes, zones):
+    import klayout.db as db
+
+    layout = db.Layout()
+    layout.read(path)
+    top = layout.cell("pfx_lane")
+    levels = [index for index in layout.layer_indexes() if layout.get_info(index).layer == M4_GDS_LAYER]
+    if top is None or not levels:
+        return [f"{path} has no pfx_lane cell with M4 shapes"], ""
+    metal = db.Region()
+    for index in levels:
+        metal.insert(top.begin_shapes_rec(index))
+    abstract, footprints = db.Region(), db.Region()
+    for _, origin, orient in srams:
+        footprints.insert(db.DBox(*transform((0, 0, *sram_size), orient, *sram_size, origin))
+                          .enlarged(SPACING_UM, SPACING_UM).to_itype(layout.dbu))
+        for _, box in shapes:
+            abstract.insert(db.DBox(*transform(box, orient, *sram_size, origin)).to_itype(layout.dbu))
+
+    problems, counts = [], []
+    for label, region in (("as drawn", metal), ("with the abstract", metal + abstract)):
+        near = region.merged().space_check(round(SPACING_UM / layout.dbu), False, db.Metrics.Projection)
+        gaps = [pair.bbox().to_dtype(layout.dbu) for pair in near.each()
+                if pair.first.dx() == 0 and pair.second.dx() == 0 and footprints.interacting(db.Region(pair.bbox())).count()]
+        for gap in gaps:
+            if not any(inside((gap.left, gap.bottom, gap.right, gap.top), zone) for zone in zones):
+                problems.append(f"M4 gap under {SPACING_UM * 1000:.0f} nm in {path} {label} at "
+                                f"({gap.left:.3f}, {gap.bottom:.3f}) lies outside the SRAM abstract's own gaps")
+        counts.append(f"{len(gaps)} {label}")
+    return problems, f"M4 gaps under {SPACING_UM * 1000:.0f} nm at the SRAMs, {' and '.join(counts)}"
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--sram-lef", required=True)
     parser.add_argument("--lane-def", required=True)
     parser.add_argument("--lane-lef", help="with --top-def, for markers in the top's coordinates")
     parser.add_argument("--top-def")
-    parser.add_argument("--markers", required=True, nargs="+", help="violations.txt of each draw, in its run folder")
+    parser.add_argument("--lane-gds", help="the lane's own GDS, checked at every SRAM as well as in the draws")
+    parser.add_argument("--markers", default=[], nargs="+", help="violations.txt of each draw, in its run folder")
     parser.add_argument("--rule", default="M4.S.2")
     args = parser.parse_args()
     if bool(args.top_def) != bool(args.lane_lef):
         parser.error("--top-def and --lane-lef go together")
+    if args.top_def and args.lane_gds or not (args.markers or args.lane_gds):
+        parser.error("give --markers, or --lane-gds without --top-def")
 
     sram_width, sram_height, shapes = read_abstract(args.sram_lef, "fakeram_256x64")
     own = abstract_zones(shapes)
     srams = placements(args.lane_def, "fakeram_256x64")
     zones = [transform(zone, orient, sram_width, sram_height, origin) for _, origin, orient in srams for zone in own]
-    layouts = [args.lane_def]
+    layouts = [args.lane_def] + [args.lane_gds] * bool(args.lane_gds)
     lanes = [("lane", (0.0, 0.0), "N")]
     if args.top_def:
         lane_text = open(args.lane_lef).read()
@@ -170,13 +208,15 @@ def main():
           f"{len(lanes)} lane{'s' * (len(lanes) > 1)} of 2 SRAMs")
 
     failed = 0
-    for markers_path in args.markers:
-        problems, figures = check_draw(markers_path, args.rule, zones, layouts)
-        print(f"{markers_path}: {'FAIL' if problems else 'PASS'}{', ' + figures if figures else ''}")
+    inputs = [(args.lane_gds, lambda: check_gds(args.lane_gds, srams, (sram_width, sram_height), shapes, zones))] * bool(args.lane_gds)
+    inputs += [(path, lambda path=path: check_draw(path, args.rule, zones, layouts)) for path in args.markers]
+    for name, check in inputs:
+        problems, figures = check()
+        print(f"{name}: {'FAIL' if problems else 'PASS'}{', ' + figures if figures else ''}")
         for problem in problems:
             print(f"  {problem}")
         failed += bool(problems)
-    print(f"sram abstract spacing: {'FAIL' if failed else 'PASS'}, {len(args.markers) - failed} of {len(args.markers)} draws hold")
+    print(f"sram abstract spacing: {'FAIL' if failed else 'PASS'}, {len(inputs) - failed} of {len(inputs)} inputs hold")
     return 1 if failed else 0
 
 
