@@ -536,9 +536,11 @@ We assume that the die sits on a silicon interposer and carries micro-bumps over
 
 Each pad is joined through V9 to every M9 strap of its own net that lies wholly under it, along the strap's chord under the pad. A pad that reaches over the block's edge is joined to the straps it covers. The array is anchored at the south-west corner, so revision B, whose north edge moves 7.02 um south, keeps the same bumps and loses only part of the northern row's reach. The pads, the V9 arrays and all above them are taken as ideal, and their drop belongs to the chip.
 
-A flip-chip array of C4 bumps or copper pillars (130 to 150 um) would put two to five pads of each rail over the block. ASAP7 has no thick metal above M9 to spread their current, so the drop would depend on where the chip's bumps fall. Micro-bumps feed the mesh every 45 um wherever the block is placed.
+A flip-chip array of C4 bumps or copper pillars (130 to 150 um) would put two to five pads of each rail over the block. ASAP7 has no thick metal above M9 to spread their current, so the drop would depend on where the chip's bumps fall (1.8% at 130 um and 3.8% at 150 um in trials). Micro-bumps feed the mesh every 45 um wherever the block is placed, and six other alignments of the array read 0.34 to 0.46%.
 
 ``scripts/top_bumps.py`` lays the array over the routed DEF and writes the source points of the sign-off drop check, 16 across each pad on every strap under it, to ``signoff/pfx_top.power.toml``. Its settings are ``TOP_BUMP_PITCH``, ``TOP_BUMP_SIZE`` and ``TOP_BUMP_POINTS`` in ``flow/pfx_top.mk``. Revision B runs it on its own DEF into a file of its own.
+
+With the array above, the top drops 0.40% on VDD and 0.39% on VSS against its 2% (``signoff run signoff/pfx_top.toml --only ir`` at commit ee60004). runs/top_supply.rst holds that run and the trials.
 
 Budgets
 -------
