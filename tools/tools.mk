@@ -50,6 +50,35 @@ equiv_run = rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in && \
   echo "$$equiv_job" > $(EQUIV_DIR)/job.yaml && \
   cd $(EQUIV_DIR) && $(EQUIV_TOOL) --config job.yaml > $(realpath $(LOG_DIR))/equiv.log 2>&1
 
+# A routed netlist against the RTL, in functional mode: scan_en held low, and
+# the scan outputs, which the RTL ties low, taken off both sides. Taps and
+# fill, which have no function, are left out of the netlist's copy.
+define equiv_final_job
+input_paths:
+  - ['in/ref.v', 'in/ref.v.boxes']
+  - ['in/final.v', 'in/ref.v.boxes']
+verilog_design1_top: '$(DESIGN)'
+verilog_design2_top: '$(DESIGN)'
+liberty_files: [$(subst $(space),$(comma) ,$(strip $(foreach lib,$(SYNTH_LIBS) $(MACRO_LIBS),$(realpath $(lib)))))]
+mode: replace
+golden_x: free
+coarse_cells: true
+clock: [$(subst $(space),$(comma) ,$(foreach c,$(EQUIV_CLOCKS),'$(c)'))]
+$(if $(word 2,$(EQUIV_CLOCKS)),control_rule: off)
+constants: {$(SCAN_ENABLE): 0}
+budget_wall_s: 1800
+threads: $(THREADS)
+report_json: 'report.json'
+endef
+export equiv_final_job
+
+equiv_final_run = rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in && \
+  $(SYNTH_REF_CMD) --remove-port $(SCAN_OUT) -o $(EQUIV_DIR)/in/ref.v --findings $(EQUIV_DIR)/in/findings.txt \
+    $(RTL_FILES) > $(LOG_DIR)/equiv_ref.log 2>&1 && \
+  python3 scripts/equivalence_netlist.py $(EQUIV_NETLIST) $(EQUIV_DIR)/in/final.v --wire-ports $(SCAN_OUT) && \
+  echo "$$equiv_final_job" > $(EQUIV_DIR)/job.yaml && \
+  cd $(EQUIV_DIR) && $(EQUIV_TOOL) --config job.yaml > $(realpath $(LOG_DIR))/equiv.log 2>&1
+
 comma := ,
 space := $(empty) $(empty)
 
