@@ -46,14 +46,65 @@ $(TOP_GOALS):
 ci:
 	scripts/ci.sh
 
-# Sign-off of both levels from the committed files: every level to GDS,
-# the sign-off command at each level, then the project's own checks.
-SIGNOFF_JOBS ?= 8
-.PHONY: signoff
+# Sign-off of both revisions from the committed files: every level of each
+# to GDS, the supply sources from the routed tops, the sign-off command at
+# each level (the two lanes side by side, then the two tops), and the
+# project's own checks. Every part runs even after a failure, and the goal
+# fails if any part did.
+SIGNOFF_JOBS ?= 7
+SIGNOFF_LANES = pfx_lane pfx_lane_revb
+SIGNOFF_TOPS = pfx_top pfx_top_revb
+SIGNOFF_RUNS = $(addprefix signoff-,$(SIGNOFF_LANES) $(SIGNOFF_TOPS))
+.PHONY: signoff signoff-checks $(SIGNOFF_RUNS)
 signoff: all
-	signoff run signoff/pfx_lane.toml -j $(SIGNOFF_JOBS)
-	signoff run signoff/pfx_top.toml -j $(SIGNOFF_JOBS)
-	$(MAKE) checks-rtl checks-lane checks-top check-sram-abstract check-sram-abstract-fails
+	status=0; \
+	$(MAKE) power-sources || status=1; \
+	$(MAKE) -k -j 2 $(addprefix signoff-,$(SIGNOFF_LANES)) || status=1; \
+	$(MAKE) -k -j 2 $(addprefix signoff-,$(SIGNOFF_TOPS)) || status=1; \
+	$(MAKE) -k signoff-checks || status=1; \
+	exit $$status
+
+$(SIGNOFF_RUNS): signoff-%:
+	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) > build/signoff_$*.log 2>&1; status=$$?; \
+	  tail -n 3 build/signoff_$*.log; exit $$status
+
+signoff-checks: checks-rtl checks-lane checks-top checks-revb check-pins check-pins-fails \
+  check-sram-abstract check-sram-abstract-fails
+
+# SUPPLY SOURCES
+# The chip's micro-bumps over each routed top, written into the committed
+# sign-off files that the tops' configurations include.
+TOP_BUMPS = python3 scripts/top_bumps.py $(1) $(shell sed -n 's/^TOP_BUMP_PITCH = /--pitch /p; \
+  s/^TOP_BUMP_SIZE = /--size /p; s/^TOP_BUMP_POINTS = /--points /p' flow/pfx_top.mk) --toml $(2)
+.PHONY: power-sources
+power-sources:
+	$(call TOP_BUMPS,build/pfx_top/final.def,signoff/pfx_top.power.toml)
+	$(call TOP_BUMPS,build/pfx_top_revb/final.def,signoff/pfx_top_revb.power.toml)
+
+# REVISION B CHECKS
+# The top's signal pins stand exactly where revision A has them, and the
+# lane's moved with their edge alone, by the ECO's cut.
+ECO_LANE_CUT = $(shell sed -n 's/^ECO_LANE_CUT = //p' eco/revb.mk)
+.PHONY: check-pins check-pins-fails checks-revb
+check-pins:
+	python3 scripts/compare_pins.py --start build/pfx_top/final.def --revised build/pfx_top_revb/final.def
+	python3 scripts/compare_pins.py --start build/pfx_lane/final.def --revised build/pfx_lane_revb/final.def \
+	  --shift-y -$(ECO_LANE_CUT)
+
+check-pins-fails:
+	! python3 scripts/compare_pins.py --start tests/cases/pins/start.def --revised tests/cases/pins/moved.def
+	@echo "the pin comparison fails on tests/cases/pins/moved.def as it must"
+
+# The netlist checks of revision A on revision B's layouts. The four-state
+# reset check reads the synthesized netlists, which both revisions share.
+checks-revb:
+	$(MAKE) check-slvt check-slvt-lane check-scan-lane check-scan-top check-flat-timing CHECKS_DIR=build/checks_revb \
+	  CHECKS_SLVT_TOP=build/pfx_top_revb/final.def CHECKS_SLVT_LANE=build/pfx_lane_revb/final.def \
+	  CHECKS_SCAN_LANE=build/pfx_lane_revb/6_final.v CHECKS_SCAN_TOP=build/pfx_top_revb/6_final.v \
+	  CHECKS_FLAT_TOP_NETLIST=build/pfx_top_revb/6_final.v CHECKS_FLAT_TOP_SPEF=build/pfx_top_revb/6_final.spef \
+	  CHECKS_FLAT_LANE_NETLIST=build/pfx_lane_revb/6_final.v CHECKS_FLAT_LANE_SPEF=build/pfx_lane_revb/6_final.spef
+	$(MAKE) DESIGN=pfx_lane REVISION=b check-floorplan
+	$(MAKE) DESIGN=pfx_top REVISION=b top-check
 
 # The top's M4 spacing markers must all lie where the kit's SRAM abstract
 # breaks the rule by itself, in every draw of windows at both levels. The
@@ -132,7 +183,8 @@ ci-place: $(RESULTS_DIR)/3_place.checked check-floorplan check-floorplan-fails
 
 check-floorplan: $(RESULTS_DIR)/3_place.odb
 	python3 scripts/check_floorplan.py --def $(RESULTS_DIR)/3_1_gplace.def --placed $(RESULTS_DIR)/3_place.def \
-	  --lef $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) --settings flow/$(DESIGN).mk --reports $(REPORTS_DIR)
+	  --lef $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) --settings flow/$(DESIGN).mk --reports $(REPORTS_DIR) \
+	  $(if $(REVISION_SUFFIX),--utilization $(ECO_UTILIZATION) --cells-of $(UTILIZATION_CELLS_OF))
 
 # The check must fail on a broken floorplan, and for the planted faults.
 check-floorplan-fails:
@@ -153,7 +205,7 @@ pnr-script:
 ifeq ($(DESIGN),pfx_top)
 .PHONY: $(TOP_GOALS)
 top-check: $(RESULTS_DIR)/3_place.odb
-	python3 scripts/top_check_floorplan.py --def $(RESULTS_DIR)/3_place.def --lef $(MACRO_LEFS) --placed \
+	python3 scripts/top_check_floorplan.py --def $(RESULTS_DIR)/3_place.def --lef $(MACRO_LEFS) --placed $(if $(REVISION_SUFFIX),--revision-b) \
 	  --settings flow/pfx_top.mk --report $(REPORTS_DIR)/floorplan_check.rpt
 
 # Bump pads on the M9 mesh, as sign-off's [power] sources and as source

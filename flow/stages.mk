@@ -1,12 +1,12 @@
 # Stages of one level's layout; the level is DESIGN, its settings flow/$(DESIGN).mk
 
-RESULTS_DIR = build/$(DESIGN)
+RESULTS_DIR = build/$(DESIGN)$(REVISION_SUFFIX)
 REPORTS_DIR = $(RESULTS_DIR)/reports
 LOG_DIR = $(RESULTS_DIR)/logs
 FLOW_DIR = flow
 
-SYNTH_NETLIST = $(RESULTS_DIR)/synth.v
-SYNTH_STAGES = $(RESULTS_DIR)/synth_stages
+SYNTH_NETLIST = build/$(DESIGN)/synth.v
+SYNTH_STAGES = build/$(DESIGN)/synth_stages
 SYNTH_REPORTS = $(REPORTS_DIR)
 SYNTH_LIBS = $(SLOW_LIBS)
 PNR_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DFFASRHQN* DHL* DLL* SDFL* \
@@ -71,6 +71,8 @@ VIEW_SETTINGS = $(LEVEL_SETTINGS) CORNERS TECH_LEF SC_LEFS MACRO_LEFS SLOW_LIBS 
 FORCE:
 
 # SYNTHESIS
+# Revision B keeps revision A's netlist, so only revision A synthesizes.
+ifeq ($(REVISION_SUFFIX),)
 $(RESULTS_DIR)/synth.inputs: FORCE
 	$(call stage_inputs,synth,SYNTH_LIBS MACRO_LIBS SYNTH_DONT_USE_CELLS RTL_FILES,$(RTL_FILES) $(SDC_FILE) tools/synth.tcl \
 	  $(MACRO_LIBS))
@@ -80,15 +82,18 @@ $(SYNTH_NETLIST): $(RESULTS_DIR)/synth.inputs
 	@echo "synthesis of $(DESIGN)"
 	@rm -rf $(SYNTH_STAGES)
 	DONT_USE_CELLS="$(SYNTH_DONT_USE)" $(SYNTH_CMD) > $(LOG_DIR)/1_synth.log 2>&1
+endif
 
 # FLOORPLAN
 FLOORPLAN_SETTINGS = $(VIEW_SETTINGS) PLACE_SITE TAP_CELL TAP_DISTANCE MACRO_HALO_X MACRO_HALO_Y \
   CORE_UTILIZATION CORE_ASPECT CORE_MIN_HEIGHT CORE_MARGIN PIN_LAYER PIN_CORNER_KEEPOUT SCAN_ENABLE
-$(RESULTS_DIR)/2_floorplan.inputs: FORCE $(SYNTH_NETLIST)
-	$(call stage_inputs,2_floorplan,$(FLOORPLAN_SETTINGS),$(SYNTH_NETLIST) $(COMMON_TCL) \
+FLOORPLAN_FROM ?= $(SYNTH_NETLIST)
+$(RESULTS_DIR)/2_floorplan.inputs: FORCE $(FLOORPLAN_FROM)
+	$(call stage_inputs,2_floorplan,$(FLOORPLAN_SETTINGS),$(FLOORPLAN_FROM) $(COMMON_TCL) \
 	  $(FLOW_DIR)/$(FLOORPLAN_TCL) $(MACRO_PLACE_TCL) $(PDN_TCL) $(PIN_PLACE_TCL) $(TRACKS_TCL))
 
 $(RESULTS_DIR)/2_floorplan.odb: $(RESULTS_DIR)/2_floorplan.inputs
+	@mkdir -p $(LOG_DIR) $(REPORTS_DIR)
 	@echo "floorplan of $(DESIGN)"
 	$(call pnr_run,2_floorplan,$(FLOORPLAN_TCL))
 
@@ -156,12 +161,23 @@ $(RESULTS_DIR)/views.done: $(RESULTS_DIR)/views.inputs
 	@touch $@
 
 # EQUIVALENCE
+ifeq ($(REVISION_SUFFIX),)
 $(RESULTS_DIR)/equivalence.ok: $(SYNTH_NETLIST) $(RESULTS_DIR)/synth.inputs
 	@echo "equivalence of $(DESIGN)"
 	@rm -f $@
 	$(equiv_run)
 	@grep Verdict $(LOG_DIR)/equiv.log
 	@touch $@
+else
+# Revision B's routed netlist against the RTL.
+EQUIV_NETLIST = $(RESULTS_DIR)/5_route.v
+$(RESULTS_DIR)/equivalence.ok: $(RESULTS_DIR)/5_route.odb
+	@echo "equivalence of $(DESIGN), routed"
+	@rm -f $@
+	$(equiv_final_run)
+	@grep Verdict $(LOG_DIR)/equiv.log
+	@touch $@
+endif
 
 # CHECKS OF THE PLACED LEVEL
 # A constraint that matches nothing only warns in the timer, so its log is
@@ -176,7 +192,7 @@ $(RESULTS_DIR)/3_place.checked: $(RESULTS_DIR)/3_place.odb $(FLOW_DIR)/check_pla
 # Measured at global placement, where the target holds, and recorded routed.
 $(REPORTS_DIR)/utilization.rpt: $(RESULTS_DIR)/6_final.odb scripts/utilization.py
 	{ echo "# global placement"; python3 scripts/utilization.py --def $(RESULTS_DIR)/3_1_gplace.def \
-	    --lef $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS); \
+	    --lef $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) $(if $(UTILIZATION_CELLS_OF),--cells-of $(UTILIZATION_CELLS_OF)); \
 	  echo "# routed"; python3 scripts/utilization.py --def $(RESULTS_DIR)/6_final.def \
 	    --lef $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) --max-slvt-pct 28; } > $@.new
 	mv $@.new $@

@@ -52,9 +52,9 @@ def check_layers(check, settings, design):
         check.expect(not high, f"net {net} has wires on {', '.join(sorted(high))}")
 
 
-def check_utilization(check, settings, design, macros, reports):
-    result = figures(design, macros)
-    target = float(settings["CORE_UTILIZATION"])
+def check_utilization(check, settings, design, macros, reports, target=None, start=None):
+    result = figures(design, macros, start)
+    target = float(settings["CORE_UTILIZATION"]) if target is None else target
     utilization = result["utilization_pct"]
     print(f"utilization at global placement {utilization:.2f}% (target {target:.0f}% +-1)")
     check.expect(abs(utilization - target) <= 1.0,
@@ -204,6 +204,8 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--settings", required=True)
     parser.add_argument("--reports")
+    parser.add_argument("--utilization", type=float, help="target in place of CORE_UTILIZATION")
+    parser.add_argument("--cells-of", help="count the standard cells of this DEF, as utilization.py does")
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
@@ -213,7 +215,8 @@ def main():
         global_placement = read_def(args.def_file)
         placed = read_def(args.placed)
         check_layers(check, settings, placed)
-        check_utilization(check, settings, global_placement, macros, args.reports)
+        start = read_def(args.cells_of) if args.cells_of else None
+        check_utilization(check, settings, global_placement, macros, args.reports, args.utilization, start)
         check_macros(check, settings, placed, macros)
         check_pins(check, settings, placed)
         check_scan(check, settings, placed)

@@ -90,10 +90,12 @@ def main():
     parser.add_argument("--settings", default="flow/pfx_top.mk")
     parser.add_argument("--placed", action="store_true", help="also check the placement")
     parser.add_argument("--report", help="write the figures here")
+    parser.add_argument("--revision-b", action="store_true",
+                        help="the DEF is revision B's, so no further cut is to come")
     args = parser.parse_args()
 
     values = settings(args.settings)
-    cut = float(values["TOP_REVB_LANE_CUT"])
+    cut = 0.0 if args.revision_b else float(values["TOP_REVB_LANE_CUT"])
     halo = float(values["MACRO_HALO_X"])
     lanes = values["TOP_LANES"].split()
     lane_width, lane_height = lef_size(args.lef, "pfx_lane")

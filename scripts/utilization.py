@@ -15,7 +15,7 @@ def is_fill(master):
     return master.kind.startswith("CORE SPACER") or re.match(r"(FILLER|DECAP)", master.name)
 
 
-def figures(design, macros):
+def figures(design, macros, start=None):
     units = design.units
     rows = design.rows
     site = macros[rows[0].site]
@@ -35,6 +35,8 @@ def figures(design, macros):
             continue
         if is_fill(master):
             continue
+        if start is not None and not master.kind.startswith("CORE WELLTAP"):
+            continue
         cell_area += area
         if master.kind.startswith("CORE WELLTAP"):
             continue
@@ -42,6 +44,13 @@ def figures(design, macros):
         vt = re.search(r"_ASAP7_75t_(\w+)$", master.name)
         key = vt.group(1) if vt else "other"
         by_vt[key] = by_vt.get(key, 0) + 1
+    if start is not None:
+        for component in start.components.values():
+            master = macros[component.master]
+            if master.kind.startswith(("BLOCK", "CORE WELLTAP")) or is_fill(master):
+                continue
+            cell_area += master.width * master.height
+            cells += 1
     return {
         "core_um2": core_area,
         "core_box_um": tuple(v / units for v in core),
@@ -59,8 +68,15 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--max-slvt-pct", type=float)
+    parser.add_argument("--cells-of", help="take the standard cells, taps aside, from this DEF "
+                        "(an earlier placement on another outline)")
     args = parser.parse_args()
-    result = figures(read_def(args.def_file), read_lef(args.lef))
+    start = None
+    if args.cells_of:
+        start = read_def(args.cells_of)
+        if not start.components:
+            sys.exit(f"{args.cells_of}: no components")
+    result = figures(read_def(args.def_file), read_lef(args.lef), start)
     for key, value in result.items():
         if isinstance(value, float):
             value = f"{value:.2f}"

@@ -17,7 +17,7 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 \
   -pitch $::env(TOP_M5_STRAP_PITCH) -offset 0.3
 add_pdn_stripe -grid top -layer M8 -width $mesh_width \
-  -spacing [expr {$m8_pitch / 2 - $mesh_width}] -pitch $m8_pitch -offset [expr {$m8_pitch / 4}]
+  -spacing [expr {$m8_pitch / 2 - $mesh_width}] -pitch $m8_pitch -offset $::env(TOP_M8_OFFSET)
 add_pdn_stripe -grid top -layer M9 -width $mesh_width \
   -spacing [expr {$m9_pitch / 2 - $mesh_width}] -pitch $m9_pitch -offset [expr {$m9_pitch / 4}]
 
