@@ -44,6 +44,9 @@ endif
 UTILIZATION_CELLS_OF = build/$(DESIGN)/3_1_gplace.def
 ECO_UTILIZATION = 56
 
-ECO_SETTINGS = ECO_START_DB ECO_START_DEF ECO_LANE_CUT
+# The netlist is frozen: repairs may size, buffer and swap thresholds only.
+ECO_KEEP_LOGIC = 1
+
+ECO_SETTINGS = ECO_START_DB ECO_START_DEF ECO_LANE_CUT ECO_KEEP_LOGIC
 LEVEL_SETTINGS += $(ECO_SETTINGS)
-export ECO_START_DB ECO_START_DEF ECO_LANE_CUT
+export ECO_START_DB ECO_START_DEF ECO_LANE_CUT ECO_KEEP_LOGIC
