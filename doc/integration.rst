@@ -3,6 +3,41 @@ PFX integration notes
 
 PFX is a hard block, about 3:1 wide, with the hit input on the west edge, the feature output on the east edge and the register port, clocks, resets and scan on the south edge. Nothing connects on the north edge, which revision B moves south. The outlines of both revisions are in the PFX design specification, section Floorplan, and port names, widths and timing rules in the PFX interface note.
 
+Hand-off files
+--------------
+
+Both revisions are delivered with the same ports, netlist and pin order. Revision A is the full outline, 559.764 by 175.500 um. Revision B is 7.02 um lower, 559.764 by 168.480 um, with every west, east and south pin at exactly its revision A place, so a chip can take either outline without changing its wiring to the block. ``make`` builds both, and each level's files stand in its build folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - revision A
+     - revision B
+   * - layout (GDS, lanes and cells merged, SRAM cells empty)
+     - ``build/pfx_top/pfx_top.gds``
+     - ``build/pfx_top_revb/pfx_top.gds``
+   * - abstract (LEF)
+     - ``build/pfx_top/pfx_top.lef``
+     - ``build/pfx_top_revb/pfx_top.lef``
+   * - timing views (Liberty, SS, TT and FF)
+     - ``build/pfx_top/pfx_top_{slow,typical,fast}.lib``
+     - ``build/pfx_top_revb/pfx_top_{slow,typical,fast}.lib``
+   * - pin definition (DEF, outline and pins)
+     - ``build/pfx_top/pfx_top.pins.def``
+     - ``build/pfx_top_revb/pfx_top.pins.def``
+   * - netlist (Verilog, lanes as instances)
+     - ``build/pfx_top/pfx_top.v``
+     - ``build/pfx_top_revb/pfx_top.v``
+   * - parasitics (SPEF)
+     - ``build/pfx_top/pfx_top.spef``
+     - ``build/pfx_top_revb/pfx_top.spef``
+   * - constraints (SDC, modes func and shift)
+     - ``build/pfx_top/pfx_top.sdc``
+     - ``build/pfx_top_revb/pfx_top.sdc``
+
+A flat netlist or flat timing also needs the lane's files of the same revision, ``build/pfx_lane/`` or ``build/pfx_lane_revb/``, which hold the same set for ``pfx_lane``. The block's GDS already contains the lanes' layout. The SRAM cell ``fakeram_256x64`` is empty in both, since the kit has only its abstract, and the chip merges the memory's own layout into it. The PFX revision note lists what changed between the revisions and the figures of each.
+
 Clocks
 ------
 

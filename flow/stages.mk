@@ -144,7 +144,8 @@ $(RESULTS_DIR)/6_final.odb: $(RESULTS_DIR)/6_final.inputs
 # every arc of the view.
 VIEW_CORNERS = slow typical fast
 VIEW_FILES = $(RESULTS_DIR)/$(DESIGN).lef $(foreach c,$(VIEW_CORNERS),$(RESULTS_DIR)/$(DESIGN)_$(c).lib) \
-  $(RESULTS_DIR)/$(DESIGN).v $(RESULTS_DIR)/$(DESIGN).spef
+  $(RESULTS_DIR)/$(DESIGN).v $(RESULTS_DIR)/$(DESIGN).spef $(RESULTS_DIR)/$(DESIGN).gds $(RESULTS_DIR)/$(DESIGN).sdc \
+  $(RESULTS_DIR)/$(DESIGN).pins.def
 
 $(RESULTS_DIR)/views.sdc: $(SDC_FILE)
 	grep -v set_driving_cell $< > $@
@@ -158,6 +159,9 @@ $(RESULTS_DIR)/views.done: $(RESULTS_DIR)/views.inputs
 	$(foreach c,$(VIEW_CORNERS),CORNERS=$(c) $(call pnr_run,views_$(c),$(VIEWS_TCL)) && ) true
 	cp $(RESULTS_DIR)/6_final.v $(RESULTS_DIR)/$(DESIGN).v
 	cp $(RESULTS_DIR)/6_final.spef $(RESULTS_DIR)/$(DESIGN).spef
+	cp $(RESULTS_DIR)/6_final.gds $(RESULTS_DIR)/$(DESIGN).gds
+	cp $(SDC_FILE) $(RESULTS_DIR)/$(DESIGN).sdc
+	python3 scripts/pin_def.py $(RESULTS_DIR)/6_final.def $(RESULTS_DIR)/$(DESIGN).pins.def
 	@touch $@
 
 # EQUIVALENCE
