@@ -84,5 +84,10 @@ The testbench's runs are ``workload``, ``mixed``, ``ignore_ready``, ``directed``
      - high
      - Fixed. The lane buffer holds four beats, and ``hit_lane_ready`` is high only while the lane's credits cover the beats the source may already have launched.
      - ``mixed`` run (the ``hit_tready`` check under an obeying source)
+   * - M1
+     - A mutant decoder that took one cycle more for every beat after the first of a slot passed every run, because no port rule bounded the decoder's rate.
+     - medium
+     - The decoder section states the cycles that each beat takes. The testbench predicts ``hit_lane_ready`` in every cycle from the credit loop at that rate, for each lane whose state it knows, with the lane's column left open.
+     - every run (``hit_lane_ready`` against the credit timing), ``directed`` run (beats of 0 to 40 positions with carries, order errors and a slot that fills in mid-beat, one document at a time on each lane)
 
 The ``random_start`` run applies both resets together from a random state. The ``registers`` run covers the register map and the reset values.

@@ -46,7 +46,7 @@ The hit bus goes straight into the buffer entries, while ``in_valid`` also drive
 Decoder
 ~~~~~~~
 
-The decoder loads a beat into its beat register (clock-gated) and checks its key ``{slot, field, chunk}`` against the last good key of the document. An order error takes one cycle and only counts. A good beat gives one word per cycle, filled with the lowest set bits not yet taken, as positions ``{field, chunk*256 + bit}``. A word that carries positions from the previous beat takes only the one or two it lacks. The next beat of the same slot is loaded in the last cycle of the one before, and a slot change costs one idle cycle. The three bit indices are registered and packed into the word one cycle later, so the bit search has its cycle to itself.
+The decoder loads a beat into its beat register (clock-gated) and checks its key ``{slot, field, chunk}`` against the last good key of the document. An order error takes one cycle and only counts. A good beat gives one word per cycle, filled with the lowest set bits not yet taken, as positions ``{field, chunk*256 + bit}``. A word that carries positions from the previous beat takes only the one or two it lacks. The next beat of the same slot is loaded in the last cycle of the one before, and a slot change costs one idle cycle. A good beat with ``p`` positions kept, ``c`` of its slot's positions carried in, therefore holds the decoder for ``max(1, ceil((c + p) / 3))`` cycles, and one more when its slot fills before the beat's bits run out, and the next beat is taken in the last of these cycles if it is a good beat of the same slot, or one cycle later otherwise. The three bit indices are registered and packed into the word one cycle later, so the bit search has its cycle to itself.
 
 Positions are packed three to a 64-bit word at address ``slot*32 + word``.
 
