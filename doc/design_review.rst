@@ -94,5 +94,10 @@ The testbench's runs are ``workload``, ``mixed``, ``ignore_ready``, ``directed``
      - medium
      - A document of one short list is followed at once by a document of one other slot, so that a read of an empty list crosses the switch into the next document.
      - ``directed`` run (twelve such pairs on every lane)
+   * - M3
+     - A mutant heap that refilled a list's next position only in the cycles in which the winner pops its third position straight into the head passed every run, because two lists seldom lack their next position in one cycle.
+     - medium
+     - Pairs of documents in which every list of the first holds two words, so that lists run short together, and two to eight lists of the second take turns in runs of one to three positions.
+     - ``merge`` run (forty pairs on every lane)
 
 The ``random_start`` run applies both resets together from a random state. The ``registers`` run covers the register map and the reset values.
