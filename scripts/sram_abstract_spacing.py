@@ -4,6 +4,7 @@ import argparse
 import glob
 import hashlib
 import json
+import math
 import os
 import re
 import sys
@@ -11,6 +12,8 @@ import sys
 SPACING_UM = 0.040
 GRID_UM = 0.0005
 M4_GDS_LAYER = 40
+VIA_GDS_LAYERS = (21, 25, 35, 45, 55, 65, 75, 85, 95)
+WINDOW_UM, MARGIN_UM = 10, 0.6
 
 
 def read_abstract(path, macro):
@@ -68,6 +71,17 @@ def placements(def_path, master):
     return found
 
 
+def die_area(def_path):
+    text = open(def_path).read()
+    units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    corners = re.search(r"DIEAREA\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", text).groups()
+    return tuple(int(value) / units for value in corners)
+
+
+def bounds(boxes):
+    return (min(box[0] for box in boxes), min(box[1] for box in boxes), max(box[2] for box in boxes), max(box[3] for box in boxes))
+
+
 def inside(marker, zone):
     x1, y1, x2, y2 = marker
     return (zone[0] - GRID_UM <= min(x1, x2) and max(x1, x2) <= zone[2] + GRID_UM and
@@ -90,7 +104,48 @@ def deck_markers(folder, rule):
     return markers, unread
 
 
-def check_draw(markers_path, rule, zones, layouts):
+# Which squares of the die a draw read, and how many of them meet an SRAM's
+# gaps. Each window's GDS holds every shape near its square; the vias alone
+# stay within the cut margin, so their extent gives the square back.
+def read_squares(folder, outline, edges):
+    import klayout.db as db
+
+    options, layers = db.LoadLayoutOptions(), db.LayerMap()
+    for index, layer in enumerate(VIA_GDS_LAYERS):
+        layers.map(db.LayerInfo(layer, 0), index)
+    options.layer_map, options.create_other_layers = layers, False
+    left, bottom, right, top = outline
+    columns, rows = math.ceil((right - left) / WINDOW_UM), math.ceil((top - bottom) / WINDOW_UM)
+    width, height = (right - left) / columns, (top - bottom) / rows
+
+    def square(column, row):
+        return (left + column * width, bottom + row * height, left + (column + 1) * width, bottom + (row + 1) * height)
+
+    read, unplaced = set(), 0
+    for path in glob.glob(os.path.join(folder, "window*.gds")):
+        layout = db.Layout()
+        layout.read(path, options)
+        vias = db.Region()
+        for index in layout.layer_indexes():
+            vias.insert(layout.top_cell().shapes(index))
+        box = vias.bbox().to_dtype(layout.dbu)
+        column = min(max(int((box.center().x - left) / width), 0), columns - 1)
+        row = min(max(int((box.center().y - bottom) / height), 0), rows - 1)
+        cut = db.DBox(*square(column, row)).enlarged(MARGIN_UM + 0.2, MARGIN_UM + 0.2)
+        if vias.is_empty() or not cut.contains(box.p1) or not cut.contains(box.p2):
+            unplaced += 1
+            continue
+        read.add((column, row))
+
+    def meets(place, edge):
+        return place[0] < edge[2] and edge[0] < place[2] and place[1] < edge[3] and edge[1] < place[3]
+
+    at_edges = {(column, row) for column in range(columns) for row in range(rows)
+                if any(meets(square(column, row), edge) for edge in edges)}
+    return columns * rows, len(read & at_edges), len(at_edges), unplaced
+
+
+def check_draw(markers_path, rule, zones, layouts, outline, edges):
     folder = os.path.dirname(markers_path)
     report_path = os.path.join(os.path.dirname(folder), "report.json")
     if not os.path.isfile(report_path):
@@ -138,7 +193,14 @@ def check_draw(markers_path, rule, zones, layouts):
                 problems.append(f"{rule} marker {source} at ({min(marker[0], marker[2]):.3f}, {min(marker[1], marker[3]):.3f}) "
                                 f"lies outside the SRAM abstract's own gaps")
     read = f"{windows.group(1)} of {windows.group(2)}" if windows else f"{reports} of {reports}"
-    return problems, f"{read} windows, {len(listed)} {rule} markers listed, {len(raw)} drawn by the deck"
+    total, on_edges, at_edges, unplaced = read_squares(folder, outline, edges)
+    if not glob.glob(os.path.join(folder, "window*.gds")):
+        reach = "no window GDS to place them"
+    elif unplaced or windows and total != int(windows.group(2)):
+        reach = f"{unplaced} windows not placed on the grid of {total}"
+    else:
+        reach = f"{on_edges} of the {at_edges} at the SRAM pin edges"
+    return problems, f"{read} windows ({reach}), {len(listed)} {rule} markers listed, {len(raw)} drawn by the deck"
 
 
 # Every M4 gap under the rule at the SRAMs of the lane's own GDS, with and
@@ -194,6 +256,8 @@ def main():
     own = abstract_zones(shapes)
     srams = placements(args.lane_def, "fakeram_256x64")
     zones = [transform(zone, orient, sram_width, sram_height, origin) for _, origin, orient in srams for zone in own]
+    edges = [transform(bounds(own), orient, sram_width, sram_height, origin) for _, origin, orient in srams]
+    outline = die_area(args.lane_def)
     layouts = [args.lane_def] + [args.lane_gds] * bool(args.lane_gds)
     lanes = [("lane", (0.0, 0.0), "N")]
     if args.top_def:
@@ -201,6 +265,8 @@ def main():
         lane_size = re.search(r"MACRO pfx_lane.*?SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", lane_text, re.S).groups()
         lanes = placements(args.top_def, "pfx_lane")
         zones = [transform(zone, orient, *map(float, lane_size), origin) for _, origin, orient in lanes for zone in zones]
+        edges = [transform(edge, orient, *map(float, lane_size), origin) for _, origin, orient in lanes for edge in edges]
+        outline = die_area(args.top_def)
         layouts = [args.top_def, args.lane_lef]
     if not own or len(srams) != 2 or not lanes:
         sys.exit(f"FAIL: read {len(own)} abstract gaps, {len(srams)} SRAMs, {len(lanes)} lanes")
@@ -209,7 +275,7 @@ def main():
 
     failed = 0
     inputs = [(args.lane_gds, lambda: check_gds(args.lane_gds, srams, (sram_width, sram_height), shapes, zones))] * bool(args.lane_gds)
-    inputs += [(path, lambda path=path: check_draw(path, args.rule, zones, layouts)) for path in args.markers]
+    inputs += [(path, lambda path=path: check_draw(path, args.rule, zones, layouts, outline, edges)) for path in args.markers]
     for name, check in inputs:
         problems, figures = check()
         print(f"{name}: {'FAIL' if problems else 'PASS'}{', ' + figures if figures else ''}")
