@@ -64,12 +64,17 @@ signoff: all
 	$(MAKE) -k signoff-checks || status=1; \
 	exit $$status
 
+# Each run records its figures in runs/signoff.csv, which is committed.
 $(SIGNOFF_RUNS): signoff-%:
-	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) > build/signoff_$*.log 2>&1; status=$$?; \
+	@mkdir -p build
+	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) --record > build/signoff_$*.log 2>&1; status=$$?; \
 	  tail -n 3 build/signoff_$*.log; exit $$status
 
+# The SRAM abstract check reads the default draw of each run here; the
+# further draws of revision A are check-sram-abstract's own.
 signoff-checks: checks-rtl checks-lane checks-top checks-revb check-pins check-pins-fails \
-  check-sram-abstract check-sram-abstract-fails
+  check-sram-abstract-revb
+	$(MAKE) check-sram-abstract check-sram-abstract-fails DRC_SEEDS=
 
 # SUPPLY SOURCES
 # The chip's micro-bumps over each routed top, written into the committed
@@ -126,6 +131,15 @@ check-sram-abstract: check-sram-abstract-lane $(TOP_DRC_MARKERS)
 
 check-sram-abstract-lane: $(LANE_DRC_MARKERS)
 	$(sram_abstract) --lane-gds build/pfx_lane/final.gds --markers $(LANE_DRC_MARKERS)
+
+# Revision B's lane and top, at the default draw of their sign-off runs.
+.PHONY: check-sram-abstract-revb
+check-sram-abstract-revb:
+	python3 scripts/sram_abstract_spacing.py --sram-lef $(SRAM_LEF) --lane-def build/pfx_lane_revb/final.def \
+	  --lane-gds build/pfx_lane_revb/final.gds --markers build/signoff/pfx_lane_revb/drc/violations.txt
+	python3 scripts/sram_abstract_spacing.py --sram-lef $(SRAM_LEF) --lane-def build/pfx_lane_revb/final.def \
+	  --lane-lef build/pfx_lane_revb/pfx_lane.lef --top-def build/pfx_top_revb/final.def \
+	  --markers build/signoff/pfx_top_revb/drc/violations.txt
 
 # A missing draw is run here. Each takes the whole deck again, about 10
 # minutes for the lane and 40 for the top, so DRC_SEEDS= skips them.
