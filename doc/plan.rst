@@ -430,7 +430,7 @@ Utilization is the placed standard-cell area (taps included, fill and decap left
      - 131.166 x 72.900 um, 30.36 um of rows above the SRAMs
    * - lane, revision B
      - 117 x 67.6 um, 25.6 um of rows above the SRAMs, 55.7%
-     - 131.166 x 69.390 um, 26.85 um of rows above the SRAMs, 55.7% (derived, not built)
+     - 131.166 x 69.390 um, 26.85 um of rows above the SRAMs, 55.7% derived, 55.69% built
 
 The measured column is the lane floorplan report of the flow at commit 16f7507 (lane RTL of commit 2722af2). The routed utilization of that run is 57.31%. The SRAM area and pin positions come from the kit's abstract of ``fakeram_256x64``. ``TERM_SLOTS`` stays 8, the largest value that fits the SRAMs.
 
@@ -461,9 +461,11 @@ Each row of lanes is then moved by less than one M6 pitch so that an M6 track ru
    * - spine
      - y from 74 to 98 um
      - y from 75.636 to 99.948 um
-     - 3.51 um further south
+     - y from 72.116 to 96.428 um
 
 The measured figures are the top's outline report of the flow at commit 16f7507. They rest on the lane's abstract, so they hold only while the lane keeps its outline. Revision B takes 3.51 um from the pin edge of every lane, which moves the spine south by that much and the die's north edge by twice that. The band that the spine covers in both revisions runs from y = 75.636 to 96.438 um, 20.802 um high. The block is 3.19 times as wide as it is high, and the channels are 8.1 um wide.
+
+Revision B is built as an ECO on revision A's layout, with the same netlist. Each lane keeps its SRAMs in the south corners and loses 13 rows above them, and its pins move down with the north edge in the same order. At the top the south row stays within 10 nm of its place, the spine moves 3.52 um south and the north row 7.02 um, each row again set so that an M6 track runs 36 nm inside its pin edge. The built spine therefore ends at y = 96.428 um, 10 nm below the common band derived above, and every west and east pin lies below that. The built lane's utilization is 55.69%, measured on the cells of revision A's global placement in the lower core.
 
 Pins
 ~~~~
