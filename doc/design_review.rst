@@ -90,9 +90,9 @@ The testbench's runs are ``workload``, ``mixed``, ``ignore_ready``, ``directed``
      - The decoder section states the cycles that each beat takes. The testbench predicts ``hit_lane_ready`` in every cycle from the credit loop at that rate, for each lane whose state it knows, with the lane's column left open.
      - every run (``hit_lane_ready`` against the credit timing), ``directed`` run (beats of 0 to 40 positions with carries, order errors and a slot that fills in mid-beat, one document at a time on each lane)
    * - M2
-     - A mutant prefetcher that read the words of an empty list passed every run, because the extra reads only delayed other lists and stayed within the two idle cycles of a switch.
+     - A mutant prefetcher that read the words of every empty list passed every run, because the extra reads only delayed other lists and stayed within the two idle cycles of a switch.
      - medium
-     - A document of one short list is followed at once by a document of one other slot, so that a read of an empty list crosses the switch into the next document.
+     - A document of one short list is followed at once by a document of one other slot, so that a read of an empty list that is still running at the switch crosses into the next document. One empty list alone is read in the first cycles after a switch, before a document with positions can be loaded, and is not seen at the ports.
      - ``directed`` run (twelve such pairs on every lane)
    * - M3
      - A mutant heap that refilled a list's next position only in the cycles in which the winner pops its third position straight into the head passed every run, because two lists seldom lack their next position in one cycle.
