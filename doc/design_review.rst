@@ -3,7 +3,7 @@ PFX design review
 
 The block architecture was reviewed before any design work, by working concrete cases through it and recomputing its budgets. Each fault below came with a failing case. The specification has been changed for each, and each is covered by a testbench run or a layout check. R1 to R10 keep the numbering of "Design review of the block architecture". L1 to L4 were found later, when the specification was written, and had the same review.
 
-The testbench's runs are ``workload``, ``mixed``, ``ignore_ready``, ``directed``, ``backpressure``, ``resets``, ``random_start`` and ``registers``. The layout checks are ``scripts/check_floorplan.py`` (lane), ``scripts/top_check_floorplan.py`` (top) and ``scripts/utilization.py``.
+The testbench's runs are ``workload``, ``mixed``, ``ignore_ready``, ``directed``, ``backpressure``, ``resets``, ``random_start`` and ``registers``. The layout checks are ``scripts/check_floorplan.py`` (lane), ``scripts/top_check_floorplan.py`` (top), ``scripts/utilization.py`` and ``scripts/sram_abstract_spacing.py``, which holds the M4 spacing markers of every DRC window draw to the SRAM abstract's own gaps (runs/drc_draws.rst).
 
 .. list-table::
    :header-rows: 1
@@ -99,5 +99,20 @@ The testbench's runs are ``workload``, ``mixed``, ``ignore_ready``, ``directed``
      - medium
      - Pairs of documents in which every list of the first holds two words, so that lists run short together, and two to eight lists of the second take turns in runs of one to three positions.
      - ``merge`` run (forty pairs on every lane)
+   * - A1
+     - The RTL's assertions were disabled by the internal ``core_reset_n``, which a random power-up state may hold high before any reset has acted, so the testbench kept every assertion off for its first ten cycles.
+     - low
+     - Fixed. Each module judges its assertions only once its own reset input has been low for the least length that the interface asks of ``rst_n`` and ``reg_rst_n``, and ``pfx_reset`` counts the raw ``rst_n`` itself. The testbench no longer switches assertions off.
+     - every run, with assertions on from the first edge, ``random_start`` run (both simulators, from a random state)
+   * - S1
+     - The top's static drop of 0.30% rested on 16 um pads at a 30 um pitch over the whole block, which no document derived.
+     - medium
+     - The specification states the chip's micro-bump array (45 um pitch, 25 um pads, VDD and VSS in a checkerboard), and ``scripts/top_bumps.py`` writes sign-off's sources from it for each revision.
+     - sign-off's ``ir`` check on both revisions (runs/top_supply.rst)
+   * - D1
+     - The lane's DRC read 36 of its 112 windows at the default draw, and the top's M4.S.2 markers lie at the SRAM abstract, which both SRAMs of every lane hold.
+     - medium
+     - Three draws at each level, and the SRAM abstract check holds every marker of every draw to the abstract's own gaps and checks both SRAMs of the lane's GDS whole.
+     - ``make check-sram-abstract``, ``make check-sram-abstract-revb`` (runs/drc_draws.rst)
 
 The ``random_start`` run applies both resets together from a random state. The ``registers`` run covers the register map and the reset values.
