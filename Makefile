@@ -253,15 +253,18 @@ top-timing: $(RESULTS_DIR)/$(TIMING_STAGE).odb
 	$(foreach c,slow fast,CORNERS=$(c) TIMING_STAGE=$(TIMING_STAGE) $(call pnr_run,timing_$(TIMING_STAGE)_$(c),top/timing.tcl) && ) true
 	@grep -h "^$(TIMING_STAGE) at" $(foreach c,slow fast,$(LOG_DIR)/timing_$(TIMING_STAGE)_$(c).log)
 
+top-picture: picture
+endif
+
 # A picture of a stage's DEF, drawn by openroad: cells and the lower metals.
 PICTURE_STAGE ?= 6_final
 PICTURE_LAYERS ?= M1 M2 M3 M4 M5 M6 M7
 PICTURE_RESOLUTION ?= 0.25
-top-picture:
+.PHONY: picture
+picture:
 	TECH_LEF=$(TECH_LEF) SC_LEFS="$(SC_LEFS)" MACRO_LEFS="$(MACRO_LEFS)" PICTURE_DEF=$(RESULTS_DIR)/$(PICTURE_STAGE).def \
 	  PICTURE_LAYERS="$(PICTURE_LAYERS)" PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) PICTURE_FILE=$(REPORTS_DIR)/$(PICTURE_STAGE).png \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit $(FLOW_DIR)/top/picture.tcl > $(LOG_DIR)/picture.log 2>&1
 	@echo "picture in $(REPORTS_DIR)/$(PICTURE_STAGE).png"
-endif
 
 endif
