@@ -37,6 +37,15 @@ LANE_VIEWS = build/pfx_lane_revb
 # strap edge at least 0.3 um from a lane edge.
 TOP_M8_OFFSET = 1.05
 LEVEL_PARTS = final views utilization
+
+# Flat timing counts the port budgets from the mean clock arrival over the
+# lanes' registers too, and read feat_ready 4.2 ps short of hold with the
+# top's margin of 12 ps on revision B's lanes.
+HOLD_MARGIN = 20
+
+# The register bridge's read path into the configuration's read-back mux
+# came out at +1.4 ps in flat timing with no setup margin.
+SETUP_MARGIN = 15
 endif
 
 # Utilization is read on the start placement with revision A's cells of

@@ -37,6 +37,26 @@ foreach blockage [$block getBlockages] {
   odb::dbBlockage_destroy $blockage
 }
 
+# SCAN ENABLE TREE
+# Repairs on revision A's final netlist strung more buffers onto scan_en,
+# which flat timing then missed inside the far lanes. Its buffers go here and
+# the placement stage's repair builds the tree again.
+proc buffer_tree {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} continue
+    lappend found [$inst getName]
+    lappend found {*}[buffer_tree [[$inst findITerm Y] getNet]]
+  }
+  return $found
+}
+set scan_buffers [buffer_tree [[$block findBTerm $::env(SCAN_ENABLE)] getNet]]
+puts "scan enable tree: [llength $scan_buffers] buffers taken out"
+if {[llength $scan_buffers] > 0} {
+  remove_buffers {*}$scan_buffers
+}
+
 # REVISION A BANDS
 # The south row's pin edge, the north row's pin edge and the die's top.
 set old_die_top [[$block getDieArea] yMax]
