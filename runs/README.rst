@@ -86,3 +86,33 @@ One row for each run that decided something. Slack is setup WNS at SS and hold W
      - 0
      - top 8 (M4.S.2, tool row)
      - top 559.764 x 175.500 um, 84.8% with lanes
+   * - top_supply.rst
+     - ee60004
+     - top
+     - sign-off ir, routed layout of final_signoff.rst
+     -
+     -
+     -
+     -
+     -
+     - drop 0.40% VDD, 0.39% VSS
+   * - drc_draws.rst
+     - 76f61bb design files
+     - both
+     - sign-off drc, seeds 0, 2 and 3
+     -
+     -
+     -
+     -
+     - top 8, 16 and 2 (M4.S.2, tool row)
+     -
+   * - revb_eco.rst
+     - b55f215 to a6e21fd
+     - both, revision B
+     - routed; sign-off and flat timing of the top
+     - lane +34.6 ps, top +16.1 ps (flow)
+     - 0
+     - lane +10.7 ps, top +18.8 ps (flow)
+     - 0
+     - top 8 (M4.S.2, tool row)
+     - lane 131.166 x 69.390 um, top 559.764 x 168.480 um
