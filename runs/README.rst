@@ -116,3 +116,13 @@ One row for each run that decided something. Slack is setup WNS at SS and hold W
      - 0
      - top 8 (M4.S.2, tool row)
      - lane 131.166 x 69.390 um, top 559.764 x 168.480 um
+   * - release_1_0.rst
+     - 9331ca2
+     - both levels, both revisions
+     - make signoff from a clean checkout
+     - lane +41.5/+47.8 ps, top +48.4/+27.6 ps (A/B)
+     - 0
+     - lane +10.0/+10.4 ps, top +9.4/+18.0 ps (A/B)
+     - 0
+     - top 8 and 8 (M4.S.2, tool row)
+     - top 559.764 x 175.500 and 168.480 um

@@ -1,59 +1,75 @@
 # PFX
 
-PFX is an eight-lane term-proximity feature extractor for a search ranking chip, in ASAP7 at 850 MHz. Hit vectors arrive on a 256-bit AXI4-Stream input, each lane turns its document's hits into token positions and merges the positions of all query terms at one position per cycle, and the block reports per field the minimum covering span, the ordered adjacent-pair hits within a gap limit and the coverage counts, scored by a 32-entry piecewise-linear table. The lane `pfx_lane` is a hardened partition with two 256x64 SRAMs, placed eight times under the top `pfx_top`.
+PFX is an eight-lane term-proximity feature extractor for a search ranking chip, in ASAP7 at 850 MHz. Hit vectors arrive on a 256-bit AXI4-Stream input, each lane turns its document's hits into token positions and merges the positions of all query terms at one position per cycle, and the block reports per field the minimum covering span, the ordered adjacent-pair hits within a gap limit and the coverage counts, scored by a 32-entry piecewise-linear table. The lane `pfx_lane` is a hardened partition with two 256x64 SRAMs, placed eight times under the top `pfx_top`. The block is delivered in two outlines: revision A, and revision B, 7.02 um lower at the north edge with every pin of the other edges in place (doc/revisions.rst).
 
-![Routed top: two rows of four lanes around the spine](doc/pictures/pfx_top_routed.png)
+![Routed top, revision A: two rows of four lanes around the spine](doc/pictures/pfx_top_routed.png)
+
+## Release 1.0
+
+Release 1.0 is commit 9331ca2. Its figures come from one run of `make signoff` on a clean checkout of that commit with an empty build folder, on 2026-12-23 from 06:18 to 08:02 UTC (6,205 s, exit status 0), recorded in runs/release_1_0.rst. "Sign-off" is the installed `signoff` command.
+
+| level | revision A | revision B |
+|---|---|---|
+| lane `pfx_lane` | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 29 checks (frozen against revision A included) |
+| top `pfx_top` | SIGNOFF OPEN, 28 checks passed, DRC open on the `tool:` row | SIGNOFF OPEN, 29 checks passed, DRC open on the same `tool:` row |
+| own checks | four-state, SLVT, scan shift, flat timing, floorplan, DRC abstract: all PASS | SLVT, scan shift, flat timing, floorplan, pins, DRC abstract: all PASS (four-state is revision A's, on the shared netlist) |
+
+Both lanes are signed off. Neither top is: each is open on one pending `tool:` row of the DRC check (below), and every other check of sign-off passes at both revisions. The block as a whole is therefore not signed off at either revision.
 
 ## Targets and results
 
-Figures are from commit 76f61bb (the lane's sign-off ran on 9e7a0fc and the top's on 9d27655, whose design files are the same) unless a row names another. "Sign-off" is the installed `signoff` command; runs/ holds the record of each run.
-
-| target | specification | measured | from |
-|---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 850 MHz (1.176 ns) | lane setup +41.5 ps, top +48.4 ps | sign-off slack, both levels |
-| hold, every mode and corner | no negative slack | lane +10.0 ps, top +9.4 ps | sign-off slack |
-| register clock, scan shift | 200 MHz, 100 MHz | met in modes func and shift | sign-off slack |
-| clock uncertainty, OCV | 35 ps setup, 8 ps hold, 5% | in the SDC of both levels | sign-off sdc |
-| hit input, feature output, register port | 530 ps, 640 ps, 2.5 ns | met | sign-off slack and sdc (top) |
-| flat timing across the hierarchy | no negative slack | setup +34.0 ps, hold +9.7 ps over 239,473 cells | own flat timing script |
-| throughput | 7,800 positions per 1,000 cycles | 7,929 | bench workload run |
-| cells | about 224,000 | 239,457 routed, taps and fill aside (top 37,297 own, lane 25,270) | own SLVT script |
-| SLVT share | at most 28% | 0.0% | own SLVT script |
-| lane utilization | 53% | 52.99% at global placement, 57.31% routed | flow utilization report |
-| outline | about 3:1 | 559.764 x 175.500 um (3.19:1), lane 131.166 x 72.900 um | floorplan reports |
-| channels between lanes | at most 10 um | 8.1 um | top floorplan check |
-| static IR drop | 3% per rail (lane 1%, top 2%) | lane 0.08%, top 0.30% (the lanes at 14.49 mW each) | sign-off ir |
-| layers | lane M1 to M5, top M1 to M7, M8 and M9 power | held | sign-off routing |
-| scan | full scan, 35 chains | 45,820 flops shifted through all chains | own scan shift script |
-| DRC, LVS | clean but for stock classes | LVS clean at both levels; lane DRC clean, top DRC one tool row below | sign-off drc and lvs |
+| target | specification | revision A | revision B | from |
+|---|---|---|---|---|
+| core clock at SS, 0.63 V, 100 C | 850 MHz (1.176 ns) | lane setup +41.5 ps, top +48.4 ps | lane +47.8 ps, top +27.6 ps | sign-off slack |
+| hold, every mode and corner | no negative slack | lane +10.0 ps, top +9.4 ps | lane +10.4 ps, top +18.0 ps | sign-off slack |
+| register clock, scan shift | 200 MHz, 100 MHz | met in modes func and shift | met in modes func and shift | sign-off slack |
+| clock uncertainty, OCV | 35 ps setup, 8 ps hold, 5% | in the SDC of both levels | the same SDC | sign-off sdc |
+| hit input, feature output, register port | 530 ps, 640 ps, 2.5 ns | met | met | sign-off slack and sdc (top) |
+| flat timing across the hierarchy | no negative slack | setup +34.0 ps, hold +9.7 ps over 239,473 cells | setup +16.9 ps, hold +10.1 ps over 246,740 cells | own flat timing check |
+| throughput | 7,800 positions per 1,000 cycles | 7,929 | 7,929 (same RTL) | bench workload run |
+| cells | about 224,000 | 239,457 routed, taps and fill aside (top 37,297 own, lane 25,270) | 246,724 (top 42,380 own, lane 25,543) | own SLVT check |
+| SLVT share | at most 28% | 0.0% | 0.0% | own SLVT check |
+| lane utilization | 53% (revision B about 56%) | 52.99% at global placement, 57.31% routed | 55.69% on revision A's placement cells, 60.57% routed | flow utilization report, sign-off placement |
+| outline | about 3:1, revision B about 4% lower | 559.764 x 175.500 um (3.19:1), lane 131.166 x 72.900 um | 559.764 x 168.480 um (3.32:1), lane 131.166 x 69.390 um | sign-off goals (die area) |
+| channels between lanes | at most 10 um | 8.1 um | 8.1 um | own top floorplan check |
+| pins | west, east and south edges kept in revision B | west, east and south edges, the side pins inside the spine band of both revisions | 587 signal pins at revision A's places, lane pins moved 3.51 um with their edge | sign-off frozen, own pin comparison |
+| static IR drop | 3% per rail (lane 1%, top 2%) | lane 0.08%, top 0.40% | lane 0.08%, top 0.41% | sign-off ir, micro-bump sources |
+| power on the workload | | 126.51 mW (lanes 14.49 mW each) | 126.93 mW (lanes 14.50 mW each) | sign-off power |
+| layers | lane M1 to M5, top M1 to M7, M8 and M9 power | held | held | sign-off routing |
+| scan | full scan, 35 chains | 45,828 flops shifted through all 35 chains | 45,828 flops shifted through all 35 chains | own scan shift check |
+| equivalence | final netlist equal to the RTL | sign-off equiv and rtl at both levels, synthesis checked by the equivalence job | sign-off equiv and rtl at both levels, the routed lane by the equivalence job | sign-off, `make equivalence` |
+| DRC, LVS | clean but for stock classes | LVS clean; lane DRC clean, top DRC open on the tool row | the same | sign-off drc and lvs |
 
 ## Status
 
-The lane is signed off: `signoff run signoff/pfx_lane.toml` gives SIGNOFF PASS (27 checks). The top is not signed off: its run gives SIGNOFF OPEN, with 28 checks passed and DRC open on one `tool:` row. The block as a whole is therefore not signed off. runs/final_signoff.rst holds the report excerpts, and runs/signoff.csv the recorded figures.
+The release run of `make signoff` on commit 9331ca2 built both revisions from an empty build folder, ran the sign-off command at all four levels and every own check. Its record is runs/release_1_0.rst; runs/signoff.csv holds the recorded figures, and doc/revisions.rst compares the revisions. Earlier runs that decided something are listed in runs/README.rst.
 
 Open items, each in signoff/pending with its reason or in the list below:
 
-- `pfx_top:drc:rule/M4.S.2` is a `tool:` row. The markers lie between two shapes of the kit's own `fakeram_256x64` abstract, which sign-off draws from its LEF because the kit ships no layout for it. No placement or routing of the project can move them. The project's own `make check-sram-abstract` stands in: it maps the abstract's own gaps under 40 nm into every SRAM of every lane and holds each marker to them (all 8 inside), and `make check-sram-abstract-fails` shows it failing on a planted marker.
-- The top's RTL assertions use the internal `core_reset_n` in their `disable iff`, so from a random power-up state they are meaningful only once a reset has acted. The testbench keeps assertions off for the first ten cycles of its power-up reset.
-- `make signoff` has not yet been run as one command from a clean checkout. Its parts (`make`, both sign-off runs, the own checks) were run one after another on this tree.
-- Five mutants survive at the top and one at the lane, within the bars, and still want better tests: an SRAM write enable and an SRAM enable stuck at 1 (the extra access hits a word already read), the unread count of an empty list, the heap's refill outside its through cycles (seen only when two lists lack their next position in one cycle), the decoder's part-full word kept after an order-error beat with `hit_tlast`, and the decoder's fast path switched off (one cycle more per beat, which no port rule bounds).
-- Revision B (the refit to the smaller outline) is not built yet.
-- The top has 37,297 cells of its own against the estimate of 16,000 (22,737 at synthesis), mostly the 2,144-flop score table, its read-back and the repair and hold buffers. The lane has 21,085 at synthesis against 26,000. Neither was padded or cut.
+- `pfx_top:drc:rule/M4.S.2` and `pfx_top_revb:drc:rule/M4.S.2` are `tool:` rows. The top's DRC draws no metal for the kit's `fakeram_256x64`, which has no layout, so each marker pairs a pin wire of the lane with a VSS via landing of the lane's grid 37 nm away, both lying on the abstract's pin and supply stripe, whose own gap is 24 nm. The release run found 8 such markers at each revision. Three window draws of revision A's top (seeds 0, 2 and 3) found 8, 16 and 2, all at those places, and three draws of the lane found none (runs/drc_draws.rst, on the layouts of commit 76f61bb's design files, which the release rebuilt unchanged). The lane's default draw reaches the pin edge of one of its two SRAMs, and the lane holds the same abstract gaps as the top, where sign-off drops every marker on the SRAM's pins before listing them. The project's own `make check-sram-abstract` and `make check-sram-abstract-revb` stand in: they hold every marker of every draw to the abstract's own gaps and check both SRAMs of the lane's GDS whole, and `make check-sram-abstract-fails` shows them failing on planted inputs.
+- Four mutants of the top's draw survive, within the bars (27 of 30 caught, 19 of 20 in control logic): an SRAM write enable and an SRAM enable stuck at 1 (every word that the prefetcher reads was written earlier in the same document and is read once, so an extra write into a word already read or an extra read changes nothing used), the unread count of slot 7's empty list in lane 0 (its reads go out in the first cycles after a switch and return before a document with positions can be loaded), and the decoder's part-full word kept after an order-error beat with `hit_tlast` (from that beat to the switch the decoder takes no beat and writes no word, and the switch clears the count, so the mutant is equivalent). The lane's draw has no survivor. Sign-off's rule that sets RAM-pin mutants aside would cover the first two, but its proof does not finish at the top.
+- The testbench's credit-timing check, which holds every beat to the decoder's stated rate, is off while the source ignores `hit_lane_ready`, and for a lane with documents back to back it checks only the first document after an idle spell.
+- Sign-off's rtl check rests 48 of 14,697 compare points of the lane (the decoder's drop counters) on 20,000 random cycles rather than a proof; the equivalence job proves the whole lane.
+- Revision B's top is timed by sign-off against the lane's views, which hold the setup of the lane's `scan_en` pin against the lane's clock pin, while the SDC bounds `scan_en` by a maximum delay that ignores clock latency. Only flat timing shows that path in full, which is why revision B's scan enable tree was built again (runs/revb_eco.rst).
+- The further DRC draws (seeds 2 and 3) were run on revision A only and are not part of `make signoff`, since the top's take about an hour each.
+- The top has 37,297 cells of its own in revision A and 42,380 in revision B against the estimate of 16,000 (22,737 at synthesis), mostly the 2,144-flop score table, its read-back and the repair and hold buffers. The lane has 21,085 at synthesis against 26,000. Neither was padded or cut.
 
-RTL freeze: the RTL is frozen at commit 507e202 (doc/plan.rst, section RTL freeze, gives the outline of both levels). Later RTL changes name the report, review finding or failing test that calls for them.
+RTL freeze: the RTL is frozen at commit 507e202 (doc/plan.rst, section RTL freeze). Later RTL changes name the report, review finding or failing test that calls for them; since the freeze only the assertions changed (commit 58b003e), and the synthesized netlist stayed the same.
 
 ## Use
 
-The project needs the installed `signoff` command, OpenROAD, Verilator, KLayout and Python 3, and four tools for synthesis, layout, simulation and equivalence that tools/README.rst names with their versions. build/ is best a link to a folder outside the checkout (for example under /var/cache).
+The project needs the installed `signoff` command, OpenROAD, Verilator, KLayout and Python 3, and four tools for synthesis, layout, simulation and equivalence, which tools/README.rst names with their versions and steps. build/ is best a link to a folder outside the checkout (for example under /var/cache).
 
 | command | what it does |
 |---|---|
 | `make ci` | the test command: function, coverage and mutants at both levels, both levels through placement with their checks and early sign-off, and the project's own checks |
-| `make` | both levels from RTL to GDS and their hand-off views (GDS, LEF, Liberty per corner, netlist, SPEF), lane first |
-| `make signoff` | everything above, then the sign-off command at both levels and the own checks |
+| `make` | both levels of revision A from RTL to GDS, then revision B as an ECO on them, each level with its hand-off set (GDS, LEF, Liberty per corner, pin definition, netlist, SPEF, SDC) |
+| `make signoff` | everything above, the supply sources, the sign-off command at all four levels (lanes, then tops) with `--record`, and every own check on both revisions |
+| `make reva`, `make revb` | one revision alone (revision B needs revision A's databases) |
 | `make sim` | every testbench run in the simulator and in Verilator |
-| `make checks-rtl checks-lane checks-top` | the own checks: four-state reset simulation, SLVT share, scan shift, flat timing |
-| `make check-sram-abstract` | holds the top's M4 spacing markers to the SRAM abstract's own gaps, after a sign-off run |
+| `make checks-rtl checks-lane checks-top checks-revb` | the own checks: four-state reset simulation, SLVT share, scan shift, flat timing, and on revision B also its floorplan checks |
+| `make check-pins` | the top's pins of revision B against revision A's, and the lane's moved by the cut (`check-pins-fails` shows it failing on a moved pin) |
+| `make check-sram-abstract` | holds the M4 spacing markers of every DRC draw at both levels (`DRC_SEEDS`, default 2 3) to the SRAM abstract's own gaps, and checks both SRAMs of the lane's GDS whole; `check-sram-abstract-revb` does so for revision B |
 
 ## Layout of the repository
 
@@ -64,9 +80,10 @@ The project needs the installed `signoff` command, OpenROAD, Verilator, KLayout 
 | model/ | Python reference model and the score table generator |
 | constraints/ | SDC of both levels, modes func and shift |
 | flow/ | make stages and Tcl scripts by stage, per-level settings |
+| eco/ | revision B: the ECO stages and their settings |
 | tools/ | everything specific to the four tools |
-| scripts/ | floorplan, utilization, scan, SLVT, four-state and flat timing checks, CI steps |
-| signoff/ | sign-off configurations, locked limits, pending items |
-| doc/ | specification, interface, design review, integration notes |
+| scripts/ | floorplan, utilization, pins, scan, SLVT, four-state and flat timing checks, supply sources, CI steps |
+| signoff/ | sign-off configurations of both revisions, locked limits, supply sources, pending items |
+| doc/ | specification, interface, design review, integration notes, revision note |
 | runs/ | run table and records |
-| tests/cases/ | inputs that the project writes, such as the planted bad floorplan |
+| tests/cases/ | inputs that the project writes, such as the planted bad floorplan and the moved pin |
