@@ -114,5 +114,10 @@ The testbench's runs are ``workload``, ``mixed``, ``ignore_ready``, ``directed``
      - medium
      - Three draws at each level, and the SRAM abstract check holds every marker of every draw to the abstract's own gaps and checks both SRAMs of the lane's GDS whole.
      - ``make check-sram-abstract``, ``make check-sram-abstract-revb`` (runs/drc_draws.rst)
+   * - B1
+     - Revision B must keep every west, east and south pin of the top where revision A has it, and each lane's pin order, while the lanes and the spine move; the first ECO layouts also rebuilt logic in repair and strung out the top's scan enable tree.
+     - high
+     - Revision B is an ECO on revision A's databases with the logic kept in every repair, the top's scan enable tree built again and the top's repair margins raised (runs/revb_eco.rst).
+     - sign-off's frozen check (logic, pins, pin order), ``make check-pins`` (fails on ``tests/cases/pins/moved.def``), ``make checks-revb`` (flat timing, scan shift, SLVT, floorplans), the routed lane's equivalence job
 
 The ``random_start`` run applies both resets together from a random state. The ``registers`` run covers the register map and the reset values.
