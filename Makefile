@@ -209,6 +209,23 @@ check-floorplan-fails:
 	grep -q "pin in_valid is not on the north edge" $(RESULTS_DIR)/bad_floorplan.log
 	grep -q "macro u_ram_west is N, planned MY" $(RESULTS_DIR)/bad_floorplan.log
 	@echo "the floorplan check fails on tests/cases/bad_floorplan.def as it must"
+ifneq ($(SRAM_PIN_ZONE),)
+	@python3 scripts/check_floorplan.py --def tests/cases/grid_offset.def --placed tests/cases/grid_offset.def \
+	  --lef $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) --settings flow/$(DESIGN).mk > $(RESULTS_DIR)/grid_offset.log; \
+	  test $$? -eq 1
+	grep -q "VSS strap at x = 16.600 to 16.720 um lies in the pin-access zone of u_posbuf.u_buffer0.u_ram" \
+	  $(RESULTS_DIR)/grid_offset.log
+	grep -q "55 M4 to M5 vias lie in the pin-access zone of u_posbuf.u_buffer0.u_ram" $(RESULTS_DIR)/grid_offset.log
+	grep -q "VDD strap at x = 113.992 to 114.112 um lies in the pin-access zone of u_posbuf.u_buffer1.u_ram" \
+	  $(RESULTS_DIR)/grid_offset.log
+	@echo "the floorplan check fails on tests/cases/grid_offset.def, release 1.0's strap offset, as it must"
+	@sed '/ 2352 ) VIA45/d' tests/cases/grid_offset.def > $(RESULTS_DIR)/grid_bar.def
+	@python3 scripts/check_floorplan.py --def $(RESULTS_DIR)/grid_bar.def --placed $(RESULTS_DIR)/grid_bar.def \
+	  --lef $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) --settings flow/$(DESIGN).mk > $(RESULTS_DIR)/grid_bar.log; \
+	  test $$? -eq 1
+	grep -q "VSS bar of u_posbuf.u_buffer0.u_ram at y = 2.304 um has no via" $(RESULTS_DIR)/grid_bar.log
+	@echo "the floorplan check fails on the same case with the vias of one bar taken out, as it must"
+endif
 
 # Runs a Tcl file of one's own in the layout tool with the level's settings.
 .PHONY: pnr-script
@@ -220,7 +237,15 @@ ifeq ($(DESIGN),pfx_top)
 .PHONY: $(TOP_GOALS)
 top-check: $(RESULTS_DIR)/3_place.odb
 	python3 scripts/top_check_floorplan.py --def $(RESULTS_DIR)/3_place.def --lef $(MACRO_LEFS) --placed $(if $(REVISION_SUFFIX),--revision-b) \
-	  --settings flow/pfx_top.mk --report $(REPORTS_DIR)/floorplan_check.rpt
+	  --tech-lef $(TECH_LEF) --settings flow/pfx_top.mk --report $(REPORTS_DIR)/floorplan_check.rpt
+ifeq ($(REVISION_SUFFIX),)
+	@sed '/( 6087 [0-9]* ) VIA56/d' $(RESULTS_DIR)/3_place.def > $(RESULTS_DIR)/unjoined.def
+	@python3 scripts/top_check_floorplan.py --def $(RESULTS_DIR)/unjoined.def --lef $(MACRO_LEFS) --tech-lef $(TECH_LEF) \
+	  --settings flow/pfx_top.mk > $(RESULTS_DIR)/unjoined.log; test $$? -eq 1
+	grep -q "VSS pin of u_lane0 at x = 6.027 um has no stack of the top" $(RESULTS_DIR)/unjoined.log
+	@rm -f $(RESULTS_DIR)/unjoined.def
+	@echo "the top's floorplan check fails with the stacks on u_lane0's first strap taken out, as it must"
+endif
 
 # Bump pads on the M9 mesh, as sign-off's [power] sources and as source
 # files for the drop analysis of the layout tool.

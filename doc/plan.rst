@@ -515,6 +515,30 @@ The lanes carry M1 and M2 rails and vertical straps up to M5. M5 straps run acro
 
 Static drop is held to 3% per rail in total. The drops of the levels add, so the lane takes 1% from its pins and the top 2% from the chip's bumps. Each SRAM is taken at 3 mW, and the logic at the activity of the workload run. At 126.5 mW the block draws about 181 mA on each rail, 1.29 W/mm2 over its outline.
 
+Straps at the SRAMs' pin edges
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The SRAM abstract has all its signal pins on one side edge, 24 nm deep on M4, and horizontal M4 supply bars across its whole width that stop 24 nm short of that edge. The kit ships no layout of the SRAM, so of the metal at that edge only the lane's own is drawn: the router's pin-access wires, which start at each pin's inner end and run out of the SRAM along the pin's track, and the M4 landings of the M4 to M5 vias that join the straps to the bars. A landing is the V4 cut (24 nm) with 11 nm of M4 past it at either end, and the grid builder may put a cut at its strap's edge, so a landing can reach 11 nm past its strap. Rule M4.S.2 asks for 40 nm between facing M4 edges. In release 1.0 a strap stood over the west SRAM's pin column, so landings at x = 16.613 to 16.659 um faced access wires from x = 16.696 um, 37 nm away; the top's DRC marked these pairs, and the lane's did not, because it drops markers on a black box's pins.
+
+Each SRAM has a pin-access zone, which no M5 strap, and so no M4 to M5 via, may touch:
+
+.. list-table::
+   :header-rows: 1
+
+   * - side of the pin edge
+     - width
+     - derivation
+   * - into the SRAM (``SRAM_PIN_ZONE``)
+     - 0.075 um
+     - the pin's depth, where the access wire starts (0.024), M4.S.2 between the wire's end and a landing (0.040), and a landing's reach past its strap (0.011)
+   * - out of the SRAM (``MACRO_HALO_X``)
+     - 1.080 um
+     - the SRAM's halo, which has no rows: the access wires leave the pins there and climb to M5, so a strap there would take the M5 tracks that they need, beside the pins
+
+The zone runs over the SRAM's height and its halo. ``flow/pfx_lane/pdn.tcl`` reads each SRAM's place and the side of its signal pins from the database, bars every start of a strap pair (VSS, 0.072 um, VDD; 0.312 um wide at a 2.16 um pitch) that would overlap a zone, and starts the pairs in the middle of the widest gap that is left. It stops with an error when no gap is left, and after building the grid it checks that every strap stands where planned and clear of every zone. With both SRAMs in the south corners, the pairs start at 0.627 um modulo 2.16 um, 0.107 um clear of the zones; the nearest strap edge is 0.661 um from each pin edge, and every supply bar is joined by at least 8 vias of its net (7 in release 1.0). Revision B's ECO lays the grid with the same script, and its SRAMs keep their x places, so the straps keep theirs.
+
+The top joins the lane's M5 supply pins through its macro grid, at whatever x the lane's abstract gives them. ``make top-check`` counts the stacks on every lane strap and fails if one has none (976 straps in revision A, 8 lanes of 122). ``make check-floorplan`` holds the zones and the bars' vias on the placed lane, and fails on ``tests/cases/grid_offset.def``, the grid of release 1.0 cut from its placed lane by ``scripts/grid_case.py``.
+
 Supply
 ~~~~~~
 

@@ -26,6 +26,11 @@ TAP_DISTANCE = 20
 MACRO_HALO_X = 1.08
 MACRO_HALO_Y = 0.54
 MACRO_PLACE_TCL = $(FLOW_DIR)/pfx_lane/macros.tcl
+# No M5 strap may come within this of an SRAM's pin edge on the SRAM's side:
+# the pin's depth (0.024), M4's horizontal spacing (0.040) and the overhang of
+# a via landing past its strap (0.011). Out of the SRAM the zone is the halo.
+SRAM_PIN_ZONE = 0.075
+LEVEL_SETTINGS = SRAM_PIN_ZONE
 MACRO_ORIENTATIONS = MY R0
 PDN_TCL = $(FLOW_DIR)/pfx_lane/pdn.tcl
 PIN_PLACE_TCL = $(FLOW_DIR)/pfx_lane/pins.tcl

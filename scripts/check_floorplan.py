@@ -10,7 +10,7 @@ import fnmatch
 import re
 import sys
 
-from layout_files import placed_box, read_def, read_lef, read_settings
+from layout_files import placed_box, placed_shape, read_def, read_lef, read_lef_vias, read_macro_pins, read_settings
 from utilization import figures
 
 # DEF names of the orientations that the settings give as in Tcl
@@ -98,6 +98,94 @@ def check_macros(check, settings, design, macros):
             overlap = (row_box[0] < keepout[2] and keepout[0] < row_box[2]
                        and row_box[1] < keepout[3] and keepout[1] < row_box[3])
             check.expect(not overlap, f"row {row.name} reaches into the keep-out of {block.name}")
+
+
+def check_sram_grid(check, settings, design, macros, lefs):
+    """No M5 strap or M4 to M5 via in an SRAM's pin-access zone, and every supply bar on a via.
+
+    The zone runs along the SRAM edge that carries its signal pins,
+    SRAM_PIN_ZONE um into the SRAM and MACRO_HALO_X um out of it, over the
+    SRAM's height and its halo.
+    """
+    if "SRAM_PIN_ZONE" not in settings:
+        return
+    units = design.units
+    zone_in = round(float(settings["SRAM_PIN_ZONE"]) * units)
+    zone_out = round(float(settings["MACRO_HALO_X"]) * units)
+    halo_y = round(float(settings.get("MACRO_HALO_Y", "0")) * units)
+    lef_vias = {name: [(layer, tuple(round(v * units) for v in box)) for layer, box in shapes]
+                for name, shapes in read_lef_vias(lefs).items()}
+    vias = {**lef_vias, **design.via_defs}
+    blocks = [c for c in design.components.values() if macros[c.master].kind.startswith("BLOCK")]
+    check.expect(bool(blocks), "no SRAM in the design, so the grid's zones cannot be checked")
+    wires = [(net, box) for net, layer, box in design.special_wires if layer == "M5"]
+    check.expect(bool(wires), "no M5 strap in the supply nets")
+
+    # Each M4 to M5 via as placed: its net, its M4 and M5 boxes and its cuts.
+    placed_vias = []
+    for net, name, x, y in design.special_vias:
+        shapes = vias.get(name)
+        check.expect(shapes is not None, f"via {name} of {net} is defined in neither the DEF nor the LEFs")
+        if not shapes or not any(layer == "V4" for layer, _ in shapes):
+            continue
+        moved = {}
+        for layer, (x0, y0, x1, y1) in shapes:
+            moved.setdefault(layer, []).append((x + x0, y + y0, x + x1, y + y1))
+        placed_vias.append((net, name, moved))
+    check.expect(bool(placed_vias), "no M4 to M5 via in the supply nets")
+
+    def overlaps(box, low, high, bottom, top):
+        return box[0] < high and box[2] > low and box[1] < top and box[3] > bottom
+
+    for block in sorted(blocks, key=lambda c: c.name):
+        pins = read_macro_pins(lefs, block.master)
+        box = placed_box(block, macros, units)
+        signal = [placed_shape(block, macros, units, rect) for use, shapes in pins.values()
+                  if use not in ("POWER", "GROUND") for _, rect in shapes]
+        check.expect(bool(signal), f"{block.master} has no signal pins in the LEFs")
+        if not signal:
+            continue
+        if min(r[0] for r in signal) == box[0]:
+            edge, low, high = box[0], box[0] - zone_out, box[0] + zone_in
+        elif max(r[2] for r in signal) == box[2]:
+            edge, low, high = box[2], box[2] - zone_in, box[2] + zone_out
+        else:
+            check.expect(False, f"the signal pins of {block.name} lie on neither side edge")
+            continue
+        bottom, top = box[1] - halo_y, box[3] + halo_y
+        span = f"{low / units:.3f} to {high / units:.3f} um"
+        for net, wire in wires:
+            check.expect(not overlaps(wire, low, high, bottom, top),
+                         f"{net} strap at x = {wire[0] / units:.3f} to {wire[2] / units:.3f} um lies in the "
+                         f"pin-access zone of {block.name} ({span})")
+        inside = 0
+        for net, name, moved in placed_vias:
+            metal = moved.get("M4", []) + moved.get("M5", [])
+            if any(overlaps(shape, low, high, bottom, top) for shape in metal):
+                inside += 1
+        check.expect(inside == 0, f"{inside} M4 to M5 vias lie in the pin-access zone of {block.name} ({span})")
+        gaps = [min(abs(w[0] - edge), abs(w[2] - edge)) for _, w in wires if overlaps(w, w[0], w[2], bottom, top)]
+        print(f"{block.name}: pin edge at x = {edge / units:.3f} um, zone {span}, "
+              f"nearest strap edge {min(gaps) / units:.3f} um away" if gaps else f"{block.name}: no strap")
+
+        # Every supply bar of the SRAM has a via of its own net.
+        bars = 0
+        fewest = None
+        for pin, (use, shapes) in pins.items():
+            if use not in ("POWER", "GROUND"):
+                continue
+            for layer, rect in shapes:
+                if layer != "M4":
+                    continue
+                bar = placed_shape(block, macros, units, rect)
+                bars += 1
+                joined = sum(1 for net, name, moved in placed_vias if net == pin and any(
+                    bar[0] <= c[0] and c[2] <= bar[2] and bar[1] <= c[1] and c[3] <= bar[3]
+                    for c in moved["V4"]))
+                check.expect(joined > 0, f"{pin} bar of {block.name} at y = {bar[1] / units:.3f} um has no via")
+                fewest = joined if fewest is None else min(fewest, joined)
+        check.expect(bars > 0, f"{block.master} has no M4 supply bars in the LEFs")
+        print(f"{block.name}: {bars} supply bars, each on at least {fewest} vias of its net")
 
 
 def check_pins(check, settings, design):
@@ -211,17 +299,28 @@ def main():
     settings = read_settings(args.settings)
     macros = read_lef(args.lef)
     check = Check()
+    # Each part runs even when another could not: a part that stops is a failure.
     try:
         global_placement = read_def(args.def_file)
         placed = read_def(args.placed)
-        check_layers(check, settings, placed)
         start = read_def(args.cells_of) if args.cells_of else None
-        check_utilization(check, settings, global_placement, macros, args.reports, args.utilization, start)
-        check_macros(check, settings, placed, macros)
-        check_pins(check, settings, placed)
-        check_scan(check, settings, placed)
     except (OSError, KeyError, ValueError, IndexError) as error:
-        check.expect(False, f"the check could not run: {error!r}")
+        check.expect(False, f"the check could not read its inputs: {error!r}")
+    else:
+        parts = [
+            ("layers", lambda: check_layers(check, settings, placed)),
+            ("utilization", lambda: check_utilization(check, settings, global_placement, macros, args.reports,
+                                                      args.utilization, start)),
+            ("macros", lambda: check_macros(check, settings, placed, macros)),
+            ("grid", lambda: check_sram_grid(check, settings, placed, macros, args.lef)),
+            ("pins", lambda: check_pins(check, settings, placed)),
+            ("scan", lambda: check_scan(check, settings, placed)),
+        ]
+        for name, part in parts:
+            try:
+                part()
+            except (OSError, KeyError, ValueError, IndexError, ZeroDivisionError) as error:
+                check.expect(False, f"the {name} check could not run: {error!r}")
     print(f"{check.passes} passed, {len(check.failures)} failed")
     sys.exit(1 if check.failures else 0)
 

@@ -7,12 +7,18 @@ holding u_lane{2c} (south) and u_lane{2c+1} (north), channels of at most
 Pins: none on the north edge, the hit interface on the west and the feature
 output on the east inside the band that the spine covers in both revisions,
 the hit pins on M4 and M6, every pin below revision B's north edge.
+Supply: every M5 supply pin of every lane has a via stack of its own net
+from the top's grid (with --tech-lef).
 Placement (with --placed): no cell on a lane or its halo, and the top's
 register groups in data-flow order from west to east.
 """
 import argparse
+import os
 import re
 import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from layout_files import placed_shape, read_def as read_def_full, read_lef, read_lef_vias, read_macro_pins  # noqa: E402
 
 MAX_CHANNEL = 10.0
 MIN_BAND = 20.0
@@ -90,6 +96,7 @@ def main():
     parser.add_argument("--settings", default="flow/pfx_top.mk")
     parser.add_argument("--placed", action="store_true", help="also check the placement")
     parser.add_argument("--report", help="write the figures here")
+    parser.add_argument("--tech-lef", help="the technology LEF, for the supply joins")
     parser.add_argument("--revision-b", action="store_true",
                         help="the DEF is revision B's, so no further cut is to come")
     args = parser.parse_args()
@@ -160,6 +167,52 @@ def main():
             hit_layers.add(pin.get("layer"))
     if not {"M4", "M6"} <= hit_layers:
         faults.append(f"hit pins on {sorted(hit_layers)}, want M4 and M6")
+
+    # SUPPLY JOINS
+    # Every lane strap that the lane's abstract gives as a supply pin takes at
+    # least one V5 cut of the top's grid, wherever the lane's grid put it.
+    if args.tech_lef:
+        full = read_def_full(args.def_file)
+        units = full.units
+        lefs = args.lef
+        macros = read_lef(lefs)
+        lane_pins = read_macro_pins(lefs, "pfx_lane")
+        vias = {name: [(layer, tuple(round(v * units) for v in box)) for layer, box in shapes]
+                for name, shapes in read_lef_vias([args.tech_lef]).items()}
+        vias.update(full.via_defs)
+        cuts = {}
+        for net, name, x, y in full.special_vias:
+            for layer, (x0, y0, x1, y1) in vias.get(name, []):
+                if layer == "V5":
+                    cuts.setdefault(net, []).append((x + x0, y + y0, x + x1, y + y1))
+        joined = straps = 0
+        for lane in lanes:
+            component = full.components.get(lane)
+            if component is None:
+                continue
+            for pin, (use, shapes) in sorted(lane_pins.items()):
+                if use not in ("POWER", "GROUND"):
+                    continue
+                # A strap's pin shapes (the strap and its end tabs) count as one.
+                columns = {}
+                for layer, rect in shapes:
+                    if layer == "M5":
+                        box = placed_shape(component, macros, units, rect)
+                        low = columns.setdefault((box[0], box[2]), [box[1], box[3]])
+                        low[0], low[1] = min(low[0], box[1]), max(low[1], box[3])
+                for (x0, x1), (y0, y1) in sorted(columns.items()):
+                    straps += 1
+                    box = (x0, y0, x1, y1)
+                    count = sum(1 for c in cuts.get(pin, [])
+                                if box[0] <= c[0] and c[2] <= box[2] and box[1] <= c[1] and c[3] <= box[3])
+                    if count:
+                        joined += count
+                    else:
+                        faults.append(f"{pin} pin of {lane} at x = {box[0] / units:.3f} um has no stack of the top")
+        if not straps:
+            faults.append("the lane's abstract gives no M5 supply pins")
+        figures["lane_supply_pins"] = straps
+        figures["lane_supply_cuts_v5"] = joined
 
     # PLACEMENT
     if args.placed:
