@@ -64,17 +64,30 @@ signoff: all
 	$(MAKE) -k signoff-checks || status=1; \
 	exit $$status
 
+# Further window draws of the tops' DRC, each in a folder of its own under
+# build/signoff_runs: seeds 2 and 3 of revision A and seed 2 of revision B,
+# side by side, about 45 minutes at 5 cores each. They are not part of
+# make signoff, whose runs take the default draw.
+DRC_DRAWS = pfx_top:2 pfx_top:3 pfx_top_revb:2
+DRC_DRAW_JOBS ?= 5
+DRC_DRAW_RUNS = $(foreach draw,$(DRC_DRAWS),drc-draw-$(subst :,-s,$(draw)))
+.PHONY: drc-draws $(DRC_DRAW_RUNS)
+drc-draws:
+	$(MAKE) -k -j 3 $(DRC_DRAW_RUNS)
+
+$(DRC_DRAW_RUNS): drc-draw-%:
+	@mkdir -p build/signoff_runs
+	signoff run signoff/$(firstword $(subst -s, ,$*)).toml --only drc --seed $(lastword $(subst -s, ,$*)) \
+	  -j $(DRC_DRAW_JOBS) --out build/signoff_runs/drc_$* > build/signoff_runs/drc_$*.log 2>&1; status=$$?; \
+	  tail -n 3 build/signoff_runs/drc_$*.log; exit $$status
+
 # Each run records its figures in runs/signoff.csv, which is committed.
 $(SIGNOFF_RUNS): signoff-%:
 	@mkdir -p build
 	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) --record > build/signoff_$*.log 2>&1; status=$$?; \
 	  tail -n 3 build/signoff_$*.log; exit $$status
 
-# The SRAM abstract check reads the default draw of each run here; the
-# further draws of revision A are check-sram-abstract's own.
-signoff-checks: checks-rtl checks-lane checks-top checks-revb check-pins check-pins-fails \
-  check-sram-abstract-revb
-	$(MAKE) check-sram-abstract check-sram-abstract-fails DRC_SEEDS=
+signoff-checks: checks-rtl checks-lane checks-top checks-revb check-pins check-pins-fails
 
 # SUPPLY SOURCES
 # The chip's micro-bumps over each routed top, written into the committed
@@ -110,60 +123,6 @@ checks-revb:
 	  CHECKS_FLAT_LANE_NETLIST=build/pfx_lane_revb/6_final.v CHECKS_FLAT_LANE_SPEF=build/pfx_lane_revb/6_final.spef
 	$(MAKE) DESIGN=pfx_lane REVISION=b check-floorplan
 	$(MAKE) DESIGN=pfx_top REVISION=b top-check
-
-# The top's M4 spacing markers must all lie where the kit's SRAM abstract
-# breaks the rule by itself, in every draw of windows at both levels. The
-# checks also read the deck's own window reports, because sign-off drops
-# every marker on a black box's pins before it lists them, and the lane's
-# check looks at both SRAMs of its GDS whole, which a draw may not reach.
-SRAM_LEF = $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef
-DRC_SEEDS ?= 2 3
-TOP_DRC_MARKERS ?= build/signoff/pfx_top/drc/violations.txt \
-  $(foreach seed,$(DRC_SEEDS),build/signoff_runs/drc_top_s$(seed)/drc/violations.txt)
-LANE_DRC_MARKERS ?= build/signoff/pfx_lane/drc/violations.txt \
-  $(foreach seed,$(DRC_SEEDS),build/signoff_runs/drc_lane_s$(seed)/drc/violations.txt)
-sram_abstract = python3 scripts/sram_abstract_spacing.py --sram-lef $(SRAM_LEF) --lane-def build/pfx_lane/final.def
-sram_abstract_top = $(sram_abstract) --lane-lef build/pfx_lane/pfx_lane.lef --top-def build/pfx_top/final.def
-
-.PHONY: check-sram-abstract check-sram-abstract-fails check-sram-abstract-lane check-sram-abstract-lane-fails
-check-sram-abstract: check-sram-abstract-lane $(TOP_DRC_MARKERS)
-	$(sram_abstract_top) --markers $(TOP_DRC_MARKERS)
-
-check-sram-abstract-lane: $(LANE_DRC_MARKERS)
-	$(sram_abstract) --lane-gds build/pfx_lane/final.gds --markers $(LANE_DRC_MARKERS)
-
-# Revision B's lane and top, at the default draw of their sign-off runs.
-.PHONY: check-sram-abstract-revb
-check-sram-abstract-revb:
-	python3 scripts/sram_abstract_spacing.py --sram-lef $(SRAM_LEF) --lane-def build/pfx_lane_revb/final.def \
-	  --lane-gds build/pfx_lane_revb/final.gds --markers build/signoff/pfx_lane_revb/drc/violations.txt
-	python3 scripts/sram_abstract_spacing.py --sram-lef $(SRAM_LEF) --lane-def build/pfx_lane_revb/final.def \
-	  --lane-lef build/pfx_lane_revb/pfx_lane.lef --top-def build/pfx_top_revb/final.def \
-	  --markers build/signoff/pfx_top_revb/drc/violations.txt
-
-# A missing draw is run here. Each takes the whole deck again, about 10
-# minutes for the lane and 40 for the top, so DRC_SEEDS= skips them.
-build/signoff_runs/drc_top_s%/drc/violations.txt:
-	signoff run signoff/pfx_top.toml --only drc --seed $* -j $(THREADS) --out build/signoff_runs/drc_top_s$*
-
-build/signoff_runs/drc_lane_s%/drc/violations.txt:
-	signoff run signoff/pfx_lane.toml --only drc --seed $* -j $(THREADS) --out build/signoff_runs/drc_lane_s$*
-
-check-sram-abstract-fails: check-sram-abstract-lane-fails
-	out=$$($(sram_abstract_top) --markers tests/cases/drc_top_outside/drc/violations.txt); test $$? -eq 1 && \
-	  grep -q "marker listed at (300.000, 130.000) lies outside" <<< "$$out"
-	@echo "the SRAM abstract check fails on tests/cases/drc_top_outside as it must"
-
-check-sram-abstract-lane-fails:
-	out=$$($(sram_abstract) --markers tests/cases/drc_lane_outside/drc/violations.txt); test $$? -eq 1 && \
-	  grep -q "marker drawn by the deck at (114.556, 36.396) lies outside" <<< "$$out"
-	out=$$($(sram_abstract) --markers tests/cases/drc_lane_unrun/drc/violations.txt); test $$? -eq 1 && \
-	  grep -q "does not say that the deck ran" <<< "$$out"
-	out=$$($(sram_abstract) --markers tests/cases/no_such_run/drc/violations.txt); test $$? -eq 1 && \
-	  grep -q "no report.json beside" <<< "$$out"
-	out=$$($(sram_abstract) --lane-gds tests/cases/drc_lane_gds/pfx_lane.gds); test $$? -eq 1 && \
-	  grep -q "as drawn at (16.590, 0.200) lies outside" <<< "$$out"
-	@echo "the lane's SRAM abstract check fails on tests/cases/drc_lane_* as it must"
 
 else
 

@@ -3,7 +3,7 @@ PFX design review
 
 The block architecture was reviewed before any design work, by working concrete cases through it and recomputing its budgets. Each fault below came with a failing case. The specification has been changed for each, and each is covered by a testbench run or a layout check. R1 to R10 keep the numbering of "Design review of the block architecture". L1 to L4 were found later, when the specification was written, and had the same review.
 
-The testbench's runs are ``workload``, ``mixed``, ``ignore_ready``, ``directed``, ``backpressure``, ``resets``, ``random_start`` and ``registers``. The layout checks are ``scripts/check_floorplan.py`` (lane), ``scripts/top_check_floorplan.py`` (top), ``scripts/utilization.py`` and ``scripts/sram_abstract_spacing.py``, which holds the M4 spacing markers of every DRC window draw to the SRAM abstract's own gaps (runs/drc_draws.rst).
+The testbench's runs are ``workload``, ``mixed``, ``ignore_ready``, ``directed``, ``backpressure``, ``resets``, ``random_start`` and ``registers``. The layout checks are ``scripts/check_floorplan.py`` (lane), ``scripts/top_check_floorplan.py`` (top), and ``scripts/utilization.py``.
 
 .. list-table::
    :header-rows: 1
@@ -110,10 +110,10 @@ The testbench's runs are ``workload``, ``mixed``, ``ignore_ready``, ``directed``
      - The specification states the chip's micro-bump array (45 um pitch, 25 um pads, VDD and VSS in a checkerboard), and ``scripts/top_bumps.py`` writes sign-off's sources from it for each revision.
      - sign-off's ``ir`` check on both revisions (runs/top_supply.rst)
    * - D1
-     - The lane's DRC read 36 of its 112 windows at the default draw, and the top's M4.S.2 markers lie at the SRAM abstract, which both SRAMs of every lane hold.
-     - medium
-     - Three draws at each level, and the SRAM abstract check holds every marker of every draw to the abstract's own gaps and checks both SRAMs of the lane's GDS whole.
-     - ``make check-sram-abstract``, ``make check-sram-abstract-revb`` (runs/drc_draws.rst)
+     - The lane's DRC read 36 of its 112 windows at the default draw, and the top's M4.S.2 markers lay at the lanes' SRAM pin edges: the lane's M5 strap stood over the west SRAM's pin column, and its via landings onto the SRAM's VSS bars came 37 nm from the router's pin-access wires, against 40 nm. The lane's sign-off drops markers on a black box's pins, so only the top showed them.
+     - high
+     - Fixed in the lane's grid. The straps are placed from the SRAMs' pin edges, clear of a pin-access zone of 0.075 um into each SRAM and its 1.08 um halo out of it (doc/plan.rst, Straps at the SRAMs' pin edges). The project's SRAM abstract check, which had stood in for the DRC rows, was retired once no marker remained.
+     - sign-off's drc at both tops (default draws) and further draws of the tops (``make drc-draws``, runs/sram_pin_zone.rst); ``make check-floorplan`` (fails on ``tests/cases/grid_offset.def``); ``make top-check`` (fails on a lane strap without stacks)
    * - B1
      - Revision B must keep every west, east and south pin of the top where revision A has it, and each lane's pin order, while the lanes and the spine move; the first ECO layouts also rebuilt logic in repair and strung out the top's scan enable tree.
      - high

@@ -126,3 +126,13 @@ One row for each run that decided something. Slack is setup WNS at SS and hold W
      - 0
      - top 8 and 8 (M4.S.2, tool row)
      - top 559.764 x 175.500 and 168.480 um
+   * - sram_pin_zone.rst
+     - 564dd40
+     - both levels, both revisions
+     - routed with the new lane grid; top DRC seeds 2 and 3 (A) and 2 (B)
+     - lane +30.5/+33.7 ps, top +17.9/+18.5 ps (A/B, flow)
+     - 0
+     - lane +10.7/+10.9 ps, top +12.0/+20.1 ps (A/B, flow)
+     - 0
+     - tops 0, 0 and 0 (no M4.S.2)
+     - unchanged

@@ -46,12 +46,12 @@ The release run of `make signoff` on commit 9331ca2 built both revisions from an
 
 Open items, each in signoff/pending with its reason or in the list below:
 
-- `pfx_top:drc:rule/M4.S.2` and `pfx_top_revb:drc:rule/M4.S.2` are `tool:` rows. The top's DRC draws no metal for the kit's `fakeram_256x64`, which has no layout, so each marker pairs a pin wire of the lane with a VSS via landing of the lane's grid 37 nm away, both lying on the abstract's pin and supply stripe, whose own gap is 24 nm. The release run found 8 such markers at each revision. Three window draws of revision A's top (seeds 0, 2 and 3) found 8, 16 and 2, all at those places, and three draws of the lane found none (runs/drc_draws.rst, on the layouts of commit 76f61bb's design files, which the release rebuilt unchanged). The lane's default draw reaches the pin edge of one of its two SRAMs, and the lane holds the same abstract gaps as the top, where sign-off drops every marker on the SRAM's pins before listing them. The project's own `make check-sram-abstract` and `make check-sram-abstract-revb` stand in: they hold every marker of every draw to the abstract's own gaps and check both SRAMs of the lane's GDS whole, and `make check-sram-abstract-fails` shows them failing on planted inputs.
+- The tops' DRC rows `pfx_top:drc:rule/M4.S.2` and `pfx_top_revb:drc:rule/M4.S.2` of release 1.0 are closed: the markers came from the lane's own straps at the SRAMs' pin edges, which now keep clear of them (doc/plan.rst, Straps at the SRAMs' pin edges). Further draws of both tops found no M4.S.2 marker (runs/sram_pin_zone.rst). The figures above are still release 1.0's until release 1.1 is recorded.
 - Four mutants of the top's draw survive, within the bars (27 of 30 caught, 19 of 20 in control logic): an SRAM write enable and an SRAM enable stuck at 1 (every word that the prefetcher reads was written earlier in the same document and is read once, so an extra write into a word already read or an extra read changes nothing used), the unread count of slot 7's empty list in lane 0 (its reads go out in the first cycles after a switch and return before a document with positions can be loaded), and the decoder's part-full word kept after an order-error beat with `hit_tlast` (from that beat to the switch the decoder takes no beat and writes no word, and the switch clears the count, so the mutant is equivalent). The lane's draw has no survivor. Sign-off's rule that sets RAM-pin mutants aside would cover the first two, but its proof does not finish at the top.
 - The testbench's credit-timing check, which holds every beat to the decoder's stated rate, is off while the source ignores `hit_lane_ready`, and for a lane with documents back to back it checks only the first document after an idle spell.
 - Sign-off's rtl check rests 48 of 14,697 compare points of the lane (the decoder's drop counters) on 20,000 random cycles rather than a proof; the equivalence job proves the whole lane.
 - Revision B's top is timed by sign-off against the lane's views, which hold the setup of the lane's `scan_en` pin against the lane's clock pin, while the SDC bounds `scan_en` by a maximum delay that ignores clock latency. Only flat timing shows that path in full, which is why revision B's scan enable tree was built again (runs/revb_eco.rst).
-- The further DRC draws (seeds 2 and 3) were run on revision A only and are not part of `make signoff`, since the top's take about an hour each.
+- The further DRC draws (`make drc-draws`) are not part of `make signoff`, since they take about 50 minutes side by side.
 - The top has 37,297 cells of its own in revision A and 42,380 in revision B against the estimate of 16,000 (22,737 at synthesis), mostly the 2,144-flop score table, its read-back and the repair and hold buffers. The lane has 21,085 at synthesis against 26,000. Neither was padded or cut.
 
 RTL freeze: the RTL is frozen at commit 507e202 (doc/plan.rst, section RTL freeze). Later RTL changes name the report, review finding or failing test that calls for them; since the freeze only the assertions changed (commit 58b003e), and the synthesized netlist stayed the same.
@@ -69,7 +69,7 @@ The project needs the installed `signoff` command, OpenROAD, Verilator, KLayout 
 | `make sim` | every testbench run in the simulator and in Verilator |
 | `make checks-rtl checks-lane checks-top checks-revb` | the own checks: four-state reset simulation, SLVT share, scan shift, flat timing, and on revision B also its floorplan checks |
 | `make check-pins` | the top's pins of revision B against revision A's, and the lane's moved by the cut (`check-pins-fails` shows it failing on a moved pin) |
-| `make check-sram-abstract` | holds the M4 spacing markers of every DRC draw at both levels (`DRC_SEEDS`, default 2 3) to the SRAM abstract's own gaps, and checks both SRAMs of the lane's GDS whole; `check-sram-abstract-revb` does so for revision B |
+| `make drc-draws` | further window draws of the tops' DRC, each in a folder of its own: seeds 2 and 3 of revision A, seed 2 of revision B (about 50 minutes, side by side) |
 
 ## Layout of the repository
 
