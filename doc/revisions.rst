@@ -16,7 +16,7 @@ Revision B is an ECO on revision A's final layouts, scripted in eco/ and run by 
 Figures
 -------
 
-All figures are from the release run of release 1.0 (runs/release_1_0.rst) (``make signoff`` on commit 9331ca2), read from each level's sign-off report. Cells added, removed, resized and moved are counted against revision A's final layout of the same level.
+All figures are from the release run of release 1.1 (runs/release_1_1.rst) (``make signoff`` on commit 9ef4449), read from each level's sign-off report by ``scripts/revision_table.py``. Cells added, removed, resized and moved are counted against revision A's final layout of the same level. runs/release_1_1.rst also compares them with release 1.0.
 
 .. list-table::
    :header-rows: 1
@@ -29,8 +29,8 @@ All figures are from the release run of release 1.0 (runs/release_1_0.rst) (``ma
    * - verdict
      - PASS
      - PASS
-     - OPEN
-     - OPEN
+     - PASS
+     - PASS
    * - die
      - 131.166 x 72.900 um
      - 131.166 x 69.390 um
@@ -42,49 +42,49 @@ All figures are from the release run of release 1.0 (runs/release_1_0.rst) (``ma
      - 98,239 um2
      - 94,309 um2
    * - utilization, routed
-     - 57.31%
-     - 60.57%
-     - 84.82%
-     - 84.93%
+     - 57.24%
+     - 60.52%
+     - 84.81%
+     - 84.96%
    * - placed cells
-     - 25,270
-     - 25,543
-     - 37,297
-     - 42,380
+     - 24,924
+     - 25,262
+     - 37,398
+     - 42,747
    * - cells added, removed, resized, moved
      - n/a
-     - 359, 86, 2,323, 13,482
+     - 338, 0, 243, 12,866
      - n/a
-     - 6,615, 1,532, 8,133, 35,389
+     - 6,761, 1,412, 7,089, 35,632
    * - setup slack (SS)
-     - +41.5 ps
-     - +47.8 ps
      - +48.4 ps
-     - +27.6 ps
+     - +47.3 ps
+     - +35.9 ps
+     - +23.3 ps
    * - hold slack (worst corner)
-     - +10.0 ps
-     - +10.4 ps
-     - +9.4 ps
-     - +18.0 ps
+     - +10.2 ps
+     - +9.9 ps
+     - +5.3 ps
+     - +19.6 ps
    * - clock skew
-     - 27.1 ps
-     - 26.6 ps
-     - 81.3 ps
-     - 73.6 ps
+     - 31.7 ps
+     - 32.1 ps
+     - 117.8 ps
+     - 80.0 ps
    * - power on the workload
-     - 14.49 mW
-     - 14.50 mW
-     - 126.51 mW
-     - 126.93 mW
+     - 14.42 mW
+     - 14.44 mW
+     - 125.89 mW
+     - 126.45 mW
    * - static drop
-     - 0.08%
-     - 0.08%
-     - 0.40%
-     - 0.41%
+     - 0.10%
+     - 0.10%
+     - 0.39%
+     - 0.42%
    * - DRC markers outside stock classes
      - 0
      - 0
-     - 8
-     - 8
+     - 0
+     - 0
 
-Flat timing across the hierarchy gives setup +34.0 ps and hold +9.7 ps for revision A, and setup +16.9 ps and hold +10.1 ps for revision B. The top's DRC is open in both revisions on the same tool row, M4 spacing markers inside the SRAM abstract's own gaps (README, Status).
+Flat timing across the hierarchy gives setup +25.4 ps and hold -13.4 ps for revision A, which misses on the paths from ``feat_ready`` into the output stage (README, Status), and setup +18.8 ps and hold +4.9 ps for revision B. The tops' DRC is clean in both revisions at the default draws and at the further draws of runs/sram_pin_zone.rst.

@@ -136,3 +136,13 @@ One row for each run that decided something. Slack is setup WNS at SS and hold W
      - 0
      - tops 0, 0 and 0 (no M4.S.2)
      - unchanged
+   * - release_1_1.rst
+     - 9ef4449
+     - both levels, both revisions
+     - make signoff from a clean checkout (exit 2: flat timing of revision A)
+     - lane +48.4/+47.3 ps, top +35.9/+23.3 ps (A/B)
+     - 0
+     - lane +10.2/+9.9 ps, top +5.3/+19.6 ps (A/B); flat hold -13.4/+4.9 ps
+     - 0
+     - 0 at both tops
+     - top 559.764 x 175.500 and 168.480 um

@@ -2,62 +2,62 @@ name,figure,value
 pfx_lane,bench_cycles,18578
 pfx_lane,bench_merged_per_kcycle,7929
 pfx_lane,bench_mixed_merged_per_kcycle,7562
-pfx_lane,cell_area_um2,3915.43
+pfx_lane,cell_area_um2,3908.77
 pfx_lane,core_area_um2,9342.78
 pfx_lane,die_area_um2,9562
 pfx_lane,excepted_endpoints,0
 pfx_lane,exceptions,1
-pfx_lane,hold_slack_ns,0.010045
+pfx_lane,hold_slack_ns,0.01025
 pfx_lane,period_ns,1.176
-pfx_lane,power_mw,14.4933
-pfx_lane,setup_slack_ns,0.041463
+pfx_lane,power_mw,14.4164
+pfx_lane,setup_slack_ns,0.04836
 pfx_lane,synth_cells,21085
 pfx_lane,timed_endpoints,24660
-pfx_lane,wire_length_um,150817
+pfx_lane,wire_length_um,151874
 pfx_lane_revb,bench_cycles,18578
 pfx_lane_revb,bench_merged_per_kcycle,7929
 pfx_lane_revb,bench_mixed_merged_per_kcycle,7562
-pfx_lane_revb,cell_area_um2,3945.48
+pfx_lane_revb,cell_area_um2,3940.51
 pfx_lane_revb,core_area_um2,8886.17
 pfx_lane_revb,die_area_um2,9101.61
 pfx_lane_revb,excepted_endpoints,0
 pfx_lane_revb,exceptions,1
-pfx_lane_revb,hold_slack_ns,0.010361
+pfx_lane_revb,hold_slack_ns,0.009943
 pfx_lane_revb,period_ns,1.176
-pfx_lane_revb,power_mw,14.5022
-pfx_lane_revb,setup_slack_ns,0.047808
+pfx_lane_revb,power_mw,14.441
+pfx_lane_revb,setup_slack_ns,0.047302
 pfx_lane_revb,synth_cells,21085
 pfx_lane_revb,timed_endpoints,24660
-pfx_lane_revb,wire_length_um,148316
+pfx_lane_revb,wire_length_um,149986
 pfx_top,bench_cycles,18578
 pfx_top,bench_merged_per_kcycle,7929
 pfx_top,bench_mixed_merged_per_kcycle,7562
-pfx_top,cell_area_um2,5960.07
+pfx_top,cell_area_um2,5954.63
 pfx_top,core_area_um2,97445.7
 pfx_top,die_area_um2,98238.6
 pfx_top,excepted_endpoints,17343
 pfx_top,exceptions,17
-pfx_top,hold_slack_ns,0.009446
+pfx_top,hold_slack_ns,0.005259
 pfx_top,max_delays_ns,11.176
 pfx_top,period_ns,1.176
-pfx_top,power_mw,126.514
-pfx_top,setup_slack_ns,0.048421
-pfx_top,synth_cells,23283
+pfx_top,power_mw,125.89
+pfx_top,setup_slack_ns,0.035939
+pfx_top,synth_cells,22791
 pfx_top,timed_endpoints,42479
-pfx_top,wire_length_um,669644
+pfx_top,wire_length_um,648641
 pfx_top_revb,bench_cycles,18578
 pfx_top_revb,bench_merged_per_kcycle,7929
 pfx_top_revb,bench_mixed_merged_per_kcycle,7562
-pfx_top_revb,cell_area_um2,6424.3
+pfx_top_revb,cell_area_um2,6459.06
 pfx_top_revb,core_area_um2,93523.7
 pfx_top_revb,die_area_um2,94309
 pfx_top_revb,excepted_endpoints,17343
 pfx_top_revb,exceptions,17
-pfx_top_revb,hold_slack_ns,0.018
+pfx_top_revb,hold_slack_ns,0.01955
 pfx_top_revb,max_delays_ns,11.176
 pfx_top_revb,period_ns,1.176
-pfx_top_revb,power_mw,126.927
-pfx_top_revb,setup_slack_ns,0.027611
-pfx_top_revb,synth_cells,23283
+pfx_top_revb,power_mw,126.452
+pfx_top_revb,setup_slack_ns,0.023312
+pfx_top_revb,synth_cells,22791
 pfx_top_revb,timed_endpoints,42479
-pfx_top_revb,wire_length_um,671402
+pfx_top_revb,wire_length_um,690535
