@@ -101,8 +101,10 @@ TOP_REG_CLK_CHAINS = 34
 # PLACEMENT
 PLACE_DENSITY = 0.55
 # Flat timing counts the port budgets from the mean arrival over the lanes'
-# registers too, which left feat_ready 0.6 ps short of hold at 5 ps.
-HOLD_MARGIN = 12
+# registers too, which left feat_ready 0.6 ps short of hold at 5 ps, and
+# 13.4 ps short at 12 ps once the top's tree reached 117.8 ps of skew
+# (release 1.1). At 20 ps, as in revision B, flat hold reads +10.7 ps.
+HOLD_MARGIN = 20
 SETUP_MARGIN = 0
 TOP_SPINE_GROUPS = $(FLOW_DIR)/top/spine_groups.tcl
 
