@@ -42,6 +42,8 @@ Checks on those layouts
 
 The gaps under 40 nm were counted by the project's SRAM abstract check, run by hand on each lane GDS before that check was retired (``scripts/sram_abstract_spacing.py`` of commit 564dd40). ``make check-floorplan`` fails on ``tests/cases/grid_offset.def`` (the release 1.0 grid: 55 vias and the VSS strap in the west zone, the VDD and VSS straps in the east halo) and on the same case with one bar's vias taken out.
 
+``runs/pictures/pfx_lane_pin_edge_1_0.png`` and ``pfx_lane_pin_edge_1_1.png`` show M4 and M5 at the west SRAM's pin edge (x = 14.5 to 19.5 um, y = 0 to 5 um of the routed lane), before and after: the strap pair over the pin column has moved 0.85 um into the SRAM, and the next pair stands beyond the halo.
+
 Flow timing at the end of the layout (6_final, the layout tool's own report, setup at SS and hold at FF):
 
 .. list-table::
