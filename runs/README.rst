@@ -146,3 +146,13 @@ One row for each run that decided something. Slack is setup WNS at SS and hold W
      - 0
      - 0 at both tops
      - top 559.764 x 175.500 and 168.480 um
+   * - flat_hold_fix.rst
+     - 2ce9820
+     - top, both revisions
+     - routed with a 20 ps hold margin at revision A; flat timing; sign-off of the tops without the lanes' runs (incomplete)
+     - top +15.3/+5.7 ps (A/B, sign-off)
+     - 0
+     - top +14.5/+9.8 ps (A/B, sign-off); flat hold +10.7/+10.1 ps
+     - 0
+     - 0 at both tops
+     - unchanged

@@ -16,6 +16,10 @@ Release 1.1 is commit 9ef4449. Its figures come from one run of `make signoff` o
 
 The sign-off command passes at all four levels of both revisions, and no pending row is left (signoff/pending was removed). Release 1.0's open DRC rows (M4.S.2 at both tops) were the lane's own straps standing at the SRAMs' pin edges; the lane's grid now keeps clear of them (doc/plan.rst, Straps at the SRAMs' pin edges), and neither the default draws nor three further draws of the tops hold an M4.S.2 marker (runs/sram_pin_zone.rst). Revision B is signed off and passes every own check. Revision A is signed off by the sign-off command but misses the project's flat hold check by 13.4 ps on the paths from the input port `feat_ready` into the output stage (Status below); it is not offered as closed until that check passes.
 
+### After release 1.1
+
+Commit 2ce9820 raises the top's hold repair margin of revision A from 12 to 20 ps, as revision B has, and both revisions' tops were laid out again from it (runs/flat_hold_fix.rst). Flat timing then passes at both revisions: revision A setup +30.6 ps and hold +10.7 ps, revision B setup +12.3 ps and hold +10.1 ps, and every other own check passes. The tops' sign-off runs on these layouts are incomplete: they ran in a build without the lanes' own sign-off runs, so `levels` failed at both and revision B's `power` and `ir` could not run; every other check passed, DRC included, with setup +15.3 ps (A) and +5.7 ps (B) and hold +14.5 and +9.8 ps. A full `make signoff` of this commit has not been run, so the tables below stay release 1.1's.
+
 ## Targets and results
 
 | target | specification | revision A | revision B | from |
@@ -46,7 +50,8 @@ The release run of `make signoff` on commit 9ef4449 built both revisions from an
 
 Open items (no pending row is left for sign-off):
 
-- **Flat timing misses hold at revision A** by 13.4 ps at the fast corner (5.0 ps at the slow one), on the paths from the input port `feat_ready` into the output stage's `feat_data` registers. The SDC counts the port's minimum input delay from the mean clock arrival of the port registers; flat timing takes that edge at a lane register (276.9 ps), while the output stage is clocked at 352.8 ps at the end of the top's deepest tree branch, and this layout's top tree came out with 117.8 ps of skew (81.3 ps in release 1.0). Sign-off of the top, on the lane's views, reads the same path at +5.3 ps, and the layout's hold repair aims at that view with a 12 ps margin. Revision B, repaired with 20 ps, passes at +4.9 ps. The fix is not in release 1.1.
+- **A full `make signoff` of commit 2ce9820 or later has not been run.** It holds the fix of the flat hold miss below, whose layouts passed every own check but whose tops' sign-off runs lacked the lanes' runs (runs/flat_hold_fix.rst). On those layouts the `feat_ready` port paths set the tops' setup slack, +5.7 ps at revision B.
+- **Flat timing misses hold at revision A** by 13.4 ps at the fast corner (5.0 ps at the slow one), on the paths from the input port `feat_ready` into the output stage's `feat_data` registers. The SDC counts the port's minimum input delay from the mean clock arrival of the port registers; flat timing takes that edge at a lane register (276.9 ps), while the output stage is clocked at 352.8 ps at the end of the top's deepest tree branch, and this layout's top tree came out with 117.8 ps of skew (81.3 ps in release 1.0). Sign-off of the top, on the lane's views, reads the same path at +5.3 ps, and the layout's hold repair aims at that view with a 12 ps margin. Revision B, repaired with 20 ps, passes at +4.9 ps. The fix is not in release 1.1; commit 2ce9820 holds it (above).
 - The top's hold slack at sign-off fell from +9.4 ps to +5.3 ps at revision A and the top's setup slack from +48.4 to +35.9 ps (revision B: +27.6 to +23.3 ps); both still pass. The lanes' slack is within 1 ps of release 1.0's, or better.
 - Four mutants of the top's draw survive, within the bars (27 of 30 caught, 19 of 20 in control logic): an SRAM write enable and an SRAM enable stuck at 1 (every word that the prefetcher reads was written earlier in the same document and is read once, so an extra write into a word already read or an extra read changes nothing used), the unread count of slot 7's empty list in lane 0 (its reads go out in the first cycles after a switch and return before a document with positions can be loaded), and the decoder's part-full word kept after an order-error beat with `hit_tlast` (from that beat to the switch the decoder takes no beat and writes no word, and the switch clears the count, so the mutant is equivalent). The lane's draw has no survivor. Sign-off's rule that sets RAM-pin mutants aside would cover the first two, but its proof does not finish at the top.
 - The testbench's credit-timing check, which holds every beat to the decoder's stated rate, is off while the source ignores `hit_lane_ready`, and for a lane with documents back to back it checks only the first document after an idle spell.
