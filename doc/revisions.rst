@@ -10,7 +10,7 @@ Revision B is an ECO on revision A's final layouts, scripted in eco/ and run by 
 
 - Each lane loses 3.51 um (13 rows) at its pin edge. Its two SRAMs keep their south corners, the cells above them are pressed into the lower rows from their revision A places and legalized, and the pins move down with the edge in the same order. Rows, taps and the power grid are laid again, and the clock tree is kept and its nets repaired. Utilization on revision A's cells of global placement rises from 52.99% to 55.69%.
 - At the top the spine moves 3.52 um south and the north row of lanes 7.02 um, the spine's cells and clock trunk with them. The west, east and south pins keep their shapes and places, and nothing is placed in the strip given up. The grid's M8 straps are laid 0.3 um lower, so that none ends within a via of a lane edge.
-- The top's scan enable tree is built again, because repairs on revision A's buffered netlist had strung it out, and the top's repairs aim at 15 ps of setup and 20 ps of hold slack, 15 and 8 ps more than in revision A. Both margins answer misses of the project's flat timing check on the first layouts (runs/revb_eco.rst).
+- The top's scan enable tree is built again, because repairs on revision A's buffered netlist had strung it out, and the top's repairs aim at 15 ps of setup and 20 ps of hold slack; revision A's top aims at 0 and 20 ps. Both margins answer misses of the project's flat timing check: revision B's on its first layouts (runs/revb_eco.rst), revision A's hold margin, raised from 12 to 20 ps after release 1.1, on the feat_ready port (runs/flat_hold_fix.rst).
 - Every repair keeps the logic (no pin swaps, rebuilt cones or copied registers), so only sizes, buffers, thresholds and hold cells change. Sign-off's frozen check compares each level with revision A: logic and pin order at the lane, logic, pins and pin order at the top.
 
 Figures
