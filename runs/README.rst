@@ -136,7 +136,7 @@ One row for each run that decided something. Slack is setup WNS at SS and hold W
      - 0
      - tops 0, 0 and 0 (no M4.S.2)
      - unchanged
-   * - release_1_1.rst
+   * - release_1_1.rst, first run
      - 9ef4449
      - both levels, both revisions
      - make signoff from a clean checkout (exit 2: flat timing of revision A)
@@ -156,3 +156,13 @@ One row for each run that decided something. Slack is setup WNS at SS and hold W
      - 0
      - 0 at both tops
      - unchanged
+   * - release_1_1.rst
+     - 8832462
+     - both levels, both revisions
+     - make signoff from a clean checkout (exit 0), release 1.1; further top DRC draws
+     - lane +48.4/+47.3 ps, top +15.3/+5.7 ps (A/B)
+     - 0
+     - lane +10.2/+9.9 ps, top +14.5/+9.8 ps (A/B); flat hold +10.7/+10.1 ps
+     - 0
+     - 0 at both tops; further draws 0, 0, 0 (no M4.S.2)
+     - top 559.764 x 175.500 and 168.480 um

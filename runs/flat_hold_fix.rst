@@ -1,12 +1,12 @@
 Flat hold at revision A's feat_ready port
 =========================================
 
-Release 1.1 (runs/release_1_1.rst) missed the project's flat hold check at revision A by 13.4 ps, on the paths from the input port ``feat_ready`` into ``u_out_stage.feat_data[*]``, while sign-off of the top read the same paths at +5.3 ps. The top's tree had come out at 117.8 ps of skew, so the output stage is clocked 76 ps after the edge that flat timing takes for the port's minimum input delay (the mean arrival of the port registers, taken at a lane register).
+The first release run of release 1.1, on commit 9ef4449 (runs/release_1_1.rst), missed the project's flat hold check at revision A by 13.4 ps, on the paths from the input port ``feat_ready`` into ``u_out_stage.feat_data[*]``, while sign-off of the top read the same paths at +5.3 ps. The top's tree had come out at 117.8 ps of skew, so the output stage is clocked 76 ps after the edge that flat timing takes for the port's minimum input delay (the mean arrival of the port registers, taken at a lane register).
 
 Trials
 ------
 
-Two layouts of the top of revision A from release 1.1's design files (commit 9ef4449), each in a folder of its own, with only the hold repair margin changed on the command line (``make DESIGN=pfx_top HOLD_MARGIN=N RESULTS_DIR=build/top_hN final``), and the flat timing check on each (``make check-flat-timing CHECKS_DIR=build/checks_hN CHECKS_FLAT_TOP_NETLIST=... CHECKS_FLAT_TOP_SPEF=...``):
+Two layouts of the top of revision A from the design files of the first release run (commit 9ef4449), each in a folder of its own, with only the hold repair margin changed on the command line (``make DESIGN=pfx_top HOLD_MARGIN=N RESULTS_DIR=build/top_hN final``), and the flat timing check on each (``make check-flat-timing CHECKS_DIR=build/checks_hN CHECKS_FLAT_TOP_NETLIST=... CHECKS_FLAT_TOP_SPEF=...``):
 
 .. list-table::
    :header-rows: 1
@@ -15,7 +15,7 @@ Two layouts of the top of revision A from release 1.1's design files (commit 9ef
      - flow setup, hold at 6_final
      - flat setup
      - flat hold
-   * - 12 ps (release 1.1)
+   * - 12 ps (first release run)
      - +17.9, +12.0 ps
      - +25.4 ps
      - -13.4 ps (``feat_ready``), FAIL
@@ -33,7 +33,7 @@ Two layouts of the top of revision A from release 1.1's design files (commit 9ef
 Layouts of commit 2ce9820
 -------------------------
 
-``make DESIGN=pfx_top level`` and ``make DESIGN=pfx_top REVISION=b level`` in the working tree, on the lanes of release 1.1 (unchanged, same GDS). The top of revision A came out byte for byte as the 20 ps trial (GDS, netlist and SPEF have the same sha256). The supply sources of both tops are unchanged.
+``make DESIGN=pfx_top level`` and ``make DESIGN=pfx_top REVISION=b level`` in the working tree, on the lanes of the first release run (unchanged, same GDS). The top of revision A came out byte for byte as the 20 ps trial (GDS, netlist and SPEF have the same sha256). The supply sources of both tops are unchanged.
 
 Own checks (``make checks-top checks-lane checks-rtl``, ``make checks-revb check-pins``): all PASS.
 
@@ -63,13 +63,13 @@ Sign-off of these tops (incomplete)
      - FAIL (levels only)
      - FAIL (levels, power, ir: not run)
    * - setup slack (SS)
-     - +15.3 ps (``feat_ready`` to ``u_out_stage.count[2]``), release 1.1 +35.9 ps
-     - +5.7 ps (``feat_ready`` to ``u_out_stage.feat_data[18]``), release 1.1 +23.3 ps
+     - +15.3 ps (``feat_ready`` to ``u_out_stage.count[2]``), first release run +35.9 ps
+     - +5.7 ps (``feat_ready`` to ``u_out_stage.feat_data[18]``), first release run +23.3 ps
    * - hold slack (worst corner)
-     - +14.5 ps, release 1.1 +5.3 ps
-     - +9.8 ps, release 1.1 +19.6 ps
+     - +14.5 ps, first release run +5.3 ps
+     - +9.8 ps, first release run +19.6 ps
    * - DRC (default draw)
      - PASS, 0 markers outside stock classes
      - PASS, 0 markers outside stock classes
 
-The hold buffers on the ``feat_ready`` paths cost setup on the same paths: the port's 640 ps input budget now sets the tops' worst setup, +5.7 ps at revision B. A full ``make signoff`` of commit 2ce9820 or later, from a clean checkout, has not been run; until it has, release 1.1 (commit 9ef4449) is the signed-off record, with its flat hold miss at revision A.
+The hold buffers on the ``feat_ready`` paths cost setup on the same paths: the port's 640 ps input budget now sets the tops' worst setup, +5.7 ps at revision B. The release run of commit 8832462 (runs/release_1_1.rst), which holds this fix, rebuilt these layouts byte for byte from a clean checkout and signed off all four levels with the lanes' own runs: the tops' slack above is that run's too, and ``levels``, ``power`` and ``ir`` pass there (126.09 and 126.29 mW, drop 0.39% and 0.41%).
