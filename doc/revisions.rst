@@ -16,7 +16,7 @@ Revision B is an ECO on revision A's final layouts, scripted in eco/ and run by 
 Figures
 -------
 
-All figures are from the release run of release 1.1 (runs/release_1_1.rst) (``make signoff`` on commit 9ef4449), read from each level's sign-off report by ``scripts/revision_table.py``. Cells added, removed, resized and moved are counted against revision A's final layout of the same level. runs/release_1_1.rst also compares them with release 1.0.
+All figures are from the release run of release 1.1 (``make signoff`` on commit 8832462, runs/release_1_1.rst), read from each level's sign-off report by ``scripts/revision_table.py``. Cells added, removed, resized and moved are counted against revision A's final layout of the same level. runs/release_1_1.rst also compares them with release 1.0.
 
 .. list-table::
    :header-rows: 1
@@ -44,47 +44,47 @@ All figures are from the release run of release 1.1 (runs/release_1_1.rst) (``ma
    * - utilization, routed
      - 57.24%
      - 60.52%
-     - 84.81%
-     - 84.96%
+     - 84.88%
+     - 84.51%
    * - placed cells
      - 24,924
      - 25,262
-     - 37,398
-     - 42,747
+     - 38,113
+     - 38,089
    * - cells added, removed, resized, moved
      - n/a
      - 338, 0, 243, 12,866
      - n/a
-     - 6,761, 1,412, 7,089, 35,632
+     - 1,547, 1,571, 7,155, 36,257
    * - setup slack (SS)
      - +48.4 ps
      - +47.3 ps
-     - +35.9 ps
-     - +23.3 ps
+     - +15.3 ps
+     - +5.7 ps
    * - hold slack (worst corner)
      - +10.2 ps
      - +9.9 ps
-     - +5.3 ps
-     - +19.6 ps
+     - +14.5 ps
+     - +9.8 ps
    * - clock skew
      - 31.7 ps
      - 32.1 ps
-     - 117.8 ps
-     - 80.0 ps
+     - 44.5 ps
+     - 50.8 ps
    * - power on the workload
      - 14.42 mW
      - 14.44 mW
-     - 125.89 mW
-     - 126.45 mW
+     - 126.09 mW
+     - 126.29 mW
    * - static drop
      - 0.10%
      - 0.10%
      - 0.39%
-     - 0.42%
+     - 0.41%
    * - DRC markers outside stock classes
      - 0
      - 0
      - 0
      - 0
 
-Flat timing across the hierarchy gives setup +25.4 ps and hold -13.4 ps for revision A, which misses on the paths from ``feat_ready`` into the output stage (README, Status), and setup +18.8 ps and hold +4.9 ps for revision B. The tops' DRC is clean in both revisions at the default draws and at the further draws of runs/sram_pin_zone.rst.
+Flat timing across the hierarchy gives setup +30.6 ps and hold +10.7 ps for revision A, and setup +12.3 ps and hold +10.1 ps for revision B. Revision B's tighter setup at the top and in flat timing is on the ``feat_ready`` port paths, which carry hold buffers. The tops' DRC is clean in both revisions at the default draws and at the further draws of runs/release_1_1.rst.

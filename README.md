@@ -6,39 +6,37 @@ PFX is an eight-lane term-proximity feature extractor for a search ranking chip,
 
 ## Release 1.1
 
-Release 1.1 is commit 9ef4449. Its figures come from one run of `make signoff` on a clean checkout of that commit with an empty build folder, on 2026-12-23 from 16:42 to 18:28 UTC (6,350 s), recorded in runs/release_1_1.rst with a before-and-after table against release 1.0 (commit 9331ca2, runs/release_1_0.rst). "Sign-off" is the installed `signoff` command. The run ended with exit status 2, because the project's own flat timing check failed on revision A.
+Release 1.1 is commit 8832462. Its figures come from one run of `make signoff` on a clean checkout of that commit with an empty build folder and an empty HOME, on 2026-12-23 from 21:08 to 22:23 UTC (4,510 s, exit status 0), recorded in runs/release_1_1.rst with a before-and-after table against release 1.0 (commit 9331ca2, runs/release_1_0.rst). "Sign-off" is the installed `signoff` command.
 
 | level | revision A | revision B |
 |---|---|---|
 | lane `pfx_lane` | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 29 checks (frozen against revision A included) |
 | top `pfx_top` | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks |
-| own checks | four-state, SLVT, scan shift, floorplans: PASS; **flat timing: FAIL, hold -13.4 ps** | SLVT, scan shift, flat timing, floorplans, pins: all PASS (four-state is revision A's, on the shared netlist) |
+| own checks | four-state, SLVT, scan shift, flat timing, floorplans: all PASS | SLVT, scan shift, flat timing, floorplans, pins: all PASS (four-state is revision A's, on the shared netlist) |
 
-The sign-off command passes at all four levels of both revisions, and no pending row is left (signoff/pending was removed). Release 1.0's open DRC rows (M4.S.2 at both tops) were the lane's own straps standing at the SRAMs' pin edges; the lane's grid now keeps clear of them (doc/plan.rst, Straps at the SRAMs' pin edges), and neither the default draws nor three further draws of the tops hold an M4.S.2 marker (runs/sram_pin_zone.rst). Revision B is signed off and passes every own check. Revision A is signed off by the sign-off command but misses the project's flat hold check by 13.4 ps on the paths from the input port `feat_ready` into the output stage (Status below); it is not offered as closed until that check passes.
+The block is signed off at both revisions: the sign-off command passes at all four levels, no pending row is left (signoff/pending was removed), and every own check passes. Release 1.0's open DRC rows (M4.S.2 at both tops) were the lane's own straps standing at the SRAMs' pin edges; the lane's grid now keeps clear of them (doc/plan.rst, Straps at the SRAMs' pin edges), and neither the default draws nor the further draws of the tops hold an M4.S.2 marker (runs/release_1_1.rst).
 
-### After release 1.1
-
-Commit 2ce9820 raises the top's hold repair margin of revision A from 12 to 20 ps, as revision B has, and both revisions' tops were laid out again from it (runs/flat_hold_fix.rst). Flat timing then passes at both revisions: revision A setup +30.6 ps and hold +10.7 ps, revision B setup +12.3 ps and hold +10.1 ps, and every other own check passes. The tops' sign-off runs on these layouts are incomplete: they ran in a build without the lanes' own sign-off runs, so `levels` failed at both and revision B's `power` and `ir` could not run; every other check passed, DRC included, with setup +15.3 ps (A) and +5.7 ps (B) and hold +14.5 and +9.8 ps. A full `make signoff` of this commit has not been run, so the tables below stay release 1.1's.
+A first release run on commit 9ef4449 signed off all four levels too, but missed the project's flat hold check at revision A by 13.4 ps on the input port `feat_ready`. Commit 2ce9820 raised the top's hold repair margin of revision A from 12 to 20 ps, as revision B has (runs/flat_hold_fix.rst), and the release was run again on commit 8832462, which adds only a correction to the revision note.
 
 ## Targets and results
 
 | target | specification | revision A | revision B | from |
 |---|---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 850 MHz (1.176 ns) | lane setup +48.4 ps, top +35.9 ps | lane +47.3 ps, top +23.3 ps | sign-off slack |
-| hold, every mode and corner | no negative slack | lane +10.2 ps, top +5.3 ps | lane +9.9 ps, top +19.6 ps | sign-off slack |
+| core clock at SS, 0.63 V, 100 C | 850 MHz (1.176 ns) | lane setup +48.4 ps, top +15.3 ps | lane +47.3 ps, top +5.7 ps | sign-off slack |
+| hold, every mode and corner | no negative slack | lane +10.2 ps, top +14.5 ps | lane +9.9 ps, top +9.8 ps | sign-off slack |
 | register clock, scan shift | 200 MHz, 100 MHz | met in modes func and shift | met in modes func and shift | sign-off slack |
 | clock uncertainty, OCV | 35 ps setup, 8 ps hold, 5% | in the SDC of both levels | the same SDC | sign-off sdc |
 | hit input, feature output, register port | 530 ps, 640 ps, 2.5 ns | met | met | sign-off slack and sdc (top) |
-| flat timing across the hierarchy | no negative slack | **missed**: setup +25.4 ps, hold -13.4 ps over 236,806 cells | setup +18.8 ps, hold +4.9 ps over 244,859 cells | own flat timing check |
+| flat timing across the hierarchy | no negative slack | setup +30.6 ps, hold +10.7 ps over 237,521 cells | setup +12.3 ps, hold +10.1 ps over 240,201 cells | own flat timing check |
 | throughput | 7,800 positions per 1,000 cycles | 7,929 | 7,929 (same RTL) | bench workload run |
-| cells | about 224,000 | 236,790 routed, taps and fill aside (top 37,398 own, lane 24,924) | 244,843 (top 42,747 own, lane 25,262) | own SLVT check |
+| cells | about 224,000 | 237,505 routed, taps and fill aside (top 38,113 own, lane 24,924) | 240,185 (top 38,089 own, lane 25,262) | own SLVT check |
 | SLVT share | at most 28% | 0.0% | 0.0% | own SLVT check |
 | lane utilization | 53% (revision B about 56%) | 52.99% at global placement, 57.24% routed | 55.69% on revision A's placement cells, 60.52% routed | flow utilization report, sign-off placement |
 | outline | about 3:1, revision B about 4% lower | 559.764 x 175.500 um (3.19:1), lane 131.166 x 72.900 um | 559.764 x 168.480 um (3.32:1), lane 131.166 x 69.390 um | sign-off goals (die area) |
 | channels between lanes | at most 10 um | 8.1 um | 8.1 um | own top floorplan check |
 | pins | west, east and south edges kept in revision B | west, east and south edges, the side pins inside the spine band of both revisions | 587 signal pins at revision A's places, lane pins moved 3.51 um with their edge | sign-off frozen, own pin comparison |
-| static IR drop | 3% per rail (lane 1%, top 2%) | lane 0.10%, top 0.39% | lane 0.10%, top 0.42% | sign-off ir, micro-bump sources |
-| power on the workload | | 125.89 mW (lanes 14.42 mW each) | 126.45 mW (lanes 14.44 mW each) | sign-off power |
+| static IR drop | 3% per rail (lane 1%, top 2%) | lane 0.10%, top 0.39% | lane 0.10%, top 0.41% | sign-off ir, micro-bump sources |
+| power on the workload | | 126.09 mW (lanes 14.42 mW each) | 126.29 mW (lanes 14.44 mW each) | sign-off power |
 | layers | lane M1 to M5, top M1 to M7, M8 and M9 power | held | held | sign-off routing |
 | scan | full scan, 35 chains | 45,828 flops shifted through all 35 chains | 45,828 flops shifted through all 35 chains | own scan shift check |
 | equivalence | final netlist equal to the RTL | sign-off equiv and rtl at both levels, synthesis checked by the equivalence job | sign-off equiv and rtl at both levels, the routed lane by the equivalence job | sign-off, `make equivalence` |
@@ -46,19 +44,19 @@ Commit 2ce9820 raises the top's hold repair margin of revision A from 12 to 20 p
 
 ## Status
 
-The release run of `make signoff` on commit 9ef4449 built both revisions from an empty build folder, ran the sign-off command at all four levels and every own check. Its record is runs/release_1_1.rst; runs/signoff.csv holds the recorded figures, and doc/revisions.rst compares the revisions. Earlier runs that decided something are listed in runs/README.rst.
+The release run of `make signoff` on commit 8832462 built both revisions from an empty build folder, ran the sign-off command at all four levels and every own check, all passing. Its record is runs/release_1_1.rst; runs/signoff.csv holds the recorded figures, and doc/revisions.rst compares the revisions. Earlier runs that decided something are listed in runs/README.rst.
+
+Closed in release 1.1: every sign-off level of both revisions, DRC at both tops (default draws and the further draws), flat timing at both revisions, and every own check.
 
 Open items (no pending row is left for sign-off):
 
-- **A full `make signoff` of commit 2ce9820 or later has not been run.** It holds the fix of the flat hold miss below, whose layouts passed every own check but whose tops' sign-off runs lacked the lanes' runs (runs/flat_hold_fix.rst). On those layouts the `feat_ready` port paths set the tops' setup slack, +5.7 ps at revision B.
-- **Flat timing misses hold at revision A** by 13.4 ps at the fast corner (5.0 ps at the slow one), on the paths from the input port `feat_ready` into the output stage's `feat_data` registers. The SDC counts the port's minimum input delay from the mean clock arrival of the port registers; flat timing takes that edge at a lane register (276.9 ps), while the output stage is clocked at 352.8 ps at the end of the top's deepest tree branch, and this layout's top tree came out with 117.8 ps of skew (81.3 ps in release 1.0). Sign-off of the top, on the lane's views, reads the same path at +5.3 ps, and the layout's hold repair aims at that view with a 12 ps margin. Revision B, repaired with 20 ps, passes at +4.9 ps. The fix is not in release 1.1; commit 2ce9820 holds it (above).
-- The top's hold slack at sign-off fell from +9.4 ps to +5.3 ps at revision A and the top's setup slack from +48.4 to +35.9 ps (revision B: +27.6 to +23.3 ps); both still pass. The lanes' slack is within 1 ps of release 1.0's, or better.
+- The tops' setup slack at sign-off is +15.3 ps (revision A) and +5.7 ps (revision B), against +48.4 and +27.6 ps in release 1.0. Both worst paths start at the input port `feat_ready` and carry hold buffers that the 20 ps hold margin put there, because the port's minimum input delay is 0 (runs/release_1_1.rst). Both meet their limits, and flat timing reads them at +30.6 and +12.3 ps.
 - Four mutants of the top's draw survive, within the bars (27 of 30 caught, 19 of 20 in control logic): an SRAM write enable and an SRAM enable stuck at 1 (every word that the prefetcher reads was written earlier in the same document and is read once, so an extra write into a word already read or an extra read changes nothing used), the unread count of slot 7's empty list in lane 0 (its reads go out in the first cycles after a switch and return before a document with positions can be loaded), and the decoder's part-full word kept after an order-error beat with `hit_tlast` (from that beat to the switch the decoder takes no beat and writes no word, and the switch clears the count, so the mutant is equivalent). The lane's draw has no survivor. Sign-off's rule that sets RAM-pin mutants aside would cover the first two, but its proof does not finish at the top.
 - The testbench's credit-timing check, which holds every beat to the decoder's stated rate, is off while the source ignores `hit_lane_ready`, and for a lane with documents back to back it checks only the first document after an idle spell.
 - Sign-off's rtl check rests 48 of 14,697 compare points of the lane (the decoder's drop counters) on 20,000 random cycles rather than a proof; the equivalence job proves the whole lane.
 - Revision B's top is timed by sign-off against the lane's views, which hold the setup of the lane's `scan_en` pin against the lane's clock pin, while the SDC bounds `scan_en` by a maximum delay that ignores clock latency. Only flat timing shows that path in full, which is why revision B's scan enable tree was built again (runs/revb_eco.rst).
-- The further DRC draws (`make drc-draws`) are not part of `make signoff`, since they take about 50 minutes side by side; they were run on the layouts of this release (runs/sram_pin_zone.rst).
-- The top has 37,398 cells of its own in revision A and 42,747 in revision B against the estimate of 16,000 (22,737 at synthesis), mostly the 2,144-flop score table, its read-back and the repair and hold buffers. The lane has 21,085 at synthesis against 26,000. Neither was padded or cut.
+- The further DRC draws (`make drc-draws`) are not part of `make signoff`, since they take about 50 minutes side by side; they were run on the release build of commit 8832462 (runs/release_1_1.rst).
+- The top has 38,113 cells of its own in revision A and 38,089 in revision B against the estimate of 16,000 (22,791 at synthesis, as sign-off counts them), mostly the 2,144-flop score table, its read-back and the repair and hold buffers. The lane has 21,085 at synthesis against 26,000. Neither was padded or cut.
 
 RTL freeze: the RTL is frozen at commit 507e202 (doc/plan.rst, section RTL freeze). Later RTL changes name the report, review finding or failing test that calls for them; since the freeze only the assertions changed (commit 58b003e), and the synthesized netlist stayed the same.
 
