@@ -99,6 +99,11 @@ The testbench's runs are ``workload``, ``mixed``, ``ignore_ready``, ``directed``
      - medium
      - Pairs of documents in which every list of the first holds two words, so that lists run short together, and two to eight lists of the second take turns in runs of one to three positions.
      - ``merge`` run (forty pairs on every lane)
+   * - M4
+     - Three mutants that only added SRAM traffic passed every run: a write enable and an SRAM enable stuck at 1, and the reads of an empty list. An extra write landed on a word that had already been read, and an extra read returned a word that nothing used, so no port changed.
+     - medium
+     - The position buffer section states which words are written and read, and how often. The testbench binds a checker to every instance of the SRAM model, which fails a read of a word that was not written since it was last read, a write over a word not yet read, and a list that was read only in part.
+     - every run, in RTL and in sign-off's gate-level runs
    * - A1
      - The RTL's assertions were disabled by the internal ``core_reset_n``, which a random power-up state may hold high before any reset has acted, so the testbench kept every assertion off for its first ten cycles.
      - low
