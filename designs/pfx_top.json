@@ -54,7 +54,6 @@
       "tb/models/fakeram_256x64.sv",
       "tb/models/ICGx1_ASAP7_75t_R.sv",
       "tb/pfx_tb_pkg.sv",
-      "tb/pfx_sram_check.sv",
       "tb/pfx_tb.sv"
     ],
     "inc": [],

@@ -102,7 +102,7 @@ The testbench's runs are ``workload``, ``mixed``, ``ignore_ready``, ``directed``
    * - M4
      - Three mutants that only added SRAM traffic passed every run: a write enable and an SRAM enable stuck at 1, and the reads of an empty list. An extra write landed on a word that had already been read, and an extra read returned a word that nothing used, so no port changed.
      - medium
-     - The position buffer section states which words are written and read, and how often. The testbench binds a checker to every instance of the SRAM model, which fails a read of a word that was not written since it was last read, a write over a word not yet read, and a list that was read only in part.
+     - The position buffer section states which words are written and read, and how often. The testbench's SRAM model carries a checker, which fails a read of a word that was not written since it was last read, a write over a word not yet read, and a list that was read only in part.
      - every run, in RTL and in sign-off's gate-level runs
    * - A1
      - The RTL's assertions were disabled by the internal ``core_reset_n``, which a random power-up state may hold high before any reset has acted, so the testbench kept every assertion off for its first ten cycles.

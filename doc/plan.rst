@@ -75,7 +75,7 @@ Position buffers
 
 The two SRAMs act as ping-pong buffers. The decoder writes one while the prefetcher reads the other. They swap when the decoder has closed a document and the merge side has finished its own. Both are single-port, and neither is read and written in one cycle. The enable, write, address and data of each SRAM are registered in front of it, so a read returns its word two cycles after the request. 256 words hold eight slots of 32 words, so ``TERM_SLOTS`` can be 6, 7 or 8 and the values 9 and 10 of the accepted range are excluded.
 
-Each word of a document is written once, and a slot's words are written in order from word 0. Word 0 is never read from the SRAM, because the merge takes it from the head bank. Every later word of an enabled slot is read once, after it was written and before its buffer takes the next document, and the words of a disabled slot are never read. The testbench holds every instance of the SRAM model to this rule.
+Each word of a document is written once, and a slot's words are written in order from word 0. Word 0 is never read from the SRAM, because the merge takes it from the head bank. Every later word of an enabled slot is read once, after it was written and before its buffer takes the next document, and the words of a disabled slot are never read. The SRAM model of the testbench checks this rule at every instance.
 
 Prefetcher
 ~~~~~~~~~~
