@@ -51,7 +51,7 @@ Closed in release 1.1: every sign-off level of both revisions, DRC at both tops 
 Open items (no pending row is left for sign-off):
 
 - The tops' setup slack at sign-off is +15.3 ps (revision A) and +5.7 ps (revision B), against +48.4 and +27.6 ps in release 1.0. Both worst paths start at the input port `feat_ready` and carry hold buffers that the 20 ps hold margin put there, because the port's minimum input delay is 0 (runs/release_1_1.rst). Both meet their limits, and flat timing reads them at +30.6 and +12.3 ps.
-- Four mutants of the top's draw survive, within the bars (27 of 30 caught, 19 of 20 in control logic): an SRAM write enable and an SRAM enable stuck at 1 (every word that the prefetcher reads was written earlier in the same document and is read once, so an extra write into a word already read or an extra read changes nothing used), the unread count of slot 7's empty list in lane 0 (its reads go out in the first cycles after a switch and return before a document with positions can be loaded), and the decoder's part-full word kept after an order-error beat with `hit_tlast` (from that beat to the switch the decoder takes no beat and writes no word, and the switch clears the count, so the mutant is equivalent). The lane's draw has no survivor. Sign-off's rule that sets RAM-pin mutants aside would cover the first two, but its proof does not finish at the top.
+- The testbench's SRAM model checks every word written to and read from the position buffers (doc/plan.rst, Position buffers), so the three SRAM-traffic mutants that survived release 1.1 are caught, and the top's draw is caught in full (30 of 30, 20 of 20 in control logic, runs/sram_word_check.rst). The decoder's part-full word kept after an order-error beat with `hit_tlast` is still caught by no run. From that beat to the switch the decoder takes no beat and writes no word, and the switch clears the count, so the mutant is equivalent, and sign-off set it aside by its RAM rule in that run.
 - The testbench's credit-timing check, which holds every beat to the decoder's stated rate, is off while the source ignores `hit_lane_ready`, and for a lane with documents back to back it checks only the first document after an idle spell.
 - Sign-off's rtl check rests 48 of 14,697 compare points of the lane (the decoder's drop counters) on 20,000 random cycles rather than a proof; the equivalence job proves the whole lane.
 - Revision B's top is timed by sign-off against the lane's views, which hold the setup of the lane's `scan_en` pin against the lane's clock pin, while the SDC bounds `scan_en` by a maximum delay that ignores clock latency. Only flat timing shows that path in full, which is why revision B's scan enable tree was built again (runs/revb_eco.rst).
