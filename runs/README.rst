@@ -167,7 +167,7 @@ One row for each run that decided something. Slack is setup WNS at SS and hold W
      - 0 at both tops; further draws 0, 0, 0 (no M4.S.2)
      - top 559.764 x 175.500 and 168.480 um
    * - sram_word_check.rst
-     - 4fd0c23
+     - 405a002
      - both
      - RTL and gate-level simulation; function checks of sign-off, mutants 30 of 30 at the top
      - 

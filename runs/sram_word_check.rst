@@ -86,30 +86,32 @@ The first version was a checker bound to ``fakeram_256x64`` from the testbench. 
     FAIL  design       13 of 14 items passed, 16 s
             fail bench/inside: 1 places where the bench reaches inside the design: tb/pfx_sram_check.sv:91 bind fakeram_256x64
 
-Sign-off also elaborates the RTL with the SRAM model alone, so the checker cannot sit in a file of its own or refer to ``pfx_tb``. It is now a module in the model's file, next to a package through which the testbench passes reset, scan enable and the end of traffic, and collects the failures for its usual ``fail()``. The testbench writes the package at the falling edge, because Verilator never delivered an ``always_comb``'s writes to a package variable. Every user of the model (the bench, sign-off's gate-level runs, the project's own four-state and scan harnesses) gets the check with no file list changed, and a harness that leaves ``core_reset`` set is never judged.
+Sign-off also elaborates the RTL with the SRAM model alone, so the checker cannot sit in a file of its own or refer to ``pfx_tb``. It is now a module in the model's file, next to a package through which the testbench passes reset, scan enable and the end of traffic, and collects the failures for its usual ``fail()``. The testbench writes the package at the falling edge, because Verilator never delivered an ``always_comb``'s writes to a package variable. Every user of the model (the bench, sign-off's gate-level runs, the project's own four-state and scan harnesses) gets the check with no file list changed, and a harness that leaves ``core_reset`` set is never judged. The project's scan shift check reads the module headers of each model, so the model comes first in its file and the checker imports the package inside its body. ``make check-scan-lane`` passes, and the four-state checks pass and fail as before.
 
 Results
 -------
 
-Both levels with ``signoff run signoff/NAME.toml --only design,bench,coverage,mutants,gatesim -j 6``, on layouts of revision A built in the same tree (``make reva THREADS=6``), passed all five checks. The top (build/so_top):
+Both levels with ``signoff run signoff/NAME.toml --only design,bench,coverage,mutants,gatesim -j 6``, on layouts of revision A built in the same tree (``make reva THREADS=6``), passed all five checks on commit 405a002. An earlier pair of runs on commit 4fd0c23, before the model's file was reordered, gave the same counts. The top (build/so_top):
 
 ::
 
-    PASS  design       14 of 14 items passed, 17 s
-    PASS  bench        15 of 15 items passed, 45 s
-    PASS  coverage     3 of 3 items passed, 52 s
-    PASS  gatesim      22 of 22 items passed, 166 s
-    PASS  mutants      2 of 2 items passed, 882 s
+    PASS  design       14 of 14 items passed, 16 s
+    PASS  bench        15 of 15 items passed, 42 s
+    PASS  coverage     3 of 3 items passed, 50 s
+    PASS  gatesim      22 of 22 items passed, 189 s
+    PASS  mutants      2 of 2 items passed, 881 s
 
 The lane (build/so_lane):
 
 ::
 
     PASS  design       14 of 14 items passed, 10 s
-    PASS  bench        14 of 14 items passed, 48 s
-    PASS  coverage     3 of 3 items passed, 51 s
-    PASS  mutants      2 of 2 items passed, 246 s
-    PASS  gatesim      22 of 22 items passed, 262 s
+    PASS  coverage     3 of 3 items passed, 36 s
+    PASS  bench        14 of 14 items passed, 37 s
+    PASS  gatesim      22 of 22 items passed, 241 s
+    PASS  mutants      2 of 2 items passed, 241 s
+
+The release column is read from the mutant tables of the release run of commit 8832462 (runs/release_1_1.rst).
 
 .. list-table::
    :header-rows: 1
@@ -119,7 +121,7 @@ The lane (build/so_lane):
      - with the SRAM word check
    * - top, all modules
      - 27 of 30 caught (8, 9 and 14 survive)
-     - 30 of 30 caught (all three by ``backpressure``, seed 5)
+     - 30 of 30 caught (8 and 14 by ``mixed``, 9 by ``backpressure``, seed 15)
    * - top, control logic
      - 19 of 20 caught (96 survives)
      - 20 of 20 caught (96 set aside by rule, another drawn)
@@ -130,7 +132,7 @@ The lane (build/so_lane):
      - 20 of 20 caught
      - 20 of 20 caught
 
-The mutated RTL was also run by hand with the mutant applied to every lane (slot 7 alone for number 9). Every run fails on mutants 8 and 14 in the mutated instance, for example ``u_lane6.u_posbuf.u_buffer0.u_ram.u_check: write to address 65, whose word is still unread``. Number 9 fails in lane 0 on ``directed``, ``backpressure`` (seed 5) and ``registers``, with ``read of address 225, which holds no unread word``. Mutant 8 fails ``mixed`` in the simulator too. On the lane's routed netlist, started from all ones, the check counted 1,147 writes and 1,085 reads in ``u_lane0`` on ``mixed`` and passed.
+The mutated RTL was also run by hand with the mutant applied to every lane (slot 7 alone for number 9). Every run fails on mutants 8 and 14 in the mutated instance, for example ``u_lane6.u_posbuf.u_buffer0.u_ram.u_check: write to address 65, whose word is still unread``. Number 9 fails in lane 0 on ``directed``, ``backpressure`` (seed 5) and ``registers``, with ``read of address 225, which holds no unread word``. Mutant 8 fails ``mixed`` in the simulator too. On the lane's routed netlist, started from all ones, the check counted 1,147 writes and 1,085 reads in ``u_lane0`` on ``mixed`` and passed. With ``we_in`` of that netlist's first SRAM tied to 1 (mutant 8's effect) the same run failed at 4,785 ns with ``write to address 161, whose word is still unread``.
 
 Mutant 96 (``beat_last`` stuck at 0 as the condition of ``fill <= '0``) is still caught by no run. From that beat to the switch the decoder takes no beat and writes no word, and the switch clears the count, so we hold it equivalent. In this run sign-off set it aside by its RAM rule without a proof, where the release run's analysis had left it a survivor.
 
