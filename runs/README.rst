@@ -176,3 +176,13 @@ One row for each run that decided something. Slack is setup WNS at SS and hold W
      - 
      - 
      - 
+   * - sram_word_check.rst
+     - de286b2
+     - both levels, both revisions
+     - make signoff from a clean checkout (exit 0), layouts as release 1.1
+     - as release 1.1
+     - 0
+     - as release 1.1
+     - 0
+     - 0 at both tops
+     - unchanged

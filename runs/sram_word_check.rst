@@ -124,7 +124,7 @@ The release column is read from the mutant tables of the release run of commit 8
      - 30 of 30 caught (8 and 14 by ``mixed``, 9 by ``backpressure``, seed 15)
    * - top, control logic
      - 19 of 20 caught (96 survives)
-     - 20 of 20 caught (96 set aside by rule, another drawn)
+     - 20 of 20 caught (96 set aside by rule, another drawn); 19 of 20 in CI on the same commit, where 96 survives
    * - lane, all modules
      - 30 of 30 caught
      - 30 of 30 caught
@@ -134,6 +134,20 @@ The release column is read from the mutant tables of the release run of commit 8
 
 The mutated RTL was also run by hand with the mutant applied to every lane (slot 7 alone for number 9). Every run fails on mutants 8 and 14 in the mutated instance, for example ``u_lane6.u_posbuf.u_buffer0.u_ram.u_check: write to address 65, whose word is still unread``. Number 9 fails in lane 0 on ``directed``, ``backpressure`` (seed 5) and ``registers``, with ``read of address 225, which holds no unread word``. Mutant 8 fails ``mixed`` in the simulator too. On the lane's routed netlist, started from all ones, the check counted 1,147 writes and 1,085 reads in ``u_lane0`` on ``mixed`` and passed. With ``we_in`` of that netlist's first SRAM tied to 1 (mutant 8's effect) the same run failed at 4,785 ns with ``write to address 161, whose word is still unread``.
 
-Mutant 96 (``beat_last`` stuck at 0 as the condition of ``fill <= '0``) is still caught by no run. From that beat to the switch the decoder takes no beat and writes no word, and the switch clears the count, so we hold it equivalent. In this run sign-off set it aside by its RAM rule without a proof, where the release run's analysis had left it a survivor.
+Mutant 96 (``beat_last`` stuck at 0 as the condition of ``fill <= '0``) is still caught by no run. From that beat to the switch the decoder takes no beat and writes no word, and the switch clears the count, so we hold it equivalent. In this run sign-off set it aside by its RAM rule without a proof, but in the release run and in CI on commit 405a002 (the top's function step, 946 s in all for CI, 12 passed) it stayed a survivor, so the control draw is counted as 19 of 20 with 96 listed.
 
-Not run: the other sign-off checks of either level, revision B, and ``make ci``.
+``make ci`` on a clean clone of commit 405a002 with an empty HOME passed (12 passed, 0 failed, 946 s); its top draw caught 30 of 30 in all modules and left 96 alive in control logic. Not run in this record: the other sign-off checks of either level, and revision B.
+
+Full sign-off of commit de286b2
+-------------------------------
+
+``make signoff THREADS=8`` on a clean checkout of commit de286b2 with an empty build folder and an empty HOME ran from 00:21:03 to 01:33:12 UTC on 2026-12-24 (4,329 s), with exit status 0:
+
+::
+
+    SIGNOFF PASS pfx_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS pfx_lane_revb: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS pfx_top_revb: 30 passed; not applicable: antenna, rebuilt, faults, record
+    SIGNOFF PASS pfx_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The GDS of the lane and both tops have the sha256 of release 1.1 (846f6481..., 7747c009..., fef8cc24...), every recorded figure of runs/signoff.csv came out the same, and every own check passed with release 1.1's figures (flat timing +30.6/+10.7 ps and +12.3/+10.1 ps). The top's mutant draw caught 30 of 30 in all modules at both revisions and 19 of 20 in control logic, with 96 surviving.

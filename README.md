@@ -48,10 +48,16 @@ The release run of `make signoff` on commit 8832462 built both revisions from an
 
 Closed in release 1.1: every sign-off level of both revisions, DRC at both tops (default draws and the further draws), flat timing at both revisions, and every own check.
 
-Open items (no pending row is left for sign-off):
+### After release 1.1
+
+Commits 88976bd to de286b2 add a check of every position buffer SRAM access to the testbench's SRAM model (doc/plan.rst, Position buffers; runs/sram_word_check.rst), and change nothing that the layouts are built from. Sign-off's mutant draw of the top is now caught in full in all modules (30 of 30, from 27), and 19 of 20 in control logic. `make signoff THREADS=8` on a clean checkout of commit de286b2 (2026-12-24, 00:21 to 01:33 UTC, 4,329 s, exit status 0) gave SIGNOFF PASS at all four levels with the release's slack, drop and power, byte-identical GDS of every level, and every own check passing with the release's figures (runs/sram_word_check.rst). runs/signoff.csv is unchanged by that run. CI passed on a clean checkout of commit 405a002 (12 passed, 946 s).
+
+### Open items
+
+No pending row is left for sign-off. These stay open:
 
 - The tops' setup slack at sign-off is +15.3 ps (revision A) and +5.7 ps (revision B), against +48.4 and +27.6 ps in release 1.0. Both worst paths start at the input port `feat_ready` and carry hold buffers that the 20 ps hold margin put there, because the port's minimum input delay is 0 (runs/release_1_1.rst). Both meet their limits, and flat timing reads them at +30.6 and +12.3 ps.
-- The testbench's SRAM model checks every word written to and read from the position buffers (doc/plan.rst, Position buffers), so the three SRAM-traffic mutants that survived release 1.1 are caught, and the top's draw is caught in full (30 of 30, 20 of 20 in control logic, runs/sram_word_check.rst). The decoder's part-full word kept after an order-error beat with `hit_tlast` is still caught by no run. From that beat to the switch the decoder takes no beat and writes no word, and the switch clears the count, so the mutant is equivalent, and sign-off set it aside by its RAM rule in that run.
+- One mutant of the top's control draw survives (`u_lane3.u_decoder.beat_last` stuck at 0 as the condition that clears the decoder's part-full word). From an order-error beat with `hit_tlast` to the switch the decoder takes no beat and writes no word, and the switch clears the count, so we hold the mutant equivalent; sign-off set it aside by its rule in one run and left it a survivor in others (runs/sram_word_check.rst). The lane's draws have no survivor.
 - The testbench's credit-timing check, which holds every beat to the decoder's stated rate, is off while the source ignores `hit_lane_ready`, and for a lane with documents back to back it checks only the first document after an idle spell.
 - Sign-off's rtl check rests 48 of 14,697 compare points of the lane (the decoder's drop counters) on 20,000 random cycles rather than a proof; the equivalence job proves the whole lane.
 - Revision B's top is timed by sign-off against the lane's views, which hold the setup of the lane's `scan_en` pin against the lane's clock pin, while the SDC bounds `scan_en` by a maximum delay that ignores clock latency. Only flat timing shows that path in full, which is why revision B's scan enable tree was built again (runs/revb_eco.rst).
