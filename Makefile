@@ -14,7 +14,8 @@ export FLOW_HOME
 LEVELS = pfx_lane $(if $(wildcard flow/pfx_top.mk),pfx_top)
 LEVEL_GOALS = level synth floorplan place cts route final views equivalence utilization \
   ci-place check-floorplan check-floorplan-fails pnr-script
-TOP_GOALS = top-check top-bumps top-ir top-power-sources top-clock-report top-picture top-timing
+TOP_GOALS = top-check top-bumps top-ir top-power-sources top-clock-report top-picture top-timing \
+  top-breakdown top-breakdown-fails
 
 -include tools/sim.mk
 include flow/platform.mk
@@ -238,6 +239,31 @@ top-timing: $(RESULTS_DIR)/$(TIMING_STAGE).odb
 	@grep -h "^$(TIMING_STAGE) at" $(foreach c,slow fast,$(LOG_DIR)/timing_$(TIMING_STAGE)_$(c).log)
 
 top-picture: picture
+
+# The top's own cells by origin and by what the repairs serve, from the stage
+# files of a build folder (BREAKDOWN_BUILD), revision B's after revision A's.
+BREAKDOWN_BUILD ?= build
+BREAKDOWN_RESULTS = $(BREAKDOWN_BUILD)/pfx_top$(REVISION_SUFFIX)
+BREAKDOWN_START = $(if $(REVISION_SUFFIX),$(BREAKDOWN_BUILD)/pfx_top)
+BREAKDOWN_SIGNOFF = $(wildcard $(BREAKDOWN_BUILD)/signoff/pfx_top$(REVISION_SUFFIX)/report.json)
+grt_netlist = NETLIST_DB=$(1)/5_1_grt.odb NETLIST_FILE=$(2) $(call pnr_run,breakdown_$(notdir $(basename $(2))),top/grt_netlist.tcl)
+top-breakdown:
+	@mkdir -p $(RESULTS_DIR)/breakdown $(REPORTS_DIR) $(LOG_DIR)
+	$(call grt_netlist,$(BREAKDOWN_RESULTS),$(RESULTS_DIR)/breakdown/5_1_grt.v)
+	$(if $(BREAKDOWN_START),$(call grt_netlist,$(BREAKDOWN_START),$(RESULTS_DIR)/breakdown/start_5_1_grt.v))
+	python3 scripts/top_breakdown.py --results $(BREAKDOWN_RESULTS) --grt $(RESULTS_DIR)/breakdown/5_1_grt.v \
+	  $(if $(BREAKDOWN_START),--start $(BREAKDOWN_START) --start-grt $(RESULTS_DIR)/breakdown/start_5_1_grt.v) \
+	  --lef $(SC_LEFS) $(BREAKDOWN_BUILD)/pfx_lane$(REVISION_SUFFIX)/pfx_lane.lef $(addprefix --signoff ,$(BREAKDOWN_SIGNOFF)) \
+	  --report $(REPORTS_DIR)/breakdown.rpt > /dev/null
+	@sed -n '/^origin/,/^total/p' $(REPORTS_DIR)/breakdown.rpt
+
+top-breakdown-fails:
+	@mkdir -p $(RESULTS_DIR)
+	@python3 scripts/top_breakdown.py --results tests/cases/breakdown --lef $(SC_LEFS) \
+	  > $(RESULTS_DIR)/breakdown_fails.log 2>&1; test $$? -eq 1
+	grep -q "cells with no class of origin (1): spare_buffer_0 (BUFx2_ASAP7_75t_R, added at cts)" \
+	  $(RESULTS_DIR)/breakdown_fails.log
+	@echo "the breakdown fails on tests/cases/breakdown, a cell of no known origin, as it must"
 endif
 
 # A picture of a stage's DEF, drawn by openroad: cells and the lower metals.

@@ -1,0 +1,13 @@
+VERSION 5.8 ;
+DESIGN pfx_top ;
+UNITS DISTANCE MICRONS 1000 ;
+DIEAREA ( 0 0 ) ( 5400 2160 ) ;
+COMPONENTS 6 ;
+- _1_ DFFHQNx1_ASAP7_75t_R + PLACED ( 540 270 ) N ;
+- _2_ INVx1_ASAP7_75t_R + PLACED ( 2160 270 ) N ;
+- _3_ BUFx2_ASAP7_75t_R + PLACED ( 2700 270 ) N ;
+- hold1 BUFx2_ASAP7_75t_R + PLACED ( 3240 270 ) N ;
+- spare_buffer_0 BUFx2_ASAP7_75t_R + PLACED ( 3780 270 ) N ;
+- TAP_0 TAPCELL_ASAP7_75t_R + FIXED ( 0 270 ) N ;
+END COMPONENTS
+END DESIGN
