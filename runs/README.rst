@@ -186,3 +186,13 @@ One row for each run that decided something. Slack is setup WNS at SS and hold W
      - 0
      - 0 at both tops
      - unchanged
+   * - top_breakdown.rst
+     - 8832462 (script eba8aae)
+     - top, both revisions
+     - release 1.1's routed tops read: cells by origin and stage, repair cells by what they serve
+     - 
+     - 
+     - 
+     - 
+     - 
+     - top 38,113/38,089 cells (A/B), equal to sign-off's placed_cells

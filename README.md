@@ -62,7 +62,7 @@ No pending row is left for sign-off. These stay open:
 - Sign-off's rtl check rests 48 of 14,697 compare points of the lane (the decoder's drop counters) on 20,000 random cycles rather than a proof; the equivalence job proves the whole lane.
 - Revision B's top is timed by sign-off against the lane's views, which hold the setup of the lane's `scan_en` pin against the lane's clock pin, while the SDC bounds `scan_en` by a maximum delay that ignores clock latency. Only flat timing shows that path in full, which is why revision B's scan enable tree was built again (runs/revb_eco.rst).
 - The further DRC draws (`make drc-draws`) are not part of `make signoff`, since they take about 50 minutes side by side; they were run on the release build of commit 8832462 (runs/release_1_1.rst).
-- The top has 38,113 cells of its own in revision A and 38,089 in revision B against the estimate of 16,000 (22,791 at synthesis, as sign-off counts them), mostly the 2,144-flop score table, its read-back and the repair and hold buffers. The lane has 21,085 at synthesis against 26,000. Neither was padded or cut.
+- The top has 38,113 cells of its own in revision A and 38,089 in revision B against the estimate of 16,000 (22,791 at synthesis, as sign-off counts them), mostly the 2,144-flop score table, its read-back and the repair and hold buffers. runs/top_breakdown.rst sorts them by origin: 7,462 design repair, 5,420 hold and 1,667 setup repair cells at revision A. The lane has 21,085 at synthesis against 26,000. Neither was padded or cut.
 
 RTL freeze: the RTL is frozen at commit 507e202 (doc/plan.rst, section RTL freeze). Later RTL changes name the report, review finding or failing test that calls for them; since the freeze only the assertions changed (commit 58b003e), and the synthesized netlist stayed the same.
 
@@ -79,6 +79,7 @@ The project needs the installed `signoff` command, OpenROAD, Verilator, KLayout 
 | `make sim` | every testbench run in the simulator and in Verilator |
 | `make checks-rtl checks-lane checks-top checks-revb` | the own checks: four-state reset simulation, SLVT share, scan shift, flat timing, and on revision B also its floorplan checks |
 | `make check-pins` | the top's pins of revision B against revision A's, and the lane's moved by the cut (`check-pins-fails` shows it failing on a moved pin) |
+| `make DESIGN=pfx_top [REVISION=b] top-breakdown` | the top's own cells by origin and stage, and its repair cells by what they serve, in build/pfx_top[_revb]/reports/breakdown.rpt; `BREAKDOWN_BUILD=` reads another build folder, and `top-breakdown-fails` shows the check failing on a cell of unknown origin |
 | `make drc-draws` | further window draws of the tops' DRC, each in a folder of its own: seeds 2 and 3 of revision A, seed 2 of revision B (about 50 minutes, side by side) |
 
 ## Layout of the repository
