@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import collections
+import fnmatch
 import os
 import pathlib
 import re
@@ -12,6 +13,7 @@ ROOT = pathlib.Path(__file__).resolve().parent.parent
 HARNESS_TOP = "pfx_scan_shift_tb"
 BUFFER = re.compile(r"^(BUF|HB\d)\w*_ASAP7_75t_\w+$")
 INVERTER = re.compile(r"^(INV|CKINV)\w*_ASAP7_75t_\w+$")
+CLOCK_GATE = re.compile(r"^ICG\w*_ASAP7_75t_\w+$")
 MAX_BUFFER_DEPTH = 64
 
 
@@ -179,6 +181,7 @@ class Level:
 
         self.loads = collections.defaultdict(list)
         self.outputs = {}
+        self.instances = {instance.name: instance for instance in module.instances}
         for instance in module.instances:
             ports = library.get(instance.master)
             if ports is None:
@@ -199,15 +202,31 @@ class Level:
                         self.loads[self.find(net)].append((instance, bit))
 
         self.port_bits = {}
+        self.input_bits = {}
         for port, direction in module.ports.items():
-            if direction == "output":
-                for bit in bits_of(port, module.widths.get(port)):
+            for bit in bits_of(port, module.widths.get(port)):
+                if direction == "output":
                     self.port_bits.setdefault(self.find(bit), []).append(bit)
+                elif direction == "input":
+                    self.input_bits[self.find(bit)] = bit
+        self.drivers = {net: key for key, net in self.outputs.items()}
 
     def find(self, net):
         while self.parent.get(net, net) != net:
             net = self.parent[net]
         return net
+
+    def pin_net(self, instance, bit, library):
+        """The net on one bit of an instance's pin, or None if it is open."""
+        pin = bit.split("[")[0]
+        expression = instance.connections.get(pin)
+        if expression is None:
+            return None
+        nets = self.expression(expression)
+        bits = bits_of(pin, library[instance.master].widths.get(pin))
+        if bit not in bits or len(bits) != len(nets):
+            return None
+        return self.find(nets[bits.index(bit)])
 
     def join(self, left, right):
         left, right = self.find(left), self.find(right)
@@ -248,7 +267,7 @@ def is_scan_flop(ports):
     return "SI" in ports.ports and "SE" in ports.ports
 
 
-Chain = collections.namedtuple("Chain", "length inverted end own")
+Chain = collections.namedtuple("Chain", "length inverted end own items")
 
 
 class Tracer:
@@ -259,6 +278,8 @@ class Tracer:
         self.library = library
         self.levels = {}
         self.chains = {}
+        self.sources = {}
+        self.flop_lists = {}
 
     def level(self, name):
         if name not in self.levels:
@@ -306,6 +327,7 @@ class Tracer:
         length = 0
         inverted = False
         own = []
+        items = []
         seen = set()
         net = level.find(start)
         where = start
@@ -319,7 +341,7 @@ class Tracer:
             kind, instance, pin, flipped = found[0]
             inverted ^= flipped
             if kind == "port":
-                self.chains[(name, start)] = Chain(length, inverted, pin, own)
+                self.chains[(name, start)] = Chain(length, inverted, pin, own, items)
                 return self.chains[(name, start)]
             if instance.name in seen:
                 raise Broken(f"{name}: the chain from {start} meets {name_of(instance.name)} twice")
@@ -328,6 +350,7 @@ class Tracer:
             if kind == "flop":
                 length += 1
                 own.append(instance)
+                items.append(("flop", instance, None, None))
                 if (instance.name, "QN") in level.outputs:
                     inverted = not inverted
                     out_pin = "QN"
@@ -337,6 +360,7 @@ class Tracer:
                     raise Broken(f"{name}: scan flop {name_of(instance.name)} drives nothing")
             else:
                 inner = self.chain(instance.master, pin)
+                items.append(("block", instance, pin, inner))
                 length += inner.length
                 inverted ^= inner.inverted
                 out_pin = inner.end
@@ -344,6 +368,202 @@ class Tracer:
                     raise Broken(f"{name}: {name_of(instance.name)}.{out_pin} drives nothing")
             net = level.outputs[(instance.name, out_pin)]
             where = f"{name_of(instance.name)}.{out_pin}"
+
+    def source(self, name, net):
+        """The input port of module name that a clock net comes from, through
+        buffers, inverters and clock gates: (port bit, None) or (None, reason)."""
+        level = self.level(name)
+        visited = []
+        result = None
+        for _ in range(MAX_BUFFER_DEPTH):
+            if (name, net) in self.sources:
+                result = self.sources[(name, net)]
+                break
+            visited.append(net)
+            if net is None:
+                result = (None, "an open clock pin")
+                break
+            if net in level.input_bits:
+                result = (level.input_bits[net], None)
+                break
+            driver = level.drivers.get(net)
+            if driver is None:
+                result = (None, f"net {name_of(net)}, which nothing drives")
+                break
+            instance = level.instances[driver[0]]
+            if BUFFER.match(instance.master) or INVERTER.match(instance.master):
+                net = level.pin_net(instance, "A", self.library)
+            elif CLOCK_GATE.match(instance.master) and driver[1] == "GCLK":
+                net = level.pin_net(instance, "CLK", self.library)
+            else:
+                result = (None, f"{instance.master} {display(instance)}.{driver[1]}")
+                break
+        if result is None:
+            result = (None, f"a path of more than {MAX_BUFFER_DEPTH} cells")
+        for net in visited:
+            self.sources[(name, net)] = result
+        return result
+
+    def flop_list(self, name, chain):
+        """(flop, clock port, reason) of each flop of a chain in shift order.
+        The port is an input of module name; flops of a block carry their
+        path below it."""
+        key = (name, id(chain))
+        if key in self.flop_lists:
+            return self.flop_lists[key]
+        level = self.level(name)
+        found = []
+        for kind, instance, pin, inner in chain.items:
+            if kind == "flop":
+                port, reason = self.source(name, level.pin_net(instance, "CLK", self.library))
+                found.append((display(instance), port, reason))
+                continue
+            prefix = display(instance) + "/"
+            for flop, port, reason in self.flop_list(instance.master, inner):
+                if port is not None:
+                    port, reason = self.source(name, level.pin_net(instance, port, self.library))
+                    if reason is not None:
+                        reason = f"{reason}, from {display(instance)}.{port}"
+                found.append((prefix + flop, port, reason))
+        self.flop_lists[key] = found
+        return found
+
+    def ends(self, name, chain):
+        """(flop, next stop) for the last flop of each segment of this level's
+        flops and of each block's chain."""
+        found = []
+        items = chain.items
+        for position, (kind, instance, pin, inner) in enumerate(items):
+            if kind == "block":
+                prefix = display(instance) + "/"
+                found.extend((prefix + flop, f"{display(instance)}/{stop}") for flop, stop in self.ends(instance.master, inner))
+                continue
+            if position + 1 == len(items):
+                found.append((display(instance), chain.end))
+            elif items[position + 1][0] == "block":
+                found.append((display(instance), f"{display(items[position + 1][1])}.{items[position + 1][2]}"))
+        return found
+
+    def onward(self, level, net):
+        """The load on a flop's output through which its chain goes on: (instance, pin bit)."""
+        for instance, bit in level.loads.get(net, []):
+            if instance.master in self.modules:
+                if re.fullmatch(r"scan_in(\[\d+\])?", bit):
+                    return instance, bit
+            elif is_scan_flop(self.library[instance.master]):
+                if bit == "SI":
+                    return instance, bit
+            elif bit == "A" and (BUFFER.match(instance.master) or INVERTER.match(instance.master)):
+                output = level.outputs.get((instance.name, "Y"))
+                if output is not None and self.reach(level, output):
+                    return instance, bit
+        raise Broken(f"no cell to rewire after {name_of(net)}")
+
+
+def display(instance):
+    return name_of(instance.name).lstrip("\\")
+
+
+# RULES
+# A lane's scan_in pins must see their ports through buffers alone, since
+# the RTL ties them together and equivalence compares the lane's inputs.
+def lane_input(level, library, net):
+    """The input port behind a block's scan_in pin through buffers: (port bit, None) or (None, reason)."""
+    for _ in range(MAX_BUFFER_DEPTH):
+        if net is None:
+            return None, "an open pin"
+        if net in level.input_bits:
+            return level.input_bits[net], None
+        driver = level.drivers.get(net)
+        if driver is None:
+            return None, f"net {name_of(net)}, which nothing drives"
+        instance = level.instances[driver[0]]
+        if not BUFFER.match(instance.master):
+            if is_scan_flop(library[instance.master]):
+                return None, f"top flop {display(instance)}"
+            return None, f"{instance.master} {display(instance)}"
+        net = level.pin_net(instance, "A", library)
+    return None, f"a path of more than {MAX_BUFFER_DEPTH} buffers"
+
+
+def check_rules(tracer, top, chains, clocks, no_end, max_chain, chain_count):
+    """One report line per chain, and each rule that applies with what it
+    holds and its findings."""
+    findings = collections.defaultdict(list)
+    lines = []
+    level = tracer.level(top)
+    traced = 0
+    stops = 0
+
+    for index, chain in enumerate(chains):
+        flops = tracer.flop_list(top, chain)
+
+        # CLOCK
+        untraced = [(flop, reason) for flop, port, reason in flops if port is None]
+        for flop, reason in untraced[:3]:
+            findings["clock"].append(f"chain {index}: the clock of {flop} is not traced to a port, it stops at {reason}")
+        if len(untraced) > 3:
+            findings["clock"].append(f"chain {index}: {len(untraced) - 3} more flops with untraced clocks")
+        counts = collections.Counter(port for _, port, _ in flops if port is not None)
+        traced += sum(counts.values())
+        for port in counts:
+            if port not in clocks:
+                flop = next(flop for flop, other, _ in flops if other == port)
+                findings["clock"].append(f"chain {index}: {flop} is clocked from port {port}, which is no clock")
+        if len(counts) > 1:
+            fewest = min(counts, key=lambda port: (counts[port], port))
+            flop = next(flop for flop, port, _ in flops if port == fewest)
+            spread = ", ".join(f"{counts[port]} on {port}" for port in sorted(counts))
+            findings["clock"].append(f"chain {index} mixes clocks ({spread}), first {fewest} flop {flop}")
+
+        # ENDS
+        if no_end:
+            for flop, stop in tracer.ends(top, chain):
+                stops += 1
+                if fnmatch.fnmatchcase(flop, no_end):
+                    findings["ends"].append(f"chain {index} ends on synchronizer first stage {flop}, the last flop before {stop}")
+
+        # LENGTH
+        if max_chain is not None and chain.length > max_chain:
+            findings["length"].append(f"chain {index} has {chain.length} flops, more than {max_chain}")
+
+        clock = "+".join(sorted(counts)) or "untraced"
+        lines.append(f"chain {index}: {chain.length} flops, {clock}, {len(chain.own)} in {top}, "
+                     f"{'inverting' if chain.inverted else 'not inverting'}, first {flops[0][0]}, last {flops[-1][0]}")
+
+    # BLOCK INPUTS
+    entries = {(item[1].name, item[2]): index for index, chain in enumerate(chains)
+               for item in chain.items if item[0] == "block"}
+    pins = 0
+    for instance in level.module.instances:
+        if instance.master not in tracer.modules:
+            continue
+        ports = tracer.library[instance.master]
+        for bit in bits_of("scan_in", ports.widths.get("scan_in")) if "scan_in" in ports.ports else []:
+            where = f"{display(instance)}.{bit}"
+            pins += 1
+            chain = entries.get((instance.name, bit))
+            label = f"chain {chain}" if chain is not None else "no chain"
+            port, reason = lane_input(level, tracer.library, level.pin_net(instance, bit, tracer.library))
+            if reason is not None:
+                findings["inputs"].append(f"{label}: {reason} stands ahead of {where}, not a scan_in port through buffers")
+            elif not re.fullmatch(r"scan_in\[\d+\]", port):
+                findings["inputs"].append(f"{label}: {where} comes from port {port}, not from a scan_in port")
+
+    # COUNT
+    if chain_count is not None and len(chains) != chain_count:
+        findings["count"].append(f"{len(chains)} chains, not {chain_count}")
+
+    rules = [("clock", f"each chain in one clock, {traced} flop clocks traced to {' or '.join(clocks)}")]
+    if no_end:
+        rules.append(("ends", f"none of {stops} chain and segment ends on {no_end}"))
+    if pins:
+        rules.append(("inputs", f"{pins} block scan_in pins fed from scan_in ports through buffers"))
+    if chain_count is not None:
+        rules.append(("count", f"{chain_count} chains"))
+    if max_chain is not None:
+        rules.append(("length", f"none longer than {max_chain} flops"))
+    return lines, [(held, findings[key]) for key, held in rules]
 
 
 # BROKEN COPY
@@ -357,6 +577,73 @@ def cut_scan_input(text, instance, path):
     if count != 1:
         raise Broken(f"{name_of(instance.name)} has no SI connection in {path}")
     return text[:header.start()] + statement + text[end:]
+
+
+# PLANTED FAULTS
+# The failing cases of the rules rewire the parsed top in memory, so they
+# are traced and never simulated.
+def connect(level, library, instance, bit, net):
+    pin = bit.split("[")[0]
+    bits = bits_of(pin, library[instance.master].widths.get(pin))
+    if len(bits) == 1:
+        instance.connections[pin] = net
+        return
+    nets = level.expression(instance.connections[pin])
+    nets[bits.index(bit)] = net
+    instance.connections[pin] = "{" + ", ".join(nets) + "}"
+
+
+def move_flop(tracer, top, flop, after=None, ahead_of=None):
+    """Takes a flop out of its chain and puts it after another flop, or ahead of a block's scan_in bit."""
+    level = tracer.level(top)
+    output = level.outputs[(flop.name, "QN")]
+    edits = [(tracer.onward(level, output), level.pin_net(flop, "SI", tracer.library))]
+    if after is not None:
+        previous = level.outputs[(after.name, "QN")]
+        edits.append((tracer.onward(level, previous), output))
+    else:
+        previous = level.pin_net(ahead_of[0], ahead_of[1], tracer.library)
+        edits.append((ahead_of, output))
+    edits.append(((flop, "SI"), previous))
+    for (instance, bit), net in edits:
+        connect(level, tracer.library, instance, bit, net)
+
+
+def plant(tracer, top, chains, args):
+    """Rewires the top as the options ask and says what was done."""
+    def own(index):
+        if not 0 <= index < len(chains) or not chains[index].own:
+            raise Broken(f"chain {index} has no flop of {top} to move")
+        return chains[index].own
+
+    if args.plant_clock:
+        source, target = args.plant_clock
+        flop = own(source)[len(own(source)) // 2]
+        after = own(target)[len(own(target)) // 2]
+        move_flop(tracer, top, flop, after=after)
+        return f"{display(flop)} of chain {source} moved into chain {target}, after {display(after)}"
+    if args.plant_sync_end is not None:
+        if not args.no_end:
+            raise Broken("--plant-sync-end needs --no-end")
+        flops = own(args.plant_sync_end)
+        stages = [flop for flop in flops[:-1] if fnmatch.fnmatchcase(display(flop), args.no_end)]
+        if not stages:
+            raise Broken(f"chain {args.plant_sync_end} has no flop matching {args.no_end} ahead of its last")
+        move_flop(tracer, top, stages[0], after=flops[-1])
+        return f"{display(stages[0])} moved to the end of chain {args.plant_sync_end}, after {display(flops[-1])}"
+    if args.plant_open_clock is not None:
+        flop = own(args.plant_open_clock)[len(own(args.plant_open_clock)) // 2]
+        del flop.connections["CLK"]
+        return f"clock pin of {display(flop)} on chain {args.plant_open_clock} left open"
+    if args.plant_lane_flop:
+        source, target = args.plant_lane_flop
+        flop = own(source)[len(own(source)) // 2]
+        blocks = [item for item in chains[target].items if item[0] == "block"] if 0 <= target < len(chains) else []
+        if not blocks:
+            raise Broken(f"chain {target} passes no block")
+        move_flop(tracer, top, flop, ahead_of=(blocks[0][1], blocks[0][2]))
+        return f"{display(flop)} of chain {source} moved ahead of {display(blocks[0][1])}.{blocks[0][2]}"
+    return None
 
 
 # HARNESS
@@ -455,6 +742,17 @@ def main():
     parser.add_argument("--extra", type=int, default=128, help="bits checked beyond the longest chain")
     parser.add_argument("--cut-si", type=int, metavar="CHAIN", help="tie low the SI of the middle flop of this chain in the simulated copy")
     parser.add_argument("--trace-only", action="store_true", help="no simulation")
+    parser.add_argument("--chains", type=int, help="number of chains the level must have")
+    parser.add_argument("--max-chain", type=int, metavar="FLOPS", help="most flops on one chain, those of blocks included")
+    parser.add_argument("--no-end", metavar="PATTERN", help="flops that must not end a chain or a segment of this level's flops")
+    parser.add_argument("--plant-clock", type=int, nargs=2, metavar=("FROM", "TO"),
+                        help="trace a copy with the middle flop of chain FROM moved into chain TO")
+    parser.add_argument("--plant-sync-end", type=int, metavar="CHAIN",
+                        help="trace a copy with the first flop of CHAIN that matches --no-end moved to its end")
+    parser.add_argument("--plant-open-clock", type=int, metavar="CHAIN",
+                        help="trace a copy with the clock pin of the middle flop of CHAIN left open")
+    parser.add_argument("--plant-lane-flop", type=int, nargs=2, metavar=("FROM", "TO"),
+                        help="trace a copy with the middle flop of chain FROM moved ahead of the block on chain TO")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--timeout", type=int, default=1200, help="seconds")
     args = parser.parse_args()
@@ -490,26 +788,51 @@ def main():
     # TRACE
     # Chain i runs from scan_in[i] to scan_out[i], and every scan flop is on
     # exactly one chain.
-    tracer = Tracer(modules, library)
-    chains = []
-    try:
-        for index, start in enumerate(reversed(bits_of("scan_in", module.widths.get("scan_in")))):
+    def trace_chains(tracer):
+        chains = []
+        for start in reversed(bits_of("scan_in", module.widths.get("scan_in"))):
             chain = tracer.chain(top, start)
             if chain.end != start.replace("scan_in", "scan_out"):
                 raise Broken(f"the chain from {start} ends at {chain.end}")
             if chain.length == 0:
                 raise Broken(f"the chain from {start} holds no flop")
             chains.append(chain)
-            print(f"chain {index}: {chain.length} flops, {'inverting' if chain.inverted else 'not inverting'}")
+        return chains
+
+    tracer = Tracer(modules, library)
+    try:
+        chains = trace_chains(tracer)
+        planted = plant(tracer, top, chains, args)
+        if planted:
+            print(f"planted: {planted}; traced, not simulated")
+            args.trace_only = True
+            tracer = Tracer(modules, library)
+            chains = trace_chains(tracer)
         total = tracer.flops(top)
+        lines, rules = check_rules(tracer, top, chains, args.clocks, args.no_end, args.max_chain, args.chains)
     except Broken as error:
         fail(str(error))
+    for line in lines:
+        print(line)
     on_chains = sum(chain.length for chain in chains)
     if on_chains != total:
         fail(f"{on_chains} of {total} scan flops are on the chains")
     lengths = [chain.length for chain in chains]
     trace = f"{top}: {len(chains)} chains of {min(lengths)} to {max(lengths)} flops, {total} flops in all"
+
+    # RULES
+    findings = []
+    for held, found in rules:
+        for finding in found:
+            print(f"scan rules: FAIL, {finding}")
+        if not found:
+            print(f"scan rules: PASS, {held}")
+        findings.extend(found)
+    broken = f"{len(findings)} rule finding{'' if len(findings) == 1 else 's'} above"
+
     if args.trace_only:
+        if findings:
+            fail(f"{trace}, traced and not simulated; {broken}")
         print(f"scan shift: PASS, {trace}, traced and not simulated")
         return
 
@@ -563,6 +886,8 @@ def main():
     if bad:
         wrong = sum(results[index][3] for index in bad)
         fail(f"{trace}; {wrong} of {bits} shifted bits wrong, on chains {' '.join(str(index) for index in bad)} ({log})")
+    if findings:
+        fail(f"{trace}; {bits} shifted bits right, but {broken}")
     print(f"scan shift: PASS, {trace}; {bits} shifted bits right, each chain at its traced length and parity")
 
 
