@@ -73,14 +73,24 @@ check-slvt-fails:
 CHECKS_SCAN_LANE ?= build/pfx_lane/6_final.v
 CHECKS_SCAN_TOP ?= build/pfx_top/6_final.v
 
-.PHONY: check-scan-lane check-scan-top check-scan-fails
+# The top's chains: 35 of at most 1,400 flops, none ending on the stitcher's
+# SCAN_NO_END pattern.
+CHECKS_SCAN_NO_END = $(shell sed -n 's/^SCAN_NO_END = //p' flow/pfx_top.mk)
+CHECKS_SCAN_TOP_RULES = --chains 35 --max-chain 1400 --no-end '$(CHECKS_SCAN_NO_END)'
+checks_scan_top = python3 scripts/scan_shift.py --netlist $(CHECKS_SCAN_TOP) $(CHECKS_SCAN_LANE) --top pfx_top \
+  --models $(CHECKS_MODELS)
+
+.PHONY: check-scan-lane check-scan-top check-scan-top-rules check-scan-fails check-scan-rules-fails
 check-scan-lane: $(CHECKS_CELLS)
 	python3 scripts/scan_shift.py --netlist $(CHECKS_SCAN_LANE) --models $(CHECKS_MODELS) \
-	  --out $(CHECKS_DIR)/scan/lane
+	  --out $(CHECKS_DIR)/scan/lane --chains 4
 
 check-scan-top: $(CHECKS_CELLS)
-	python3 scripts/scan_shift.py --netlist $(CHECKS_SCAN_TOP) $(CHECKS_SCAN_LANE) --top pfx_top \
-	  --models $(CHECKS_MODELS) --out $(CHECKS_DIR)/scan/top
+	$(checks_scan_top) $(CHECKS_SCAN_TOP_RULES) --out $(CHECKS_DIR)/scan/top
+
+# The top's rules alone, traced and not shifted, for a placed netlist.
+check-scan-top-rules: $(CHECKS_CELLS)
+	$(checks_scan_top) $(CHECKS_SCAN_TOP_RULES) --trace-only --out $(CHECKS_DIR)/scan/top_rules
 
 # The lane's chain 1 with one scan input tied low must shift wrong bits.
 check-scan-fails: $(CHECKS_CELLS)
@@ -88,6 +98,30 @@ check-scan-fails: $(CHECKS_CELLS)
 	! python3 scripts/scan_shift.py --netlist $(CHECKS_SCAN_LANE) --models $(CHECKS_MODELS) \
 	  --out $(CHECKS_DIR)/scan/cut --cut-si 1 > $(CHECKS_DIR)/scan/cut.txt
 	grep -E "FAIL, .* [1-9][0-9]* of [0-9]+ shifted bits wrong, on chains 1 " $(CHECKS_DIR)/scan/cut.txt
+
+# Copies of the top, rewired in memory and traced, must each break their
+# rule: a reg_clk flop in chain 33, an open clock pin, a chain ending on a
+# synchronizer's first stage and a top flop ahead of a lane's scan_in. They
+# run without the length limit, so that each fails on its own rule alone,
+# and a limit below the lane's chain length must fail too.
+CHECKS_SCAN_RULES_DIR = $(CHECKS_DIR)/scan/rules
+checks_scan_plant = ! $(checks_scan_top) --chains 35 --no-end '$(CHECKS_SCAN_NO_END)' --trace-only \
+  --out $(CHECKS_SCAN_RULES_DIR) $(2) > $(CHECKS_SCAN_RULES_DIR)/$(1).txt
+
+check-scan-rules-fails: $(CHECKS_CELLS)
+	@mkdir -p $(CHECKS_SCAN_RULES_DIR)
+	$(call checks_scan_plant,clock,--plant-clock 34 33)
+	grep -E "FAIL, chain 33 mixes clocks \(.*1 on reg_clk\), first reg_clk flop " $(CHECKS_SCAN_RULES_DIR)/clock.txt
+	$(call checks_scan_plant,open_clock,--plant-open-clock 33)
+	grep -E "FAIL, chain 33: the clock of .* is not traced to a port, it stops at an open clock pin" \
+	  $(CHECKS_SCAN_RULES_DIR)/open_clock.txt
+	$(call checks_scan_plant,sync_end,--plant-sync-end 34)
+	grep -E "FAIL, chain 34 ends on synchronizer first stage .*_sync\.stage\[0\]" $(CHECKS_SCAN_RULES_DIR)/sync_end.txt
+	$(call checks_scan_plant,lane_flop,--plant-lane-flop 32 5)
+	grep -E "FAIL, chain 5: top flop .* stands ahead of u_lane1\.scan_in\[1\]" $(CHECKS_SCAN_RULES_DIR)/lane_flop.txt
+	! $(checks_scan_top) --chains 35 --max-chain 1000 --trace-only --out $(CHECKS_SCAN_RULES_DIR) \
+	  > $(CHECKS_SCAN_RULES_DIR)/long.txt
+	grep -E "FAIL, chain 0 has [0-9]+ flops, more than 1000" $(CHECKS_SCAN_RULES_DIR)/long.txt
 
 # FLAT TIMING
 # Each level's routed netlist and parasitics, every lane copy flat in the
@@ -120,4 +154,5 @@ check-flat-timing-fails:
 .PHONY: checks-rtl checks-lane checks-top
 checks-rtl: check-four-state check-four-state-fails check-slvt-fails
 checks-lane: check-slvt-lane check-scan-lane check-scan-fails
-checks-top: check-four-state-netlist check-slvt check-scan-top check-flat-timing check-flat-timing-fails
+checks-top: check-four-state-netlist check-slvt check-scan-top check-scan-rules-fails check-flat-timing \
+  check-flat-timing-fails
