@@ -47,6 +47,7 @@ step top-early signoff run signoff/pfx_top.toml --early build/pfx_top/3_place.de
 # OWN CHECKS
 step checks-rtl make checks-rtl
 step checks-lane make checks-lane
+step top-scan-rules-fails make check-scan-rules-fails CHECKS_SCAN_TOP=build/pfx_top/3_place.v
 
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
