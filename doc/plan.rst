@@ -392,6 +392,14 @@ Full scan replaces every flop by ``SDFHx1`` after the floorplan. Chains are stit
 
 * Top chains 32 and 33 hold the ``clk`` flops and chain 34 the ``reg_clk`` flops, so no chain passes from one clock to another and none needs a lockup latch.
 * No chain ends on a synchronizer's first stage.
+* The own scan check (``make check-scan-top``) holds these rules on the top's netlist, and a flop whose clock cannot be traced fails it:
+
+  - every flop's clock leads back through buffers, inverters and clock gates to ``clk`` or ``reg_clk``, and each chain keeps to one clock
+  - no chain and no segment of top flops ends on a flop matching ``SCAN_NO_END``
+  - each lane's ``scan_in`` pin is fed from its ``scan_in`` port through buffers alone
+  - there are 35 chains, none longer than 1,400 flops with the lane's flops counted
+
+  Release 1.1 breaks only the length rule, with 3,609 and 3,610 flops in chains 32 and 33 (the check of commit b5f9711 on the release build of commit 8832462, both revisions).
 * ``test_mode`` lets the reset pins assert the resets around their synchronizers. The bypass is an AND-OR term rather than a mux, so that with ``test_mode`` at 0 the raw reset is blocked gate by gate and reaches only the synchronizers' first stages.
 * The shift mode holds ``scan_en`` and ``test_mode`` at 1 by case analysis and clocks both clock ports at 10 ns. The functional mode holds ``test_mode`` at 0.
 
