@@ -436,7 +436,7 @@ class Tracer:
         for position, (kind, instance, pin, inner) in enumerate(items):
             if kind == "block":
                 prefix = display(instance) + "/"
-                found.extend((prefix + flop, f"{display(instance)}/{stop}") for flop, stop in self.ends(instance.master, inner))
+                found.extend((prefix + flop, f"{display(instance)}.{stop}") for flop, stop in self.ends(instance.master, inner))
                 continue
             if position + 1 == len(items):
                 found.append((display(instance), chain.end))
