@@ -44,10 +44,15 @@ step top-place make DESIGN=pfx_top place
 step top-floorplan make DESIGN=pfx_top top-check
 step top-early signoff run signoff/pfx_top.toml --early build/pfx_top/3_place.def -j "$JOBS" --out "$OUT/top_early"
 
+# The top's chains are stitched behind its clock tree.
+step top-cts make DESIGN=pfx_top cts
+step top-scan-rules make check-scan-top-rules CHECKS_SCAN_TOP=build/pfx_top/4_cts.v
+
 # OWN CHECKS
 step checks-rtl make checks-rtl
 step checks-lane make checks-lane
 step top-breakdown-fails make DESIGN=pfx_top top-breakdown-fails
+step top-scan-rules-fails make check-scan-rules-fails CHECKS_SCAN_TOP=build/pfx_top/4_cts.v
 
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
