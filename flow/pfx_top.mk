@@ -88,23 +88,24 @@ CLOCK_LAYERS = M4-M7
 TOP_LAYER = M7
 
 # SCAN
-# Chains 32 and 33 take the clk flops, chain 34 the reg_clk flops, so no
-# chain changes clock and none needs a lockup latch.
+# The top's clk flops continue the 32 lane chains and fill chains 32 and 33,
+# chain 34 takes the reg_clk flops, so no chain changes clock and none needs
+# a lockup latch. They are stitched behind the clock tree.
 SCAN_ENABLE = scan_en
 SCAN_IN = scan_in
 SCAN_OUT = scan_out
 SCAN_NO_END = *_sync.stage?0?*
-SCAN_BAND = 2.16
 TOP_CLK_CHAINS = 32 33
 TOP_REG_CLK_CHAINS = 34
+# Each lane chain continues at the top; the lane's own chains hold 1,204
+# flops each, as the lane's scan check counts them.
+TOP_LANE_SCAN_PINS = 4
+TOP_LANE_CHAIN_FLOPS = 1204
 
 # PLACEMENT
 PLACE_DENSITY = 0.55
-# Flat timing counts the port budgets from the mean arrival over the lanes'
-# registers too, which left feat_ready 0.6 ps short of hold at 5 ps, and
-# 13.4 ps short at 12 ps once the top's tree reached 117.8 ps of skew
-# (release 1.1). At 20 ps, as in revision B, flat hold reads +10.7 ps.
-HOLD_MARGIN = 20
+# Hold is repaired behind the tree only (doc/plan.rst, Repair margins).
+HOLD_MARGIN = 10
 SETUP_MARGIN = 0
 TOP_SPINE_GROUPS = $(FLOW_DIR)/top/spine_groups.tcl
 
@@ -127,5 +128,5 @@ GDS_ALLOW_EMPTY = fakeram_256x64
 LEVEL_SETTINGS = TOP_LANES TOP_SPINE_HEIGHT TOP_CHANNEL TOP_EDGE_X TOP_EDGE_Y TOP_REVB_LANE_CUT \
   PIN_HOR_LAYERS PIN_VER_LAYERS TOP_M5_STRAP_PITCH TOP_MESH_WIDTH TOP_M8_PITCH TOP_M8_OFFSET TOP_M9_PITCH \
   TOP_STACK_CUT_PITCH TOP_STACK_ROWS TOP_M8_M9_CUT_PITCH TOP_BUMP_PITCH TOP_BUMP_SIZE TOP_BUMP_POINTS \
-  TOP_CLK_CHAINS TOP_REG_CLK_CHAINS TOP_SPINE_GROUPS TOP_TRUNK_ROOT_BUFFER TOP_TRUNK_BUFFER \
+  TOP_CLK_CHAINS TOP_REG_CLK_CHAINS TOP_LANE_SCAN_PINS TOP_LANE_CHAIN_FLOPS TOP_SPINE_GROUPS TOP_TRUNK_ROOT_BUFFER TOP_TRUNK_BUFFER \
   TOP_PIN_TRACK_OFFSET TOP_PIN_TRACK_PITCH TOP_PIN_TRACK_INSET

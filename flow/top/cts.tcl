@@ -1,5 +1,7 @@
 source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/scan.tcl
 source $::env(FLOW_DIR)/top/views.tcl
+source $::env(FLOW_DIR)/top/scan.tcl
 
 load_stage 3_place
 source $::env(FLOW_DIR)/top/geometry.tcl
@@ -129,6 +131,12 @@ lappend tree_nets reg_clk
 clock_tree_synthesis -root_buf $::env(CTS_BUFFER) -buf_list $::env(CTS_BUFFER) \
   -clk_nets $tree_nets {*}$::env(CTS_TOOL_ARGS)
 
+# SCAN CHAINS
+stitch_top_chains $::env(TOP_LANES) $::env(TOP_LANE_SCAN_PINS) $::env(TOP_LANE_CHAIN_FLOPS) \
+  $::env(TOP_CLK_CHAINS) $::env(TOP_REG_CLK_CHAINS) $::env(SCAN_IN) $::env(SCAN_OUT) $::env(SCAN_NO_END) \
+  BUFx2_ASAP7_75t_R
+detailed_placement
+
 # TIMING AFTER THE TREE
 # Port budgets follow the tree's mean arrival, so the constraints are read
 # again with the tree marked as built.
@@ -138,6 +146,7 @@ set_propagated_clock [all_clocks]
 write_db $results/4_1_tree.odb
 estimate_parasitics -placement
 report_stage 4_1_tree
+repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement

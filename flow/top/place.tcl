@@ -1,7 +1,5 @@
 source $::env(FLOW_DIR)/common.tcl
-source $::env(FLOW_DIR)/scan.tcl
 source $::env(FLOW_DIR)/top/views.tcl
-source $::env(FLOW_DIR)/top/scan.tcl
 
 load_stage 2_floorplan
 source $::env(FLOW_DIR)/top/geometry.tcl
@@ -10,11 +8,12 @@ source $::env(FLOW_DIR)/top/geometry.tcl
 source $::env(FLOW_DIR)/top/spine.tcl
 
 # GLOBAL PLACEMENT
-global_placement -timing_driven -density $::env(PLACE_DENSITY)
+# The placer weights nets by timing but leaves the netlist alone. Its own
+# buffering of slew, load and fanout came to about 8,500 buffers, of which
+# setup repair took out nearly half again (release 1.1); design repair
+# below adds only what the limits need.
+global_placement -timing_driven -keep_resize_below_overflow 0 -density $::env(PLACE_DENSITY)
 
-# SCAN CHAINS
-stitch_top_chains [dict create clk $::env(TOP_CLK_CHAINS) reg_clk $::env(TOP_REG_CLK_CHAINS)] \
-  $::env(SCAN_IN) $::env(SCAN_OUT) $::env(SCAN_NO_END) $::env(SCAN_BAND) BUFx2_ASAP7_75t_R
 write_db $results/3_1_gplace.odb
 write_def $results/3_1_gplace.def
 
@@ -37,10 +36,12 @@ write_db $results/3_2_repair_design.odb
 write_def $results/3_2_repair_design.def
 
 # TIMING
-# Setup at SS and hold at FF, with ideal clocks.
+# Setup at SS with ideal clocks. Hold waits for the tree: with ideal clocks
+# every path between the top's registers and from its ports reads as short,
+# and the buffers that this puts in would stay on setup paths once the
+# skew is known.
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 
 # LEGAL PLACEMENT
 detailed_placement
