@@ -16,7 +16,9 @@ detailed_placement
 # TIMING
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+if {$::env(HOLD_BEFORE_ROUTE)} {
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+}
 
 # LEGAL PLACEMENT
 detailed_placement

@@ -38,14 +38,8 @@ LANE_VIEWS = build/pfx_lane_revb
 TOP_M8_OFFSET = 1.05
 LEVEL_PARTS = final views utilization
 
-# Flat timing counts the port budgets from the mean clock arrival over the
-# lanes' registers too, and read feat_ready 4.2 ps short of hold with the
-# top's margin of 12 ps on revision B's lanes.
-HOLD_MARGIN = 20
-
-# The register bridge's read path into the configuration's read-back mux
-# came out at +1.4 ps in flat timing with no setup margin.
-SETUP_MARGIN = 15
+# The repair margins and stages are revision A's (flow/pfx_top.mk), so that
+# every repair of the top's own stages holds in the ECO too.
 endif
 
 # Utilization is read on the start placement with revision A's cells of

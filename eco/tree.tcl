@@ -14,7 +14,9 @@ repair_clock_nets
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+if {$::env(HOLD_BEFORE_ROUTE)} {
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+}
 detailed_placement
 check_placement -verbose
 

@@ -104,9 +104,21 @@ TOP_LANE_CHAIN_FLOPS = 1204
 
 # PLACEMENT
 PLACE_DENSITY = 0.55
-# Hold is repaired behind the tree only (doc/plan.rst, Repair margins).
+# The top's hold cells are mostly on input ports, which count from the
+# mean arrival and lose about 30 ps at FF to derating on the clock paths
+# that the port's reference register and the capturing register do not
+# share. The platform's four-stage delay buffer (HB4xp67) gives about 35 ps
+# at FF where BUFx2 gives 13 ps, so it stays usable here while every other
+# fractional-drive cell stays out.
+PNR_FRACTIONAL_DONT_USE = *x1p*_ASAP7* *xp33_ASAP7* *xp5_ASAP7* *xp25_ASAP7* *xp2_ASAP7* *xp75_ASAP7* \
+  AOI31xp67_ASAP7* OAI31xp67_ASAP7* INVxp67_ASAP7* NAND2xp67_ASAP7* NOR2xp67_ASAP7* HB1xp67_ASAP7* HB2xp67_ASAP7* \
+  HB3xp67_ASAP7*
+
+# Hold is repaired after detailed routing alone, where the trees' delays are
+# known (doc/plan.rst, Repair margins).
 HOLD_MARGIN = 10
-SETUP_MARGIN = 0
+HOLD_BEFORE_ROUTE = 0
+SETUP_MARGIN = 20
 TOP_SPINE_GROUPS = $(FLOW_DIR)/top/spine_groups.tcl
 
 # CLOCK TREE
@@ -116,9 +128,13 @@ CTS_WIRE_LAYER = M5
 CTS_MAX_SKEW = 30
 TOP_TRUNK_ROOT_BUFFER = BUFx24_ASAP7_75t_R
 TOP_TRUNK_BUFFER = BUFx16f_ASAP7_75t_R
+# Delay buffers ahead of the taps of columns 0 to 3, each about 30 ps at SS
+# (doc/plan.rst, Clock tree).
+TOP_TAP_DELAYS = 1 2 0 0
 
 # ROUTING
 ROUTE_ADJUSTMENT = 0.25
+ROUTED_DESIGN_REPAIR = 0
 
 # FILL AND GDS
 # The lanes' GDS holds an empty SRAM cell: the platform ships no layout of it.
@@ -128,5 +144,5 @@ GDS_ALLOW_EMPTY = fakeram_256x64
 LEVEL_SETTINGS = TOP_LANES TOP_SPINE_HEIGHT TOP_CHANNEL TOP_EDGE_X TOP_EDGE_Y TOP_REVB_LANE_CUT \
   PIN_HOR_LAYERS PIN_VER_LAYERS TOP_M5_STRAP_PITCH TOP_MESH_WIDTH TOP_M8_PITCH TOP_M8_OFFSET TOP_M9_PITCH \
   TOP_STACK_CUT_PITCH TOP_STACK_ROWS TOP_M8_M9_CUT_PITCH TOP_BUMP_PITCH TOP_BUMP_SIZE TOP_BUMP_POINTS \
-  TOP_CLK_CHAINS TOP_REG_CLK_CHAINS TOP_LANE_SCAN_PINS TOP_LANE_CHAIN_FLOPS TOP_SPINE_GROUPS TOP_TRUNK_ROOT_BUFFER TOP_TRUNK_BUFFER \
+  TOP_CLK_CHAINS TOP_REG_CLK_CHAINS TOP_LANE_SCAN_PINS TOP_LANE_CHAIN_FLOPS TOP_SPINE_GROUPS TOP_TRUNK_ROOT_BUFFER TOP_TRUNK_BUFFER TOP_TAP_DELAYS \
   TOP_PIN_TRACK_OFFSET TOP_PIN_TRACK_PITCH TOP_PIN_TRACK_INSET

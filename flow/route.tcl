@@ -9,7 +9,9 @@ set_global_routing_layer_adjustment $::env(SIGNAL_LAYERS) $::env(ROUTE_ADJUSTMEN
 global_route -congestion_report_file $reports/5_route_congestion.rpt
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+if {$::env(HOLD_BEFORE_ROUTE)} {
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+}
 detailed_placement
 check_placement -verbose
 global_route -congestion_report_file $reports/5_route_congestion.rpt

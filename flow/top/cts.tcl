@@ -131,6 +131,40 @@ lappend tree_nets reg_clk
 clock_tree_synthesis -root_buf $::env(CTS_BUFFER) -buf_list $::env(CTS_BUFFER) \
   -clk_nets $tree_nets {*}$::env(CTS_TOOL_ARGS)
 
+# TAP BALANCE
+# Each tap's tree is as deep as its own sinks need, and once routed the
+# east columns, with the score table and the output stage, come out far
+# later than the trees' estimate here shows: 539, 554, 618 and 628 ps at
+# SS on the four taps' registers, against 31 ps apart estimated. Buffers go
+# ahead of the early taps (TOP_TAP_DELAYS). Column 0 stays about 40 ps
+# ahead of the mean, within the port skew limit, because its hit input
+# registers then meet hold without delay cells.
+set balance_master [[ord::get_db] findMaster $::env(CTS_BUFFER)]
+foreach count $::env(TOP_TAP_DELAYS) column {0 1 2 3} {
+  set tap [$block findInst clock_tap_$column]
+  unset_dont_touch [$tap getName]
+  for {set stage 0} {$stage < $count} {incr stage} {
+    set input [[$tap findITerm A] getNet]
+    set delay [odb::dbInst_create $block $balance_master clock_balance_${column}_$stage]
+    set delayed [odb::dbNet_create $block clock_balance_${column}_${stage}_net]
+    $delayed setSigType CLOCK
+    [$tap findITerm A] disconnect
+    [$delay findITerm A] connect $input
+    [$delay findITerm Y] connect $delayed
+    [$tap findITerm A] connect $delayed
+    $delay setLocation {*}[$tap getLocation]
+    $delay setPlacementStatus PLACED
+  }
+  set_dont_touch [$tap getName]
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[string match clock_balance_* [$inst getName]]} {
+    $inst setPlacementStatus FIRM
+    set_dont_touch [$inst getName]
+  }
+}
+
 # SCAN CHAINS
 stitch_top_chains $::env(TOP_LANES) $::env(TOP_LANE_SCAN_PINS) $::env(TOP_LANE_CHAIN_FLOPS) \
   $::env(TOP_CLK_CHAINS) $::env(TOP_REG_CLK_CHAINS) $::env(SCAN_IN) $::env(SCAN_OUT) $::env(SCAN_NO_END) \
@@ -139,7 +173,9 @@ detailed_placement
 
 # TIMING AFTER THE TREE
 # Port budgets follow the tree's mean arrival, so the constraints are read
-# again with the tree marked as built.
+# again with the tree marked as built. Hold waits for the global routes:
+# with the trees' estimate here the west columns look late and the hit
+# inputs took over 1,000 hold buffers that the routed layout did not need.
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
@@ -148,7 +184,6 @@ estimate_parasitics -placement
 report_stage 4_1_tree
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
 check_placement -verbose
 
