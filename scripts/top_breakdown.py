@@ -13,7 +13,7 @@ import sys
 # counter per session, which skips names in use.
 INDEX = re.compile(r"\[\d+\]")
 NUMBERED = re.compile(r"^([A-Za-z_]+?)(\d+)$")
-CLOCK_NAMES = re.compile(r"^(clock_trunk_\w+|clock_tap_\d+|clkbuf_\w+|clkload\d+|sram_clock_buffer_\d+)$")
+CLOCK_NAMES = re.compile(r"^(clock_trunk_\w+|clock_tap_\d+|clock_balance_\d+_\d+|clkbuf_\w+|clkload\d+|sram_clock_buffer_\d+)$")
 SCAN_NAMES = re.compile(r"^scan_(out|in|tail)_buffer_\d+$")
 PORT_BUFFER_PREFIXES = ("input", "output")
 DESIGN_REPAIR_PREFIXES = ("load_slew", "max_length", "max_cap", "wire", "fanout")
