@@ -27,6 +27,12 @@ LEVEL_VARIABLES = MACRO_LIBS MACRO_LEFS MACRO_LIBS_SLOW MACRO_LIBS_FAST MACRO_LI
   GDS_ALLOW_EMPTY MACRO_POWER SYNTH_DONT_USE RTL_FILES SDC_FILE $(LEVEL_SETTINGS)
 $(foreach name,$(LEVEL_VARIABLES),$(if $(filter environment,$(origin $(name))),$(eval $(name) =)))
 
+# Hold is repaired at each stage unless a level leaves it to the repair after
+# detailed routing, and that repair mends limits too unless a level leaves
+# them to the earlier stages.
+HOLD_BEFORE_ROUTE ?= 1
+ROUTED_DESIGN_REPAIR ?= 1
+
 export DESIGN RESULTS_DIR REPORTS_DIR LOG_DIR FLOW_DIR THREADS CORNERS KLAYOUT_TECH
 export SYNTH_NETLIST SYNTH_STAGES SYNTH_REPORTS SYNTH_LIBS MACRO_LIBS MACRO_LEFS
 export MACRO_LIBS_SLOW MACRO_LIBS_FAST MACRO_LIBS_TYPICAL
@@ -41,12 +47,6 @@ export CTS_BUFFER CTS_ROOT_BUFFER CTS_WIRE_LAYER CTS_MAX_SKEW ROUTE_ADJUSTMENT
 export FILL_CELLS SC_GDS MACRO_GDS GDS_ALLOW_EMPTY MACRO_POWER
 export DONT_USE_CELLS = $(PNR_DONT_USE)
 export SYNTH_DONT_USE_CELLS = $(SYNTH_DONT_USE)
-
-# Hold is repaired at each stage unless a level leaves it to the repair after
-# detailed routing, and that repair mends limits too unless a level leaves
-# them to the earlier stages.
-HOLD_BEFORE_ROUTE ?= 1
-ROUTED_DESIGN_REPAIR ?= 1
 
 # CONTENT HASHES
 # Each stage's database depends on a file of hashes of its inputs and values
