@@ -56,3 +56,21 @@ reason = "the register bridge's four-phase request and acknowledge levels"
 scheme = "qualified"
 from = ["u_reg_bridge.command_*", "u_reg_bridge.held_data*"]
 reason = "command held while the request is up, read data held while the acknowledge is up; each is taken after the synchronized level"
+
+# TOP REPAIR GOALS
+# Release 1.2's targets for the top's repairs, against release 1.1's figures.
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.025
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.0
+
+[[goal]]
+figure = "placed_cells"
+max = 33000
+
+[[goal]]
+figure = "power_mw"
+max = 126.09

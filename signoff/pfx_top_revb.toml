@@ -70,3 +70,21 @@ reason = "revision B changes only the outline; the logic keeps revision A's netl
 [[goal]]
 figure = "die_area_um2"
 max = 94310
+
+# TOP REPAIR GOALS
+# Release 1.2's targets for the top's repairs, against release 1.1's figures.
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.025
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.0
+
+[[goal]]
+figure = "placed_cells"
+max = 33000
+
+[[goal]]
+figure = "power_mw"
+max = 126.29
