@@ -124,5 +124,25 @@ The testbench's runs are ``workload``, ``mixed``, ``ignore_ready``, ``directed``
      - high
      - Revision B is an ECO on revision A's databases with the logic kept in every repair, the top's scan enable tree built again and the top's repair margins raised (runs/revb_eco.rst).
      - sign-off's frozen check (logic, pins, pin order), ``make check-pins`` (fails on ``tests/cases/pins/moved.def``), ``make checks-revb`` (flat timing, scan shift, SLVT, floorplans), the routed lane's equivalence job
+   * - C1
+     - A top segment placed ahead of a lane's ``scan_in`` would change a lane input, and the lanes' inputs are compare points of equivalence, while the ``scan_out`` ports are already set aside as inserted.
+     - high
+     - A segment only follows a lane's ``scan_out`` pin, between that pin and the chain's ``scan_out`` port.
+     - the own scan check, rule that every lane ``scan_in`` is fed through buffers alone (``make check-scan-top``, fails on a top flop planted ahead of ``u_lane1.scan_in[1]`` in ``make check-scan-rules-fails``); sign-off's ``equiv`` at both tops
+   * - C2
+     - A stitch behind the clock tree that takes each flop's clock from the net on its own clock pin would find only leaf nets, class every flop as ``clk`` and lose chain 34.
+     - high
+     - The stitch traces each flop's clock through the tree's buffers and the clock gates to its clock port, keeps the 81 ``reg_clk`` flops in chain 34, and stops if a clock has no flops.
+     - the own scan check, rule that each chain keeps to one clock traced to its port (fails on a ``reg_clk`` flop planted in chain 33 and on an open clock pin)
+   * - C3
+     - A segment that ends on a synchronizer's first stage would hand that stage's output, which can be metastable, straight to a chain's ``scan_out`` port.
+     - medium
+     - No chain and no segment ends on a flop matching ``SCAN_NO_END``; the stitch moves the last other flop to the end.
+     - the own scan check, rule on chain and segment ends (fails on chain 34 ending on a synchronizer's first stage)
+   * - C4
+     - Fixes made only in revision A's stages would not reach revision B, whose ECO set its own hold margin of 20 ps and keeps revision A's tree.
+     - high
+     - Revision B takes revision A's repair margins and repair stages from ``flow/pfx_top.mk`` and its own ECO scripts obey them, and the chains and the tap delays come with revision A's database.
+     - sign-off of ``pfx_top_revb`` with the repair goals, ``make checks-revb`` (scan rules, flat timing)
 
 The ``random_start`` run applies both resets together from a random state. The ``registers`` run covers the register map and the reset values.

@@ -88,7 +88,29 @@ Every document is answered. The records of one lane leave in the order in which 
 Scan
 ----
 
-The scan chains are numbered as in the PFX interface note, section Parameters, with their ports on the south edge. Each lane has four, chains 32 and 33 hold the top's ``clk`` flops and chain 34 its ``reg_clk`` flops. In shift, ``scan_en`` and ``test_mode`` are held at 1 and both clocks are driven at 100 MHz. ``scan_en`` also enables every clock gate, and ``test_mode`` lets each reset pin assert its reset directly, around the synchronizer. In functional mode both are tied low.
+The scan chains are numbered as in the PFX interface note, section Parameters, with their ports on the south edge. In shift, ``scan_en`` and ``test_mode`` are held at 1 and both clocks are driven at 100 MHz. ``scan_en`` also enables every clock gate, and ``test_mode`` lets each reset pin assert its reset directly, around the synchronizer. In functional mode both are tied low. A pattern shifts 1,346 cycles, the length of the longest chain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - order from ``scan_in`` to ``scan_out``
+     - flops
+   * - 0 to 31
+     - ``clk``
+     - chain ``4k + j`` runs through lane ``k``'s chain ``j`` (1,204 flops), then through 142 top flops near that lane's ``scan_out[j]`` pin
+     - 1,346
+   * - 32, 33
+     - ``clk``
+     - top flops of the west and the east half of the spine
+     - 1,337 and 1,338
+   * - 34
+     - ``reg_clk``
+     - the register bridge's ``reg_clk`` flops
+     - 81
+
+Every stage is a scan flop that stores ``D`` and drives ``QN``, so each stage inverts. The test program takes each chain's polarity from the block's netlist.
 
 Power
 -----

@@ -26,7 +26,7 @@ Parameters
      - beats that one lane's input buffer holds
    * - ``SCAN_CHAINS``
      - 35
-     - 4 per lane (chains ``4*L`` to ``4*L+3``), 32 and 33 for the top's ``clk`` logic, 34 for its ``reg_clk`` logic
+     - 4 per lane (chains ``4*L`` to ``4*L+3``), each continued by top ``clk`` flops; 32 and 33 for the rest of the top's ``clk`` logic, 34 for its ``reg_clk`` logic
 
 Ports of ``pfx_top``
 --------------------

@@ -388,10 +388,12 @@ The PFX interface note asks for both resets from an unknown state, with ``rst_n`
 Scan and clock gating
 ---------------------
 
-Full scan replaces every flop by ``SDFHx1`` after the floorplan. Chains are stitched by location after the first global placement, four in each lane and three in the top (PFX interface, section Parameters).
+Full scan replaces every flop by ``SDFHx1`` after the floorplan. The lane's four chains are stitched by location after its first global placement. The top's flops are stitched behind its clock tree, when each flop's clock leaf is known, into the 35 chains of the PFX interface (section Parameters):
 
-* Top chains 32 and 33 hold the ``clk`` flops and chain 34 the ``reg_clk`` flops, so no chain passes from one clock to another and none needs a lockup latch.
-* No chain ends on a synchronizer's first stage.
+* The block has 45,747 ``clk`` flops, 1,204 in each of the 32 lane chains and 7,219 in the top, so 34 ``clk`` chains of about 1,346 flops each. Each lane chain ``i`` continues at the top from its lane's ``scan_out`` pin through a segment of the 142 top flops nearest that pin, and a buffer takes the segment's last flop to ``scan_out[i]``. Chains 32 and 33 take the other 2,675 top flops, split at the middle of their x order, from ``scan_in[32]`` and ``scan_in[33]``. Chain 34 holds the 81 ``reg_clk`` flops. No chain passes from one clock to another, so none needs a lockup latch, and the longest holds 1,346 flops.
+* A segment only ever follows a lane's ``scan_out``. The lane's ``scan_in`` pins stay tied to their ports, since the lanes' inputs are compare points of equivalence.
+* Within a chain the flops of one clock leaf follow each other, and the leaves are taken nearest first, so that most hops join flops of the same leaf and need no hold cell.
+* No chain or segment ends on a synchronizer's first stage.
 * The own scan check (``make check-scan-top``) holds these rules on the top's netlist, and a flop whose clock cannot be traced fails it:
 
   - every flop's clock leads back through buffers, inverters and clock gates to ``clk`` or ``reg_clk``, and each chain keeps to one clock
@@ -399,7 +401,6 @@ Full scan replaces every flop by ``SDFHx1`` after the floorplan. Chains are stit
   - each lane's ``scan_in`` pin is fed from its ``scan_in`` port through buffers alone
   - there are 35 chains, none longer than 1,400 flops with the lane's flops counted
 
-  Release 1.1 breaks only the length rule, with 3,609 and 3,610 flops in chains 32 and 33 (the check of commit b5f9711 on the release build of commit 8832462, both revisions).
 * ``test_mode`` lets the reset pins assert the resets around their synchronizers. The bypass is an AND-OR term rather than a mux, so that with ``test_mode`` at 0 the raw reset is blocked gate by gate and reaches only the synchronizers' first stages.
 * The shift mode holds ``scan_en`` and ``test_mode`` at 1 by case analysis and clocks both clock ports at 10 ns. The functional mode holds ``test_mode`` at 0.
 
@@ -630,6 +631,20 @@ Measured timing
      - commit 74fa61a
 
 All three are estimates. The SRAM has a typical view only, which the constraints derate by 10% at every corner, and the top is timed on the lane's timing abstract.
+
+Clock tree
+~~~~~~~~~~
+
+The top's ``clk`` enters in the middle of the south edge and runs up the middle channel to a root buffer at the die's centre, then along the spine to a branch buffer in each half and a tap in each column. Each tap drives the two lanes of its column and the top's registers nearest it. The tree below each tap is built by the tree builder, which counts the lanes' insertion delay from their timing views, so that the top's registers are clocked with the lanes' own.
+
+The four taps' trees differ in depth with their sinks, and the east columns hold the score table and the output stage. Once routed, the taps' registers arrived at 539, 554, 618 and 628 ps at SS on the first layouts of this release, while the tree builder's estimate had them within 31 ps of each other. The port registers of column 0 then stood 57.2 ps ahead of the mean, against sign-off's limit of 58.8 ps (5% of the period). We therefore put ``TOP_TAP_DELAYS`` buffers of about 30 ps at SS ahead of the taps: one at column 0 and two at column 1.
+
+Repair margins
+~~~~~~~~~~~~~~
+
+The top's hold is repaired only after detailed routing, on extracted wires, with a margin of 10 ps. Before routing, the trees' estimate misplaces whole columns by up to 80 ps, and the hold cells that earlier stages put on the hit inputs for it (about 1,100) were not needed once routed. Release 1.1 repaired with 20 ps, raised from 12 ps for the flat check's view of ``feat_ready`` (runs/flat_hold_fix.rst), and every hop between scan flops on different clock leaves took hold cells with it.
+
+Setup is repaired with a margin of 30 ps at every stage, so that the tops keep the 25 ps that release 1.2 asks of sign-off.
 
 Area and cells
 ~~~~~~~~~~~~~~
