@@ -637,14 +637,18 @@ Clock tree
 
 The top's ``clk`` enters in the middle of the south edge and runs up the middle channel to a root buffer at the die's centre, then along the spine to a branch buffer in each half and a tap in each column. Each tap drives the two lanes of its column and the top's registers nearest it. The tree below each tap is built by the tree builder, which counts the lanes' insertion delay from their timing views, so that the top's registers are clocked with the lanes' own.
 
-The four taps' trees differ in depth with their sinks, and the east columns hold the score table and the output stage. Once routed, the taps' registers arrived at 539, 554, 618 and 628 ps at SS on the first layouts of this release, while the tree builder's estimate had them within 31 ps of each other. The port registers of column 0 then stood 57.2 ps ahead of the mean, against sign-off's limit of 58.8 ps (5% of the period). We therefore put ``TOP_TAP_DELAYS`` buffers of about 30 ps at SS ahead of the taps: one at column 0 and two at column 1.
+The four taps' trees differ in depth with their sinks, and the east columns hold the score table and the output stage. Once routed, the taps' registers arrived at 539, 554, 618 and 628 ps at SS on the first layouts of this release, while the tree builder's estimate had them within 31 ps of each other. The port registers of column 0 then stood 57.2 ps ahead of the mean, against sign-off's limit of 58.8 ps (5% of the period). We therefore put ``TOP_TAP_DELAYS`` buffers of about 30 ps at SS ahead of the taps: one at column 0 and two at column 1. In the release 1.2 run every port register lies within 14.8 ps (revision A) and 16.3 ps (revision B) of the mean at SS. Sign-off's skew over all the top's registers is larger than in release 1.1, 60.7 and 65.1 ps against 44.5 and 50.8 ps. The delay buffers set the taps' means, and the pair of registers behind the larger figure has not been traced.
 
 Repair margins
 ~~~~~~~~~~~~~~
 
-The top's hold is repaired only after detailed routing, on extracted wires, with a margin of 10 ps. Before routing, the trees' estimate misplaces whole columns by up to 80 ps, and the hold cells that earlier stages put on the hit inputs for it (about 1,100) were not needed once routed. Release 1.1 repaired with 20 ps, raised from 12 ps for the flat check's view of ``feat_ready`` (runs/flat_hold_fix.rst), and every hop between scan flops on different clock leaves took hold cells with it.
+The top's hold is repaired only after detailed routing, on extracted wires, because before routing the trees' estimate misplaces whole columns by up to 80 ps. The hold cells that earlier stages put in on that estimate, about 1,100 on the hit inputs alone, were not needed once routed (runs/top_repairs.rst).
 
-Setup is repaired with a margin of 30 ps at every stage, so that the tops keep the 25 ps that release 1.2 asks of sign-off.
+The repair aims at 10 ps of hold slack at both revisions. The margin covers what the flow and sign-off read differently on the same paths, which is the input ports' reference register: the repair times all corners in one session and sign-off one corner at a time, and each picks the register nearest the mean arrival for the port budgets. In the release 1.2 run the worst hold path of revision A runs from ``hit_tvalid`` to ``u_dispatch.entry_valid[0]``, at +13.5 ps in the repair's view, +8.8 ps in the flow's timing of the fast corner alone and +5.1 ps at sign-off. Paths between the top's own registers agree within 1 ps: revision B's worst, between two score unit registers, reads +14.1 ps in the flow and +13.7 ps at sign-off. A margin of 5 ps would leave the port paths at about 0, so 10 ps stays at both revisions. Release 1.1 repaired with 20 ps at every stage, raised from 12 ps for the flat check's view of ``feat_ready`` (runs/flat_hold_fix.rst), and each hop between scan flops on different clock leaves took hold cells with it.
+
+The hit inputs still take most of the hold cells (1,111 at revision A). Their budgets count from the mean arrival, and the 5% derates on the clock paths that the reference register and the capturing register do not share take about 30 ps at FF from every input's hold. The top may therefore use the platform's four-stage delay buffer ``HB4xp67`` (about 35 ps at FF) as a hold cell, and no other fractional-drive cell.
+
+Setup is repaired with a margin of 20 ps at every stage of both revisions. Sign-off read setup above the flow in every trial of this release, by 16.6 ps at revision A before the release and by 16.8 and 14.6 ps at revisions A and B in the release run, so 20 ps keeps the 25 ps that release 1.2 asks of sign-off with room.
 
 Area and cells
 ~~~~~~~~~~~~~~
@@ -653,27 +657,27 @@ Area and cells
    :header-rows: 1
 
    * - item
-     - estimate
+     - plan
      - synthesis
-     - placed
-     - routed
+     - routed, revision A
    * - lane
      - about 26,000 cells
      - 21,085 cells, 4,816 flops
-     - 22,410
-     - 25,270
+     - 24,924
    * - top's own logic
-     - about 16,000 cells, about 8,000 of them flops
-     - 22,737 cells, 7,300 flops
-     - 31,949
-     - 36,927
+     - 22,791 cells at synthesis, at most 33,000 routed
+     - 22,791 cells: 7,300 flops, 111 clock gates
+     - 33,131
    * - block
      - about 224,000 cells and 16 SRAMs
-     - 191,417
-     - 211,229
-     - 239,087
+     - 191,471
+     - 232,523
 
-Cells are counted without taps, fill and the SRAMs, from the netlists of the flow at commit 16f7507. The lane is below its estimate at every stage. The top's own logic is above its estimate by 6,700 cells at synthesis and by 20,900 once routed, although its flop count is below the estimate. The combinational logic of the top came out at about twice the estimate, and placement and routing add buffers along the 560 um spine.
+Cells are counted without taps, fill and the SRAMs, as sign-off counts them (synthesis) and as the own SLVT check counts them (routed, release 1.2). The lane is below its estimate at every stage.
+
+The top's first estimate, 16,000 cells with about 8,000 flops, was made before the RTL. Its synthesis has fewer flops but about twice the combinational logic, and we now plan the top by its synthesis: 22,791 cells, within the ceiling of 32,000 synthesized cells. The largest register groups are the score table (2,048 flops in 96 words, read back through a 96-word mux), the output FIFO (640), the skid (584), the score unit (766), the four dispatch columns (288 each), the four collector stages (200 each) and the error and drop counters (512).
+
+Layout adds buffers along the 560 um spine, the scan enable and reset trees, the clock tree and hold cells. Release 1.2 asks the routed top to stay within 33,000 cells. It has 33,131 at revision A and 33,397 at revision B, which the sign-off configurations list as pending (runs/top_repairs.rst); runs/top_breakdown.rst sorts the cells by origin for both releases.
 
 .. list-table::
    :header-rows: 1
