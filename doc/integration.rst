@@ -119,6 +119,6 @@ The block's supply pins are the straps of its M9 mesh, 1.6 um wide and vertical,
 
 - a bump array of at most 45 um pitch over the whole block, every site a supply bump, VDD and VSS in a checkerboard
 - pads of at least 25 um across, each joined through V9 to every M9 strap of its own net that lies wholly under it, also where the pad reaches over the block's edge
-- about 181 mA on each rail at the workload's 126.5 mW, about 7 mA a bump
+- about 180 mA on each rail at the workload's 125.9 mW (revision B, release 1.2), about 7 mA a bump
 
 Sign-off places a VDD bump at (22.5, 22.5) um from the block's south-west corner, and reads 0.40% of drop at the top against its 2% (sign-off's drop check at commit ee60004). Other alignments read up to 0.46% in trials, so the block needs no particular alignment. runs/top_supply.rst holds the run and the trials. A coarser array or fewer supply bumps must be checked again with ``scripts/top_bumps.py`` and the sign-off drop check. The lanes' grids join the mesh inside the block, so nothing connects to them from outside. The static drop inside the block is held to 3% per rail, of which the top's mesh takes 2% and the lanes 1%, with each SRAM at 3 mW. The drop in the bumps, the interposer and the package is the chip's.

@@ -196,3 +196,24 @@ One row for each run that decided something. Slack is setup WNS at SS and hold W
      - 
      - 
      - top 38,113/38,089 cells (A/B), equal to sign-off's placed_cells
+   * - top_repairs.rst
+     - 7f92945 to b449175
+     - top, revision A (B from trials 3, 7, 10)
+     - trial layouts to GDS: chains behind the tree, hold on routed wires, tap delays, delay cells for hold
+     - +10.6 to +73.1 ps (layout); sign-off +52.5 and +69.3 ps (trials 3, 7)
+     - 0
+     - layout +8.6 to +13.6 ps; sign-off +8.3 and +6.3 ps (trials 3, 7)
+     -
+     -
+     - top 33,131 to 35,497 cells
+   * - release_1_2.rst
+     - d33554d
+     - both levels, both revisions
+     - make signoff from a clean checkout, release 1.2: lanes PASS, tops OPEN on the cell goal alone
+     - lane +48.4/+47.3 ps, top +58.1/+39.4 ps (A/B)
+     - 0
+     - lane +10.2/+9.9 ps, top +5.1/+13.7 ps (A/B); flat hold +3.6/+12.0 ps
+     - 0
+     - 0 at both tops
+     - top 33,131/33,397 cells (A/B)
+

@@ -74,3 +74,14 @@ Trials
      - 2,105
      - +73.1, +12.3
      -
+   * - 10
+     - ``HB4xp67`` alone, setup margin 20 ps
+     - 33,131
+     - 1,841 (340 ``HB4xp67``)
+     - +41.3, +13.5
+     - the release 1.2 run rebuilt it byte for byte: sign-off +58.1, +5.1; flat +37.5, +3.6
+
+Trial 2 was stopped while routing, since trial 3 took its changes further, and trial 4 stopped at the tree stage on a ``dont_touch`` tap buffer that the delay buffers had to pass; neither gave figures. Trials 1, 3 and 5 to 10 each ran to GDS. Revision B was laid out from trial 3 twice, then from trials 7 and 10 (37,045, 34,632, 34,158 and 33,397 cells). The first kept 2,684 cells of the routed repair's design repair, which mended the router's own limits while setup missed; from the second on, its ECO leaves hold to the routed repair and the routed repair mends timing alone.
+
+Three different attempts at the cell goal of 33,000 are recorded here: the chains and the margins (trials 1 and 3), hold only on routed wires with balanced taps (trials 5 to 8), and delay cells for hold (trials 9 and 10). The best, trial 10, has 33,131 cells at revision A and 33,397 at revision B. What remains is mostly the hit inputs' hold (1,111 cells at revision A), which the input budgets against the mean arrival ask for at every one of the 600 inputs, and slew buffers on the nets along the spine (2,116). The goal stays on the pending list at both tops.
+
