@@ -148,26 +148,26 @@ The testbench's runs are ``workload``, ``mixed``, ``ignore_ready``, ``directed``
      - The top's clk flops were stitched into two chains of 3,609 and 3,610 flops after global placement, before the tree, so every pattern shifted 3,610 cycles and neighbours in a chain hung on different clock leaves.
      - medium
      - The chains are stitched behind the tree, by clock leaf and nearest first, and the top's flops are shared over the 34 clk chains, each lane chain continuing with 142 top flops (doc/plan.rst, Scan and clock gating).
-     - the own scan check (35 chains, none over 1,400 flops), the shift simulation of every chain, CI's rules on the top's tree stage
+     - the own scan check (35 chains, none over 1,400 flops) and the shift simulation of every chain in the release 1.2 run (runs/release_1_2.rst), CI's rules on the top's tree stage
    * - T2
      - The top's hold was repaired with 20 ps of margin at every stage, on clock estimates that placed whole columns up to 80 ps from where routing put them, and release 1.1 carried 5,420 hold cells.
      - medium
      - Hold is repaired only after detailed routing, with 10 ps at both revisions (doc/plan.rst, Repair margins); the platform's four-stage delay buffer may serve as a hold cell.
-     - sign-off's slack and the own flat timing check at both revisions, the top breakdown
+     - sign-off's slack and the own flat timing check at both revisions, and the top breakdown, in the release 1.2 run (runs/release_1_2.rst)
    * - T3
      - Two hold cells on the stem of ``feat_ready`` served 139 endpoints and set the top's worst setup path.
      - medium
      - Fixed with T2: with hold repaired on routed wires the stem carries no hold cell.
-     - sign-off's slack (setup goal of 25 ps), the top breakdown's ``feat_ready`` tree
+     - sign-off's slack (setup goal of 25 ps) and the top breakdown's ``feat_ready`` tree in the release 1.2 run
    * - T4
      - Once routed, the taps of the east columns came out about 80 ps later than those of the west, and column 0's port registers stood 57.2 ps from the mean against a limit of 58.8 ps.
      - medium
      - Delay buffers ahead of taps 0 and 1 (doc/plan.rst, Clock tree).
-     - sign-off's clocks check (port skew), ``make top-clock-report``
+     - sign-off's clocks check (port skew) in the release 1.2 run, ``make top-clock-report``
    * - T5
      - The timing-driven placer added 8,486 buffers of its own, nearly half of which setup repair removed again.
      - low
      - The placer leaves the netlist alone, and design repair adds the buffers that the limits need.
-     - the top breakdown
+     - the top breakdown of the release 1.2 run (runs/release_1_2.rst)
 
 The ``random_start`` run applies both resets together from a random state. The ``registers`` run covers the register map and the reset values.

@@ -61,7 +61,7 @@ Closed in release 1.2:
 - The top's chains are stitched behind the clock tree, by clock leaf, and shared over the 34 `clk` chains, each lane chain continuing at the top with the 142 top flops nearest its lane's `scan_out` pin. The longest chain holds 1,346 flops, down from 3,610 (doc/plan.rst, Scan and clock gating; doc/integration.rst, Scan). The own scan check holds the rules of the new plan and fails on a planted breach of each.
 - The top's hold is repaired after detailed routing alone, with 10 ps at both revisions, and the hold margin is derived from the flow's and sign-off's slack on the same paths (doc/plan.rst, Repair margins). The top has 1,841 hold cells at revision A, down from 5,420, and the stem of `feat_ready` carries none, so the tops' setup slack is +58.1 and +39.4 ps.
 - Delay buffers ahead of two of the four clock taps keep every port register within 16.3 ps of the mean, where the routed taps had left the hit registers 57.2 ps from it against a limit of 58.8 ps (doc/plan.rst, Clock tree).
-- `make DESIGN=pfx_top [REVISION=b] top-breakdown` sorts the top's cells by origin and its repair cells by what they serve (runs/top_breakdown.rst, release 1.1 and release 1.2), and doc/plan.rst plans the top by its synthesis, 22,791 cells.
+- `make DESIGN=pfx_top [REVISION=b] top-breakdown` sorts the top's cells by origin and its repair cells by what they serve (release 1.1 in runs/top_breakdown.rst, release 1.2 in runs/release_1_2.rst), and doc/plan.rst plans the top by its synthesis, 22,791 cells.
 
 ### Open items
 
