@@ -644,7 +644,7 @@ Repair margins
 
 The top's hold is repaired only after detailed routing, on extracted wires, because before routing the trees' estimate misplaces whole columns by up to 80 ps. The hold cells that earlier stages put in on that estimate, about 1,100 on the hit inputs alone, were not needed once routed (runs/top_repairs.rst).
 
-The repair aims at 10 ps of hold slack at both revisions. The margin covers what the flow and sign-off read differently on the same paths, which is the input ports' reference register: the repair times all corners in one session and sign-off one corner at a time, and each picks the register nearest the mean arrival for the port budgets. In the release 1.2 run the worst hold path of revision A runs from ``hit_tvalid`` to ``u_dispatch.entry_valid[0]``, at +13.5 ps in the repair's view, +8.8 ps in the flow's timing of the fast corner alone and +5.1 ps at sign-off. Paths between the top's own registers agree within 1 ps: revision B's worst, between two score unit registers, reads +14.1 ps in the flow and +13.7 ps at sign-off. A margin of 5 ps would leave the port paths at about 0, so 10 ps stays at both revisions. Release 1.1 repaired with 20 ps at every stage, raised from 12 ps for the flat check's view of ``feat_ready`` (runs/flat_hold_fix.rst), and each hop between scan flops on different clock leaves took hold cells with it.
+The repair aims at 10 ps of hold slack at both revisions. The margin covers what the flow and sign-off read differently on the same paths, which is the input ports' reference register: the repair times all corners in one session and sign-off one corner at a time, and each picks the register nearest the mean arrival for the port budgets. In the release 1.2 run the worst hold path of revision A runs from ``hit_tvalid`` to ``u_dispatch.entry_valid[0]``, at +13.5 ps in the repair's view, +8.8 ps in the flow's timing of the fast corner alone and +5.1 ps at sign-off. Paths between the top's own registers agree within 1 ps: revision B's worst, a scan hop between two score unit registers, reads +14.1 ps in the flow's timing of the fast corner alone and +13.7 ps at sign-off. A margin of 5 ps would leave the port paths at about 0, so 10 ps stays at both revisions. Release 1.1 repaired with 20 ps at every stage, raised from 12 ps for the flat check's view of ``feat_ready`` (runs/flat_hold_fix.rst), and each hop between scan flops on different clock leaves took hold cells with it.
 
 The hit inputs still take most of the hold cells (1,111 at revision A). Their budgets count from the mean arrival, and the 5% derates on the clock paths that the reference register and the capturing register do not share take about 30 ps at FF from every input's hold. The top may therefore use the platform's four-stage delay buffer ``HB4xp67`` (about 35 ps at FF) as a hold cell, and no other fractional-drive cell.
 
