@@ -209,11 +209,11 @@ One row for each run that decided something. Slack is setup WNS at SS and hold W
    * - release_1_2.rst
      - d33554d
      - both levels, both revisions
-     - make signoff from a clean checkout, release 1.2: lanes PASS, tops OPEN on the cell goal alone
+     - make signoff from a clean checkout, release 1.2: lanes PASS, tops OPEN on the cell goal alone; further top DRC draws
      - lane +48.4/+47.3 ps, top +58.1/+39.4 ps (A/B)
      - 0
      - lane +10.2/+9.9 ps, top +5.1/+13.7 ps (A/B); flat hold +3.6/+12.0 ps
      - 0
-     - 0 at both tops
+     - 0 at both tops; further draws 0, 0, 0
      - top 33,131/33,397 cells (A/B)
 

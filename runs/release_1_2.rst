@@ -241,4 +241,17 @@ Open
 
 - The cell goal of 33,000 is missed by 131 and 397 cells and stays pending at both tops. runs/top_repairs.rst records the attempts.
 - Sign-off's clock skew over the top's registers grew. The tap delay buffers set the taps' means, and the pair behind the larger figure has not been traced.
-- The further DRC draws ran after the release on its build (below).
+
+Further DRC draws
+-----------------
+
+``make drc-draws`` on the release build, right after the release run (05:37:09 to 06:26:44 UTC, 2,975 s, exit status 0, three draws side by side with 5 cores each; CI of commit e85c8e6 shared the machine until 05:59):
+
+::
+
+    pfx_top seed 2       PASS drc, 3 of 3 items, 2938 s; 202 of 1008 windows; 179165 markers in 13 stock rules
+    pfx_top seed 3       PASS drc, 3 of 3 items, 2973 s; 202 of 1008 windows; 182250 markers in 13 stock rules
+    pfx_top_revb seed 2  PASS drc, 3 of 3 items, 2770 s; 191 of 952 windows; 183333 markers in 13 stock rules
+
+No draw, the default ones included, holds an M4.S.2 marker. The top of revision A has 340 ``HB4xp67`` cells, the only fractional-drive cells in the layouts, and no draw found a marker outside the stock classes.
+

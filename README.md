@@ -53,7 +53,7 @@ The block is therefore not signed off at release 1.2: both tops stay SIGNOFF OPE
 
 ## Status
 
-The release run of `make signoff` on commit d33554d built both revisions from an empty build folder, ran the sign-off command at all four levels and every own check. Its record is runs/release_1_2.rst; runs/signoff.csv holds the recorded figures, and doc/revisions.rst compares the revisions. Earlier runs that decided something are listed in runs/README.rst. CI passed on a clean checkout of commit ffd9d43, which adds only documents to the release commit (16 passed, 0 failed, 1,051 s).
+The release run of `make signoff` on commit d33554d built both revisions from an empty build folder, ran the sign-off command at all four levels and every own check. Its record is runs/release_1_2.rst; runs/signoff.csv holds the recorded figures, and doc/revisions.rst compares the revisions. Earlier runs that decided something are listed in runs/README.rst. CI passed on clean checkouts of commits ffd9d43 and e85c8e6, which add only documents to the release commit (16 passed, 0 failed, 1,051 s and 1,295 s).
 
 Closed in release 1.2:
 
@@ -68,7 +68,7 @@ Closed in release 1.2:
 - Both tops miss the project's own goal of 33,000 cells (33,131 and 33,397), which stands as a pending row at each (signoff/pending), so neither top is signed off at release 1.2. Three attempts are recorded in runs/top_repairs.rst. What remains is mostly hold cells on the hit inputs (1,111 at revision A), whose budgets count from the mean clock arrival and lose about 30 ps at FF to the derates, and slew buffers along the spine.
 - Sign-off's clock skew over the top's registers is 60.7 and 65.1 ps, against 44.5 and 50.8 ps in release 1.1. The tap delay buffers set the taps' means, and the pair of registers behind the larger figure has not been traced.
 - Flat hold at revision A is +3.6 ps, on the input `hit_tvalid` into `u_dispatch.entry_valid[0]`, which sign-off reads at +5.1 ps.
-- The top may use the platform's four-stage delay buffer `HB4xp67` as a hold cell (340 at revision A), the only fractional-drive cell in the layouts. DRC of both tops passes at the default draws; further draws are in runs/release_1_2.rst.
+- The top may use the platform's four-stage delay buffer `HB4xp67` as a hold cell (340 at revision A), the only fractional-drive cell in the layouts. DRC of both tops passes at the default draws and at the further draws (seeds 2 and 3 of revision A, seed 2 of revision B, runs/release_1_2.rst), with no marker outside the stock classes.
 - One mutant of the top's control draw survives (`u_lane3.u_decoder.beat_last` stuck at 0 as the condition that clears the decoder's part-full word). From an order-error beat with `hit_tlast` to the switch the decoder takes no beat and writes no word, and the switch clears the count, so we hold the mutant equivalent (runs/sram_word_check.rst). The lane's draws have no survivor.
 - The testbench's credit-timing check, which holds every beat to the decoder's stated rate, is off while the source ignores `hit_lane_ready`, and for a lane with documents back to back it checks only the first document after an idle spell. The testbench is locked, so this stays as it is.
 - Sign-off's rtl check rests 48 of 14,697 compare points of the lane (the decoder's drop counters) on 20,000 random cycles rather than a proof; the equivalence job proves the whole lane.
