@@ -1,5 +1,6 @@
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/top/views.tcl
+source $::env(FLOW_DIR)/top/clock_taps.tcl
 
 # One corner a session, so that each corner's arrivals are its own.
 set stage $::env(CLOCK_STAGE)
@@ -7,6 +8,8 @@ set corner $::env(CORNERS)
 load_stage $stage 1
 if {[file exists $results/$stage.spef]} {
   read_spef $results/$stage.spef
+} elseif {$stage eq "5_1_grt"} {
+  estimate_parasitics -global_routing
 } else {
   estimate_parasitics -placement
 }
@@ -17,42 +20,6 @@ if {[file exists $results/$stage.spef]} {
 # own registers come later by their views' clock tree delay, which
 # scripts/top_clock_report.py adds.
 set block [ord::get_db_block]
-set above {}
-
-proc tap_of {net} {
-  global above
-  set start $net
-  set gated 0
-  set tap -
-  while {$net ne "NULL"} {
-    if {[dict exists $above $net]} {
-      lassign [dict get $above $net] tap more
-      set gated [expr {$gated || $more}]
-      break
-    }
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver eq ""} break
-    set name [$driver getName]
-    if {[string match clock_tap_* $name]} {
-      set tap [string range $name 10 end]
-      break
-    }
-    set master [[$driver getMaster] getName]
-    if {[string match ICG* $master]} {
-      set gated 1
-      set net [[$driver findITerm CLK] getNet]
-    } else {
-      set net [[$driver findITerm A] getNet]
-    }
-  }
-  dict set above $start [list $tap $gated]
-  list $tap $gated
-}
 
 set out [open $reports/clock_sinks_${stage}_$corner.tsv w]
 puts $out "pin\tkind\tclock\ttap\tgated\tlate\tearly\tslew"
@@ -76,3 +43,28 @@ foreach pin [all_registers -clock_pins] {
 }
 close $out
 puts "clock report: sinks of $stage at $corner in $reports/clock_sinks_${stage}_$corner.tsv"
+
+# TRUNK
+# Arrival at each trunk, delay and tap cell, and the global route guides of
+# the net that it drives, by layer.
+set out [open $reports/clock_trunk_${stage}_$corner.tsv w]
+puts $out "cell\tmaster\tinput\toutput\tnet\tfanout\tguides"
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![string match clock_t* $name] && ![string match clock_balance_* $name]} continue
+  set net [[$inst findITerm Y] getNet]
+  set lengths {}
+  foreach guide [$net getGuides] {
+    set layer [[$guide getLayer] getName]
+    set box [$guide getBox]
+    if {![dict exists $lengths $layer]} {
+      dict set lengths $layer 0
+    }
+    dict set lengths $layer [expr {[dict get $lengths $layer] + max([$box getDX], [$box getDY]) / 1000.0}]
+  }
+  set guides [lmap layer [lsort [dict keys $lengths]] { format "%s:%.1f" $layer [dict get $lengths $layer] }]
+  puts $out [format "%s\t%s\t%.2f\t%.2f\t%s\t%d\t%s" $name [[$inst getMaster] getName] \
+    [get_property [get_pins $name/A] arrival_max_rise] [get_property [get_pins $name/Y] arrival_max_rise] \
+    [$net getName] [expr {[llength [$net getITerms]] - 1}] [join $guides " "]]
+}
+close $out
