@@ -14,8 +14,8 @@ export FLOW_HOME
 LEVELS = pfx_lane $(if $(wildcard flow/pfx_top.mk),pfx_top)
 LEVEL_GOALS = level synth floorplan place cts route final views equivalence utilization \
   ci-place check-floorplan check-floorplan-fails pnr-script
-TOP_GOALS = top-check top-bumps top-ir top-power-sources top-clock-report top-picture top-timing \
-  top-breakdown top-breakdown-fails
+TOP_GOALS = top-check top-bumps top-ir top-power-sources top-clock-report top-clock-report-fails top-picture \
+  top-timing top-breakdown top-breakdown-fails
 
 -include tools/sim.mk
 include flow/platform.mk
@@ -88,7 +88,16 @@ $(SIGNOFF_RUNS): signoff-%:
 	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) --record > build/signoff_$*.log 2>&1; status=$$?; \
 	  tail -n 3 build/signoff_$*.log; exit $$status
 
-signoff-checks: checks-rtl checks-lane checks-top checks-revb check-pins check-pins-fails
+signoff-checks: checks-rtl checks-lane checks-top checks-revb check-pins check-pins-fails check-taps
+
+# The four taps' means on the routed wires of each top at SS, by the clock
+# report (doc/plan.rst, Clock tree).
+TAP_SPREAD_LIMIT = 20
+.PHONY: check-taps
+check-taps:
+	$(MAKE) DESIGN=pfx_top top-clock-report CLOCK_STAGE=6_final TAP_SPREAD_LIMIT=$(TAP_SPREAD_LIMIT)
+	$(MAKE) DESIGN=pfx_top REVISION=b top-clock-report CLOCK_STAGE=6_final TAP_SPREAD_LIMIT=$(TAP_SPREAD_LIMIT)
+	$(MAKE) DESIGN=pfx_top top-clock-report-fails
 
 # SUPPLY SOURCES
 # The chip's micro-bumps over each routed top, written into the committed
@@ -224,13 +233,22 @@ top-ir: top-bumps
 	IR_STAGE=$(IR_STAGE) $(call pnr_run,ir_$(IR_STAGE),top/ir.tcl)
 	@grep -h -A4 "Worstcase\|Percentage" $(LOG_DIR)/ir_$(IR_STAGE).log | grep -i "drop" || true
 
-# Skew and insertion at the top, the lanes' registers included.
+# Skew and insertion at the top, the lanes' registers included, and with
+# TAP_SPREAD_LIMIT (ps) a check of the taps' means at SS.
 CLOCK_STAGE ?= 4_cts
 clock_sinks = $(REPORTS_DIR)/clock_sinks_$(CLOCK_STAGE)_$(1).tsv
 top-clock-report: $(RESULTS_DIR)/$(CLOCK_STAGE).odb
 	$(foreach c,slow fast,CORNERS=$(c) CLOCK_STAGE=$(CLOCK_STAGE) $(call pnr_run,clock_report_$(CLOCK_STAGE)_$(c),top/clock_report.tcl) && ) true
 	python3 scripts/top_clock_report.py $(foreach c,slow fast,--corner $(c) $(call clock_sinks,$(c)) $(LANE_VIEWS)/pfx_lane_$(c).lib) \
-	  --out $(REPORTS_DIR)/clock_report_$(CLOCK_STAGE).rpt
+	  --out $(REPORTS_DIR)/clock_report_$(CLOCK_STAGE).rpt $(if $(TAP_SPREAD_LIMIT),--max-tap-spread $(TAP_SPREAD_LIMIT)) > /dev/null; \
+	  status=$$?; grep -h "^taps\|^top registers\|^tap spread" $(REPORTS_DIR)/clock_report_$(CLOCK_STAGE).rpt; exit $$status
+
+top-clock-report-fails:
+	@mkdir -p $(RESULTS_DIR)
+	@python3 scripts/top_clock_report.py --corner slow tests/cases/taps/sinks_slow.tsv tests/cases/taps/lane.lib \
+	  --max-tap-spread 20 > $(RESULTS_DIR)/taps_fails.log 2>&1; test $$? -eq 1
+	grep -q "tap spread: FAIL, 31.0 ps at slow" $(RESULTS_DIR)/taps_fails.log
+	@echo "the tap check fails on tests/cases/taps, taps 31 ps apart, as it must"
 
 # Timing of the routed top, one corner a session.
 TIMING_STAGE ?= 6_final

@@ -92,6 +92,15 @@ def corner_report(corner, sinks_path, lib_path, clock):
             if values:
                 lines.append(f"{tap:>4}  {kind:<16} {len(values):5d}  {spread(values)}")
     lines.append("")
+    tap_means = {}
+    for tap, kinds in groups.items():
+        values = kinds.get("free registers", []) + kinds.get("gated registers", [])
+        if values and tap != "-":
+            tap_means[tap] = statistics.mean(values)
+    if tap_means:
+        listed = ", ".join(f"{tap} {tap_means[tap]:.1f}" for tap in sorted(tap_means))
+        lines.append(f"taps (mean of the top's registers): {listed} ps, "
+                     f"spread {max(tap_means.values()) - min(tap_means.values()):.1f} ps")
     everything = top_late + lanes_late
     if top_late:
         lines.append(f"top registers: insertion {statistics.mean(top_late):.1f} ps (mean), "
@@ -105,7 +114,7 @@ def corner_report(corner, sinks_path, lib_path, clock):
         lines.append(f"early arrivals: top {min(top_early):.1f} to {max(top_early):.1f} ps, "
                      f"lane registers {min(lanes_early):.1f} to {max(lanes_early):.1f} ps")
     lines.append("")
-    return lines
+    return lines, tap_means
 
 
 def main():
@@ -114,16 +123,35 @@ def main():
                         help="corner name, sinks file of clock_report.tcl, lane Liberty of that corner")
     parser.add_argument("--clock", default="clk")
     parser.add_argument("--out", help="write the report here as well")
+    parser.add_argument("--max-tap-spread", type=float,
+                        help="fail if the taps' means at the first corner lie further apart (ps)")
     args = parser.parse_args()
 
     lines = []
+    spreads = {}
     for corner, sinks, lib in args.corner:
-        lines += corner_report(corner, sinks, lib, args.clock)
+        corner_lines, tap_means = corner_report(corner, sinks, lib, args.clock)
+        lines += corner_lines
+        if tap_means:
+            spreads[corner] = max(tap_means.values()) - min(tap_means.values())
+    failed = False
+    if args.max_tap_spread is not None:
+        corner = args.corner[0][0]
+        if corner not in spreads:
+            lines.append(f"tap spread: FAIL, no tap means at {corner}")
+            failed = True
+        else:
+            verdict = "PASS" if spreads[corner] <= args.max_tap_spread else "FAIL"
+            failed = verdict == "FAIL"
+            lines.append(f"tap spread: {verdict}, {spreads[corner]:.1f} ps at {corner} "
+                         f"(at most {args.max_tap_spread:g} ps)")
     text = "\n".join(lines)
     print(text)
     if args.out:
         with open(args.out, "w") as handle:
             handle.write(text + "\n")
+    if failed:
+        sys.exit(1)
 
 
 if __name__ == "__main__":
