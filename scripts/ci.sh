@@ -4,12 +4,10 @@ set -u
 cd "$(dirname "$0")/.."
 
 JOBS=${CI_JOBS:-8}
+LAYOUT_JOBS=${CI_LAYOUT_JOBS:-6}
 OUT=build/ci
 mkdir -p "$OUT"
-
-passed=0
-failed=0
-failures=()
+rm -f "$OUT/results"
 
 step() {
   local name=$1
@@ -17,42 +15,57 @@ step() {
   local log="$OUT/$name.log"
   local start=$SECONDS
   if "$@" > "$log" 2>&1; then
-    passed=$((passed + 1))
+    echo "PASS $name" >> "$OUT/results"
     echo "PASS  $name ($((SECONDS - start)) s)"
   else
-    failed=$((failed + 1))
-    failures+=("$name")
+    echo "FAIL $name" >> "$OUT/results"
     echo "FAIL  $name ($((SECONDS - start)) s), log $log"
     tail -n 15 "$log" | sed 's/^/      /'
   fi
 }
 
 # FUNCTION AT BOTH LEVELS
+# The simulations run beside the layout steps, which take 4 threads and
+# their early sign-off 6.
+function_steps() {
+  step top-function signoff run signoff/pfx_top.toml --only lock,design,bench,coverage,mutants -j "$JOBS" --out "$OUT/top_function"
+  step lane-function signoff run signoff/pfx_lane.toml --only lock,design,bench,coverage,mutants -j "$JOBS" --out "$OUT/lane_function"
+}
+
+layout_steps() {
+  # LANE THROUGH PLACEMENT
+  step lane-place make DESIGN=pfx_lane ci-place
+  step lane-equivalence make DESIGN=pfx_lane equivalence
+  step lane-early signoff run signoff/pfx_lane.toml --early build/pfx_lane/3_place.def -j "$LAYOUT_JOBS" --out "$OUT/lane_early"
+
+  # TOP THROUGH PLACEMENT
+  # The top reads the lane's views, so the lane is built to its views first.
+  step lane-views make DESIGN=pfx_lane views
+  step top-place make DESIGN=pfx_top place
+  step top-floorplan make DESIGN=pfx_top top-check
+  step top-early signoff run signoff/pfx_top.toml --early build/pfx_top/3_place.def -j "$LAYOUT_JOBS" --out "$OUT/top_early"
+
+  # The top's chains are stitched behind its clock tree.
+  step top-cts make DESIGN=pfx_top cts
+  step top-scan-rules make check-scan-top-rules CHECKS_SCAN_TOP=build/pfx_top/4_cts.v
+
+  # OWN CHECKS
+  step checks-rtl make checks-rtl
+  step checks-lane make checks-lane
+  step top-breakdown-fails make DESIGN=pfx_top top-breakdown-fails
+  step top-taps-fails make DESIGN=pfx_top top-clock-report-fails
+  step top-scan-rules-fails make check-scan-rules-fails CHECKS_SCAN_TOP=build/pfx_top/4_cts.v
+}
+
 step lock signoff lock
-step top-function signoff run signoff/pfx_top.toml --only lock,design,bench,coverage,mutants -j "$JOBS" --out "$OUT/top_function"
-step lane-function signoff run signoff/pfx_lane.toml --only lock,design,bench,coverage,mutants -j "$JOBS" --out "$OUT/lane_function"
+start=$SECONDS
+function_steps > "$OUT/function_steps.out" &
+layout_steps
+wait
+cat "$OUT/function_steps.out"
+echo "ci: steps after the lock took $((SECONDS - start)) s"
 
-# LANE THROUGH PLACEMENT
-step lane-place make DESIGN=pfx_lane ci-place
-step lane-equivalence make DESIGN=pfx_lane equivalence
-step lane-early signoff run signoff/pfx_lane.toml --early build/pfx_lane/3_place.def -j "$JOBS" --out "$OUT/lane_early"
-
-# TOP THROUGH PLACEMENT
-# The top reads the lane's views, so the lane is built to its views first.
-step lane-views make DESIGN=pfx_lane views
-step top-place make DESIGN=pfx_top place
-step top-floorplan make DESIGN=pfx_top top-check
-step top-early signoff run signoff/pfx_top.toml --early build/pfx_top/3_place.def -j "$JOBS" --out "$OUT/top_early"
-
-# The top's chains are stitched behind its clock tree.
-step top-cts make DESIGN=pfx_top cts
-step top-scan-rules make check-scan-top-rules CHECKS_SCAN_TOP=build/pfx_top/4_cts.v
-
-# OWN CHECKS
-step checks-rtl make checks-rtl
-step checks-lane make checks-lane
-step top-breakdown-fails make DESIGN=pfx_top top-breakdown-fails
-step top-scan-rules-fails make check-scan-rules-fails CHECKS_SCAN_TOP=build/pfx_top/4_cts.v
-
+passed=$(grep -c '^PASS' "$OUT/results")
+failed=$(grep -c '^FAIL' "$OUT/results")
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
