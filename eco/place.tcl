@@ -15,7 +15,7 @@ detailed_placement
 
 # TIMING
 estimate_parasitics -placement
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+repair_timing -setup -setup_margin $::env(PLACED_SETUP_MARGIN)
 if {$::env(HOLD_BEFORE_ROUTE)} {
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 }

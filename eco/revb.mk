@@ -38,8 +38,12 @@ LANE_VIEWS = build/pfx_lane_revb
 TOP_M8_OFFSET = 1.05
 LEVEL_PARTS = final views utilization
 
-# The repair margins and stages are revision A's (flow/pfx_top.mk), so that
-# every repair of the top's own stages holds in the ECO too.
+# The repair stages are revision A's (flow/pfx_top.mk). Sign-off read the
+# register bridge's clock 10 ps later than the flow here, and setup 4.5 ps
+# below it on one path, so setup keeps 30 ps in the flow (doc/plan.rst,
+# Repair margins). The taps are balanced on revision B's own routes.
+SETUP_MARGIN = 30
+ROUTED_CLOCK_TCL = ../eco/tap_balance.tcl
 endif
 
 # Utilization is read on the start placement with revision A's cells of

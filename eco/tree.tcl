@@ -13,7 +13,7 @@ estimate_parasitics -placement
 repair_clock_nets
 detailed_placement
 estimate_parasitics -placement
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+repair_timing -setup -setup_margin $::env(PLACED_SETUP_MARGIN)
 if {$::env(HOLD_BEFORE_ROUTE)} {
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 }

@@ -31,7 +31,7 @@ PLACE_TCL = top/place.tcl
 CTS_TCL = top/cts.tcl
 FINAL_TCL = top/final.tcl
 # Helpers that the stages source; reports and pictures leave the stages be.
-LEVEL_TCL_FILES = $(addprefix $(FLOW_DIR)/top/,views.tcl geometry.tcl scan.tcl spine.tcl spine_groups.tcl pdn.tcl pins.tcl)
+LEVEL_TCL_FILES = $(addprefix $(FLOW_DIR)/top/,views.tcl clock_taps.tcl tap_balance.tcl geometry.tcl scan.tcl spine.tcl spine_groups.tcl pdn.tcl pins.tcl)
 
 # FLOORPLAN
 # Two rows of four lanes around the spine, the north row mirrored (MX) so
@@ -118,7 +118,14 @@ PNR_FRACTIONAL_DONT_USE = *x1p*_ASAP7* *xp33_ASAP7* *xp5_ASAP7* *xp25_ASAP7* *xp
 # known (doc/plan.rst, Repair margins).
 HOLD_MARGIN = 10
 HOLD_BEFORE_ROUTE = 0
-SETUP_MARGIN = 20
+
+# On the same paths sign-off read setup as little as 0.3 ps above the flow,
+# and the flat check no better than the flow, so the routed repair keeps
+# all of the 25 ps that sign-off is asked for (doc/plan.rst, Repair
+# margins). Ahead of routing the estimates read setup below the routed
+# wires, and 20 ps there left the routed top over 25 ps without repair.
+SETUP_MARGIN = 25
+PLACED_SETUP_MARGIN = 20
 TOP_SPINE_GROUPS = $(FLOW_DIR)/top/spine_groups.tcl
 
 # CLOCK TREE
@@ -128,12 +135,18 @@ CTS_WIRE_LAYER = M5
 CTS_MAX_SKEW = 30
 TOP_TRUNK_ROOT_BUFFER = BUFx24_ASAP7_75t_R
 TOP_TRUNK_BUFFER = BUFx16f_ASAP7_75t_R
-# Delay buffers ahead of the taps of columns 0 to 3, each about 30 ps at SS
-# (doc/plan.rst, Clock tree).
-TOP_TAP_DELAYS = 1 2 0 0
+TOP_TRUNK_LAYERS = M6-M7
+# Delay buffers ahead of the early taps are counted on the detailed routes
+# at the step that one buffer added in this release's trials (29 to 31 ps
+# at SS), then the last of each tap and the tap's own buffer are sized from
+# these cells (doc/plan.rst, Clock tree).
+TOP_TAP_DELAY_STEP = 30
+TOP_TAP_DELAY_CELLS = BUFx12_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx4f_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx2_ASAP7_75t_R
+TOP_TAP_CELLS = BUFx24_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx10_ASAP7_75t_R BUFx8_ASAP7_75t_R
 
 # ROUTING
 ROUTE_ADJUSTMENT = 0.25
+ROUTED_CLOCK_TCL = top/tap_balance.tcl
 ROUTED_DESIGN_REPAIR = 0
 
 # FILL AND GDS
@@ -144,5 +157,5 @@ GDS_ALLOW_EMPTY = fakeram_256x64
 LEVEL_SETTINGS = TOP_LANES TOP_SPINE_HEIGHT TOP_CHANNEL TOP_EDGE_X TOP_EDGE_Y TOP_REVB_LANE_CUT \
   PIN_HOR_LAYERS PIN_VER_LAYERS TOP_M5_STRAP_PITCH TOP_MESH_WIDTH TOP_M8_PITCH TOP_M8_OFFSET TOP_M9_PITCH \
   TOP_STACK_CUT_PITCH TOP_STACK_ROWS TOP_M8_M9_CUT_PITCH TOP_BUMP_PITCH TOP_BUMP_SIZE TOP_BUMP_POINTS \
-  TOP_CLK_CHAINS TOP_REG_CLK_CHAINS TOP_LANE_SCAN_PINS TOP_LANE_CHAIN_FLOPS TOP_SPINE_GROUPS TOP_TRUNK_ROOT_BUFFER TOP_TRUNK_BUFFER TOP_TAP_DELAYS \
+  TOP_CLK_CHAINS TOP_REG_CLK_CHAINS TOP_LANE_SCAN_PINS TOP_LANE_CHAIN_FLOPS TOP_SPINE_GROUPS TOP_TRUNK_ROOT_BUFFER TOP_TRUNK_BUFFER TOP_TRUNK_LAYERS TOP_TAP_DELAY_STEP TOP_TAP_DELAY_CELLS TOP_TAP_CELLS \
   TOP_PIN_TRACK_OFFSET TOP_PIN_TRACK_PITCH TOP_PIN_TRACK_INSET

@@ -62,12 +62,21 @@ foreach side {west east} pair {{0 1} {2 3}} {
   }
 }
 
-# Twice the width and spacing halve the long wires' resistance, and with it
-# the delay that a detour around crowded rows adds.
-create_ndr -name clock_trunk -spacing {M2:M7 *2} -width {M2:M7 *2}
+# Twice the spacing keeps the neighbours' coupling off the long trunk wires,
+# which made the east half late in the crowded end of the spine. The router
+# laid every segment of a rule with twice the width at the default rule, so
+# the rule widens nothing.
+create_ndr -name clock_trunk -spacing {M2:M7 *2}
 foreach net $trunk_nets {
   assign_ndr -ndr clock_trunk -net [$net getName]
 }
+
+# The global router laid the east half of the trunk on M4 with detours,
+# 55 ps late on its estimate, where detailed routing took M6 on both halves
+# and came out 13 ps late. The trunk keeps to M6 and M7 in both routers,
+# so that the taps are balanced on global routes that the detailed routes
+# follow.
+set_net_routing -layers $::env(TOP_TRUNK_LAYERS) [lmap net $trunk_nets { $net getName }]
 
 # SINKS
 # Lanes 2c and 2c+1 hang on the tap of column c; registers and clock gates
@@ -112,6 +121,28 @@ foreach inst [$block getInsts] {
   }
 }
 
+# CLOCK GATES
+# Placement left some gates far from their registers: a score table gate
+# drove 58 um of leaf wire at its single drive and came 30 ps late once
+# routed. Each gate moves to the middle of its registers, where its tree's
+# root will stand, and the tap's tree reaches it there.
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set xs {}
+  set ys {}
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$iterm getInst] eq $inst} continue
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  if {$xs eq ""} continue
+  set x [expr {round(([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0)}]
+  set y [expr {round(([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0)}]
+  $inst setLocation $x $y
+}
+detailed_placement
+
 # TREES
 # The trees below the clock gates come first. The trees below the taps then
 # count the time behind each gate, and the insertion delay that the lanes'
@@ -131,39 +162,18 @@ lappend tree_nets reg_clk
 clock_tree_synthesis -root_buf $::env(CTS_BUFFER) -buf_list $::env(CTS_BUFFER) \
   -clk_nets $tree_nets {*}$::env(CTS_TOOL_ARGS)
 
-# TAP BALANCE
-# Each tap's tree is as deep as its own sinks need, and once routed the
-# east columns, with the score table and the output stage, come out far
-# later than the trees' estimate here shows: 539, 554, 618 and 628 ps at
-# SS on the four taps' registers, against 31 ps apart estimated. Buffers go
-# ahead of the early taps (TOP_TAP_DELAYS). Column 0 stays about 40 ps
-# ahead of the mean, within the port skew limit, because its hit input
-# registers then meet hold without delay cells.
-set balance_master [[ord::get_db] findMaster $::env(CTS_BUFFER)]
-foreach count $::env(TOP_TAP_DELAYS) column {0 1 2 3} {
-  set tap [$block findInst clock_tap_$column]
-  unset_dont_touch [$tap getName]
-  for {set stage 0} {$stage < $count} {incr stage} {
-    set input [[$tap findITerm A] getNet]
-    set delay [odb::dbInst_create $block $balance_master clock_balance_${column}_$stage]
-    set delayed [odb::dbNet_create $block clock_balance_${column}_${stage}_net]
-    $delayed setSigType CLOCK
-    [$tap findITerm A] disconnect
-    [$delay findITerm A] connect $input
-    [$delay findITerm Y] connect $delayed
-    [$tap findITerm A] connect $delayed
-    $delay setLocation {*}[$tap getLocation]
-    $delay setPlacementStatus PLACED
-  }
-  set_dont_touch [$tap getName]
-}
-detailed_placement
-foreach inst [$block getInsts] {
-  if {[string match clock_balance_* [$inst getName]]} {
-    $inst setPlacementStatus FIRM
-    set_dont_touch [$inst getName]
+# TREE LAYERS
+# The trees were built on M5's resistance, but their leaf nets went 57% to
+# M2 and M3 once routed (30 ohm/um on average), so the widely spread gated
+# registers of the score table came 30 ps late. The tree's nets keep to the
+# clock layers, whose resistance is within M5's or below.
+set tree_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK" && ![string match clock_t* [$net getName]] && [$net getName] ni {clk reg_clk}} {
+    lappend tree_nets [$net getName]
   }
 }
+set_net_routing -layers $::env(CLOCK_LAYERS) $tree_nets
 
 # SCAN CHAINS
 stitch_top_chains $::env(TOP_LANES) $::env(TOP_LANE_SCAN_PINS) $::env(TOP_LANE_CHAIN_FLOPS) \
@@ -183,7 +193,7 @@ write_db $results/4_1_tree.odb
 estimate_parasitics -placement
 report_stage 4_1_tree
 repair_design
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+repair_timing -setup -setup_margin $::env(PLACED_SETUP_MARGIN)
 detailed_placement
 check_placement -verbose
 

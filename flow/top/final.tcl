@@ -18,6 +18,7 @@ source $::env(GDS_TCL)
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $results/6_final.spef
 read_spef $results/6_final.spef
+read_sdc $::env(SDC_FILE)
 report_stage 6_final
 report_clock_skew > $reports/6_final_skew.rpt
 

@@ -41,7 +41,7 @@ write_def $results/3_2_repair_design.def
 # and the buffers that this puts in would stay on setup paths once the
 # skew is known.
 estimate_parasitics -placement
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+repair_timing -setup -setup_margin $::env(PLACED_SETUP_MARGIN)
 
 # LEGAL PLACEMENT
 detailed_placement

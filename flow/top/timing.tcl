@@ -7,6 +7,10 @@ set corner $::env(CORNERS)
 load_stage $stage 1
 read_spef $results/$stage.spef
 
+# The port budgets' reference register is picked when the constraints are
+# read, so they are read again on the extracted wires, as sign-off picks it.
+read_sdc $::env(SDC_FILE)
+
 set file $reports/${stage}_$corner.rpt
 report_worst_slack -max -digits 1 > $file
 report_tns -max -digits 1 >> $file
