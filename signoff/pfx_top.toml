@@ -58,7 +58,8 @@ from = ["u_reg_bridge.command_*", "u_reg_bridge.held_data*"]
 reason = "command held while the request is up, read data held while the acknowledge is up; each is taken after the synchronized level"
 
 # TOP REPAIR GOALS
-# Release 1.2's targets for the top's repairs, against release 1.1's figures.
+# Release 1.3's targets for the top's clock and repairs, against release
+# 1.2's figures.
 [[goal]]
 figure = "setup_slack_ns"
 min = 0.025
@@ -73,4 +74,8 @@ max = 33000
 
 [[goal]]
 figure = "power_mw"
-max = 126.09
+max = 125.57
+
+[[goal]]
+figure = "clock_skew_ns"
+max = 0.050

@@ -72,7 +72,8 @@ figure = "die_area_um2"
 max = 94310
 
 # TOP REPAIR GOALS
-# Release 1.2's targets for the top's repairs, against release 1.1's figures.
+# Release 1.3's targets for the top's clock and repairs, against release
+# 1.2's figures.
 [[goal]]
 figure = "setup_slack_ns"
 min = 0.025
@@ -87,4 +88,8 @@ max = 33000
 
 [[goal]]
 figure = "power_mw"
-max = 126.29
+max = 125.88
+
+[[goal]]
+figure = "clock_skew_ns"
+max = 0.050
