@@ -1,7 +1,7 @@
 PFX design review
 =================
 
-The block architecture was reviewed before any design work, by working concrete cases through it and recomputing its budgets. Each fault below came with a failing case. The specification has been changed for each, and each is covered by a testbench run or a layout check. R1 to R10 keep the numbering of "Design review of the block architecture". L1 to L4 were found later, when the specification was written, and had the same review.
+The block architecture was reviewed before any design work, by working concrete cases through it and recomputing its budgets. Each fault below came with a failing case. The specification has been changed for each, and each is covered by a testbench run or a layout check. R1 to R10 keep the numbering of "Design review of the block architecture". L1 to L4 were found later, when the specification was written, and had the same review. E1 to E5 are the faults that a review of the release 1.3 plan found in it, and K1 to K3 the clock faults that the trace of release 1.2 found (runs/clock_trace.rst).
 
 The testbench's runs are ``workload``, ``mixed``, ``ignore_ready``, ``directed``, ``backpressure``, ``resets``, ``random_start`` and ``registers``. The layout checks are ``scripts/check_floorplan.py`` (lane), ``scripts/top_check_floorplan.py`` (top), and ``scripts/utilization.py``.
 
@@ -169,5 +169,45 @@ The testbench's runs are ``workload``, ``mixed``, ``ignore_ready``, ``directed``
      - low
      - The placer leaves the netlist alone, and design repair adds the buffers that the limits need.
      - the top breakdown of the release 1.2 run (runs/release_1_2.rst)
+   * - E1
+     - A hold fix that moves the port budgets' reference helps sign-off but not the flat check, whose reference is a lane register, and costs ``feat_ready`` its setup.
+     - high
+     - No change moves the reference. The hit inputs' hold was attacked in their capturing registers' clock path instead (runs/top_clock.rst, trial 6a), and that change was taken out again for the skew limit.
+     - sign-off's slack at both tops and the own flat timing check at both revisions in the release 1.3 run (``feat_ready`` setup and hold, feature output hold)
+   * - E2
+     - A setup margin derived at revision A alone would leave revision B below +25 ps at sign-off.
+     - high
+     - The margin is derived at each revision from sign-off's and the flat check's offsets on the same paths. Revision B sets its own ``SETUP_MARGIN`` of 30 ps in eco/revb.mk (doc/plan.rst, Repair margins).
+     - sign-off's setup goal of 25 ps at both tops and the flat check at both revisions, release 1.3 run
+   * - E3
+     - A tap fix that rebuilds revision B's leaves would put revision A's chain hops across leaves, each with hold cells.
+     - high
+     - Revision B keeps revision A's tree. Its tap balance only takes out, adds and sizes the delay buffers ahead of the taps and sizes the tap buffers.
+     - the own scan rules at revision B, and the chain hops' hold cells in the breakdown of revision B, release 1.3 run
+   * - E4
+     - A skew target of 44.5 ps cannot be met with taps 20 ps apart and 30 ps of skew within a tap.
+     - medium
+     - The target is 50 ps, as the sum of the two.
+     - sign-off's ``clock_skew_ns`` goal (at most 0.050 ns) at both tops and ``make check-taps``
+   * - E5
+     - CI's time was read while other runs shared the machine.
+     - low
+     - CI's time is read from the step times that scripts/ci.sh prints, on an otherwise idle machine. The simulations now run beside the layout steps.
+     - the CI run recorded in runs/release_1_3.rst
+   * - K1
+     - The trunk's rule of twice the width was never laid (every segment routed at the default rule), the global router put the trunk on M4 with detours where detailed routing took M6, and the east half carried 2.4 times the west half's coupling.
+     - medium
+     - The trunk's rule doubles the spacing alone, and the trunk's nets keep to M6 and M7 in both routers.
+     - the clock report's trunk table at the three stages (runs/clock_trace.rst, runs/top_clock.rst)
+   * - K2
+     - The clock gates stood at their enable logic, up to 77 um from their registers, and the score table's gated registers came up to 45 ps late at sign-off.
+     - medium
+     - Each clock gate moves to the middle of its registers before the trees are built, and the trees' nets keep to M4 to M7.
+     - sign-off's skew goal at both tops, release 1.3 run
+   * - K3
+     - The taps' delay buffers were counted by trial on estimates, and tap 1 ended 40 ps after the others.
+     - medium
+     - The routing stage's tap balance counts and sizes the delay buffers from the taps' arrivals on the detailed routes, at each revision (doc/plan.rst, Clock tree).
+     - ``make check-taps`` (at most 20 ps, fails on ``tests/cases/taps``) and sign-off's clocks check (port skew), release 1.3 run
 
 The ``random_start`` run applies both resets together from a random state. The ``registers`` run covers the register map and the reset values.

@@ -637,18 +637,48 @@ Clock tree
 
 The top's ``clk`` enters in the middle of the south edge and runs up the middle channel to a root buffer at the die's centre, then along the spine to a branch buffer in each half and a tap in each column. Each tap drives the two lanes of its column and the top's registers nearest it. The tree below each tap is built by the tree builder, which counts the lanes' insertion delay from their timing views, so that the top's registers are clocked with the lanes' own.
 
-The four taps' trees differ in depth with their sinks, and the east columns hold the score table and the output stage. Once routed, the taps' registers arrived at 539, 554, 618 and 628 ps at SS on the first layouts of this release, while the tree builder's estimate had them within 31 ps of each other. The port registers of column 0 then stood 57.2 ps ahead of the mean, against sign-off's limit of 58.8 ps (5% of the period). We therefore put ``TOP_TAP_DELAYS`` buffers of about 30 ps at SS ahead of the taps: one at column 0 and two at column 1. In the release 1.2 run every port register lies within 14.8 ps (revision A) and 16.3 ps (revision B) of the mean at SS. Sign-off's skew over all the top's registers is larger than in release 1.1, 60.7 and 65.1 ps against 44.5 and 50.8 ps. The delay buffers set the taps' means, and the pair of registers behind the larger figure has not been traced.
+The trunk's nets carry a rule of twice the spacing and keep to M6 and M7, so that both routers lay them alike and the crowded east end of the spine couples little onto them. The trees' own nets keep to the clock layers M4 to M7. Their resistance is then that of the builder's M5 estimate or lower, where leaf nets on M2 and M3 had run at 30 ohm/um. Each clock gate is moved to the middle of its registers before the trees are built, so that the single-drive ICGx1 drives a short net into its tree (runs/clock_trace.rst).
+
+The taps' trees still differ in depth with their sinks, and the global routes misjudge the east taps by 20 to 40 ps. So the taps are balanced on the detailed routes, in the routing stage's tap balance (flow/top/tap_balance.tcl). Each tap's mean late arrival over its own registers is timed at SS on extracted wires. Each early tap then gets one BUFx12 ahead of it for every 30 ps it lies behind the latest, which is what one buffer added in the trials (runs/top_clock.rst). The last delay buffer and each tap's own buffer are finally sized to bring every tap nearest the latest. Revision B keeps revision A's leaves. Its own step (eco/tap_balance.tcl) takes revision A's delay buffers out and balances on revision B's routes. The lanes' clock pins hang on the taps and stay within 15 ps of the top's registers (``make top-clock-report``).
+
+Sign-off's skew over the top's registers is limited to 50 ps: 20 ps between the taps' means, checked by ``make check-taps`` on both routed tops, and the tree builder's 30 ps within a tap (``CTS_MAX_SKEW``).
 
 Repair margins
 ~~~~~~~~~~~~~~
 
 The top's hold is repaired only after detailed routing, on extracted wires, because before routing the trees' estimate misplaces whole columns by up to 80 ps. The hold cells that earlier stages put in on that estimate, about 1,100 on the hit inputs alone, were not needed once routed (runs/top_repairs.rst).
 
-The repair aims at 10 ps of hold slack at both revisions. The margin covers what the flow and sign-off read differently on the same paths, which is the input ports' reference register: the repair times all corners in one session and sign-off one corner at a time, and each picks the register nearest the mean arrival for the port budgets. In the release 1.2 run the worst hold path of revision A runs from ``hit_tvalid`` to ``u_dispatch.entry_valid[0]``, at +13.5 ps in the repair's view, +8.8 ps in the flow's timing of the fast corner alone and +5.1 ps at sign-off. Paths between the top's own registers agree within 1 ps: revision B's worst, a scan hop between two score unit registers, reads +14.1 ps in the flow's timing of the fast corner alone and +13.7 ps at sign-off. A margin of 5 ps would leave the port paths at about 0, so 10 ps stays at both revisions. Release 1.1 repaired with 20 ps at every stage, raised from 12 ps for the flat check's view of ``feat_ready`` (runs/flat_hold_fix.rst), and each hop between scan flops on different clock leaves took hold cells with it.
+The repair aims at 10 ps of hold slack at both revisions. The margin covers what the flow and sign-off read differently on the same paths, which is the input ports' reference register. Each tool picks the register nearest the mean arrival when it reads the constraints. The routed repair picks it on the tree stage's database, before any wires, and sign-off on its own extraction. In the release 1.2 run the worst hold path, from ``hit_tvalid`` to ``u_dispatch.entry_valid[0]``, read +16.2 ps in the repair's session, +8.8 ps in the flow's timing of the fast corner alone and +5.1 ps at sign-off. The flat check, which takes the mean over the lanes' registers too, read +3.6 ps (runs/clock_trace.rst). Paths between the top's own registers agree within 1 ps. The flow's timing reports pick the reference again on the extracted wires. The routed repair does not, because that cost 55 to 170 hold cells in the trials (runs/top_clock.rst).
 
-The hit inputs still take most of the hold cells (1,111 at revision A). Their budgets count from the mean arrival, and the 5% derates on the clock paths that the reference register and the capturing register do not share take about 30 ps at FF from every input's hold. The top may therefore use the platform's four-stage delay buffer ``HB4xp67`` (about 35 ps at FF) as a hold cell, and no other fractional-drive cell.
+The hit inputs still take most of the hold cells. Their budgets count from a register on another tap, and no timer gives pessimism removal on a port path with a reference register. The 5% derates therefore act on both whole clock paths and cost 31 to 32 ps at FF and about twice that at SS, which binds. Clocking the inputs' registers one tree level early took 200 of their hold cells away. But they then stood 36 ps ahead of the mean, and the top's skew rose to 62 ps against 50 ps, so the tree stays balanced. The top may use the platform's four-stage delay buffer ``HB4xp67`` (about 35 ps at FF) as a hold cell, and no other fractional-drive cell.
 
-Setup is repaired with a margin of 20 ps at every stage of both revisions. Sign-off read setup above the flow in every trial of this release, by 16.6 ps at revision A before the release and by 16.8 and 14.6 ps at revisions A and B in the release run, so 20 ps keeps the 25 ps that release 1.2 asks of sign-off with room.
+The setup margin is derived at each revision from two offsets on the same paths, over the top's 200 worst setup endpoints at SS, with port paths and register paths taken apart. These are sign-off's slack against the flow's, and the flat check's against the flow's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision and paths
+     - sign-off less flow (least, median)
+     - flat check less flow (least, median)
+     - margin for 25 ps at sign-off
+   * - A, register paths
+     - +0.3, +9.8 ps
+     - 0.0, +1.0 ps
+     - 25 ps
+   * - A, port paths
+     - +0.5, +5.6 ps
+     - +7.9, +8.3 ps
+     - 24.5 ps
+   * - B, register paths
+     - -4.5, +11.7 ps
+     - -0.1, +1.0 ps
+     - 29.5 ps
+   * - B, port paths
+     - -2.0, +4.8 ps
+     - +9.4, +9.8 ps
+     - 27 ps
+
+The offsets come from release 1.2's layouts. The flat check reads register paths as the flow does, except where a gate has several inputs on one net, which the flow times as switching together and the flat check does not (up to 12 ps in the flow's disfavour). For port paths the flat check picks a lane register as the reference, 8 to 9 ps later than the flow's. Sign-off extracts about 4% less capacitance on data nets. At revision B it reads the register bridge's clock 10 ps later than the flow, which costs a bridge-to-configuration path 4.5 ps. The routed repair of revision A therefore aims at 25 ps, and revision B's at 30 ps (``SETUP_MARGIN`` in flow/pfx_top.mk and eco/revb.mk). Ahead of routing, setup is repaired to 20 ps (``PLACED_SETUP_MARGIN``). The routed top met 25 ps from that in every trial, and 25 ps there added 380 cells (runs/top_clock.rst).
 
 Area and cells
 ~~~~~~~~~~~~~~
