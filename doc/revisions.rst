@@ -10,7 +10,8 @@ Revision B is an ECO on revision A's final layouts, scripted in eco/ and run by 
 
 - Each lane loses 3.51 um (13 rows) at its pin edge. Its two SRAMs keep their south corners, the cells above them are pressed into the lower rows from their revision A places and legalized, and the pins move down with the edge in the same order. Rows, taps and the power grid are laid again, and the clock tree is kept and its nets repaired. Utilization on revision A's cells of global placement rises from 52.99% to 55.69%.
 - At the top the spine moves 3.52 um south and the north row of lanes 7.02 um, the spine's cells and clock trunk with them. The west, east and south pins keep their shapes and places, and nothing is placed in the strip given up. The grid's M8 straps are laid 0.3 um lower, so that none ends within a via of a lane edge.
-- The top's scan enable tree is built again, because repairs on revision A's buffered netlist had strung it out. The top's repairs aim at revision A's margins, 20 ps of setup and 10 ps of hold slack, and hold is repaired only after detailed routing, as in revision A (PFX design specification, Repair margins).
+- The top's scan enable tree is built again, because repairs on revision A's buffered netlist had strung it out. The top's repairs take revision A's stages and hold margin of 10 ps, with hold repaired only after detailed routing. Setup has a margin of its own, derived from revision B's offsets to sign-off: 30 ps in the routed repair against revision A's 25 ps, and 20 ps ahead of routing at both (PFX design specification, Repair margins).
+- The clock tree keeps revision A's leaves, so the scan chains, stitched by revision A's leaves, keep their order. Revision A's delay buffers ahead of the taps are taken out, and the taps are balanced anew on revision B's own detailed routes (PFX design specification, Clock tree).
 - Every repair keeps the logic (no pin swaps, rebuilt cones or copied registers), so only sizes, buffers, thresholds and hold cells change. Sign-off's frozen check compares each level with revision A: logic and pin order at the lane, logic, pins and pin order at the top.
 
 Figures
