@@ -217,3 +217,23 @@ One row for each run that decided something. Slack is setup WNS at SS and hold W
      - 0 at both tops; further draws 0, 0, 0
      - top 33,131/33,397 cells (A/B)
 
+   * - clock_trace.rst
+     - d33554d (read on copies of its build)
+     - top, both revisions
+     - trace of the clock skew, the taps at three stages, the hit inputs' hold and the spine's buffers
+     - sign-off +58.1/+39.4 ps (A/B)
+     - 0
+     - sign-off +5.1/+13.7 ps; hit path +5.1 (sign-off), +8.8 (flow), +3.6 (flat), +16.2 (repair session)
+     -
+     -
+     - top 33,131/33,397 cells; skew 60.7/65.1 ps
+   * - top_clock.rst
+     - e015cea and the trials ahead of it
+     - top, revision A (B in trials 7, 8 and 10)
+     - trial layouts to GDS: trunk and tree layers, clock gates at their registers, tap balance on detailed routes, early hit registers, margins
+     - layout +38.2 to +51.9 ps; sign-off +53.0/+56.3 ps (trial 10, A/B)
+     - 0
+     - layout +11.1 to +14.0 ps; sign-off +11.2/+13.6 ps (trial 10)
+     -
+     -
+     - top 32,538 to 33,439 cells; sign-off skew 30.2/44.1 ps (trial 10)
