@@ -88,4 +88,4 @@ What each trial showed:
 - Trial 6a. With the hit inputs' registers one tree level early, their hold cells fell from 835 to 635, and 119 more went onto the registers behind them. The early registers stood 36 ps before the mean and set the top's skew at 62.1 ps, against the target of 50 ps, so the change was taken out.
 - Trial 6b. Picking the port budgets' reference again on the routed wires lets the repair count from the register that sign-off picks. It cost 55 more hold cells in trial 6b, and trial 9 carried 1,002 port path hold cells against 835 in trial 5. The routed repair keeps the pick from the tree stage, and the flow's own timing reports pick again on the extracted wires.
 - Trial 9. Repairing setup to 25 ps at every stage added 380 setup repair cells ahead of routing. The routed top had met 25 ps without them (+44.8 ps in trial 8), so the stages ahead of routing keep 20 ps and the routed repair keeps the derived margin (doc/plan.rst, Repair margins).
-- Trial 10. Sign-off on this layout (``signoff run --only slack,clocks,electrical,power,goals``, 7 cores a revision) read setup +53.0 and +56.3 ps, hold +11.2 and +13.6 ps, clock skew 30.2 and 44.1 ps and port skew 11.5 and 9.2 ps at revisions A and B. The goals check could not judge the figures that a partial run does not measure. Revision B's latest registers, two of the score table's gated groups at up to 610 ps in the report, sit behind a tree root whose 89 um net at revision A was routed as 200 um at revision B, around the crowded east end of the lower outline.
+- Trial 10. Sign-off on this layout (``signoff run --only slack,clocks,electrical,power,goals``, 7 cores a revision) read setup +53.0 and +56.3 ps, hold +11.2 and +13.6 ps, clock skew 30.2 and 44.1 ps and port skew 11.5 and 9.2 ps at revisions A and B. The goals check could not judge the figures that a partial run does not measure. Revision B's latest registers, two of the score table's gated groups at up to 610 ps in the report, sit behind a tree root whose 89 um net at revision A came out as 200 um of wire at revision B; the cause of that detour was not traced.
