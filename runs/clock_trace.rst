@@ -77,6 +77,8 @@ Mean late arrival at each tap's own registers, with the delay buffers of release
      - 573.4
      - 72.4
 
+The lanes' clock pins at revision A, two lanes a tap, at the same three stages: 335.6, 366.8, 304.9 and 307.5 ps on the tree's estimate, 346.2, 376.2, 343.1 and 347.4 ps on the global routes, and 325.8, 357.7, 322.1 and 322.2 ps on the detailed routes. Each lane's registers follow its pin by the 249 to 250 ps that its timing view gives, so the lanes moved with their taps.
+
 Trunk cells at revision A (arrival at the output, ps):
 
 .. list-table::
