@@ -41,7 +41,7 @@ A flat netlist or flat timing also needs the lane's files of the same revision, 
 Clocks
 ------
 
-``clk`` and ``reg_clk`` have no phase relation, and both enter on the south edge. In scan shift both are driven at 100 MHz. The block's Liberty model gives the clock insertion delay at each port register, so the chip's tree can balance the west and east interfaces against it.
+``clk`` and ``reg_clk`` have no phase relation, and both enter on the south edge. In scan shift both are driven at 100 MHz. The block's Liberty model gives the clock insertion delay at each port register, so the chip's tree can balance the west and east interfaces against it. Inside the block ``clk`` reaches the top's registers about 540 ps after its pin at SS, over a trunk along the spine and four taps whose means lie within 20 ps of each other, and sign-off holds every register within 50 ps of the others (30.2 and 44.1 ps at revisions A and B in release 1.3).
 
 Resets
 ------

@@ -17,7 +17,7 @@ Revision B is an ECO on revision A's final layouts, scripted in eco/ and run by 
 Figures
 -------
 
-All figures are from the release run of release 1.2 (``make signoff`` on commit d33554d, runs/release_1_2.rst), read from each level's sign-off report by ``scripts/revision_table.py``. Cells added, removed, resized and moved are counted against revision A's final layout of the same level. runs/release_1_2.rst also compares them with release 1.1.
+All figures are from the release run of release 1.3 (``make signoff`` on commit 31a4a8c, runs/release_1_3.rst), read from each level's sign-off report by ``scripts/revision_table.py``. Cells added, removed, resized and moved are counted against revision A's final layout of the same level. runs/release_1_3.rst also compares them with release 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -30,8 +30,8 @@ All figures are from the release run of release 1.2 (``make signoff`` on commit 
    * - verdict
      - PASS
      - PASS
-     - OPEN
-     - OPEN
+     - PASS
+     - PASS
    * - die
      - 131.166 x 72.900 um
      - 131.166 x 69.390 um
@@ -45,47 +45,47 @@ All figures are from the release run of release 1.2 (``make signoff`` on commit 
    * - utilization, routed
      - 57.24%
      - 60.52%
-     - 84.44%
-     - 84.14%
+     - 84.41%
+     - 84.06%
    * - placed cells
      - 24,924
      - 25,262
-     - 33,131
-     - 33,397
+     - 32,613
+     - 32,538
    * - cells added, removed, resized, moved
      - n/a
      - 338, 0, 243, 12,866
      - n/a
-     - 1,138, 872, 6,600, 32,028
+     - 404, 479, 3,138, 31,900
    * - setup slack (SS)
      - +48.4 ps
      - +47.3 ps
-     - +58.1 ps
-     - +39.4 ps
+     - +53.0 ps
+     - +56.3 ps
    * - hold slack (worst corner)
      - +10.2 ps
      - +9.9 ps
-     - +5.1 ps
-     - +13.7 ps
+     - +11.2 ps
+     - +13.6 ps
    * - clock skew
      - 31.7 ps
      - 32.1 ps
-     - 60.7 ps
-     - 65.1 ps
+     - 30.2 ps
+     - 44.1 ps
    * - power on the workload
      - 14.42 mW
      - 14.44 mW
-     - 125.57 mW
-     - 125.88 mW
+     - 125.46 mW
+     - 125.70 mW
    * - static drop
      - 0.10%
      - 0.10%
-     - 0.39%
-     - 0.39%
+     - 0.38%
+     - 0.38%
    * - DRC markers outside stock classes
      - 0
      - 0
      - 0
      - 0
 
-Flat timing across the hierarchy gives setup +37.5 ps and hold +3.6 ps for revision A, and setup +29.6 ps and hold +12.0 ps for revision B. The tops are SIGNOFF OPEN in both revisions on the project's own goal of 33,000 cells alone (33,131 and 33,397). Revision B's worst setup path at the top starts at ``feat_ready`` (+39.4 ps, against +64.6 ps on the same port at revision A). The tops' DRC is clean in both revisions at the default draws and at the further draws of runs/release_1_2.rst.
+Flat timing across the hierarchy gives setup +37.5 ps and hold +10.7 ps for revision A, and setup +35.2 ps and hold +12.0 ps for revision B. All four levels are SIGNOFF PASS. Both tops' worst setup path starts at ``feat_ready`` (+53.0 ps at revision A, +56.3 ps at revision B). Revision B's clock skew is 14 ps above revision A's, from one score table tree whose root net is routed longer at revision B. The tops' DRC is clean in both revisions at the default draws.

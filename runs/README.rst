@@ -237,3 +237,13 @@ One row for each run that decided something. Slack is setup WNS at SS and hold W
      -
      -
      - top 32,538 to 33,439 cells; sign-off skew 30.2/44.1 ps (trial 10)
+   * - release_1_3.rst
+     - 31a4a8c
+     - both levels, both revisions
+     - make signoff from a clean checkout, release 1.3: all four levels PASS
+     - lane +48.4/+47.3 ps, top +53.0/+56.3 ps (A/B)
+     - 0
+     - lane +10.2/+9.9 ps, top +11.2/+13.6 ps (A/B); flat hold +10.7/+12.0 ps
+     - 0
+     - 0 at both tops (default draws)
+     - top 32,613/32,538 cells (A/B); skew 30.2/44.1 ps

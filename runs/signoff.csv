@@ -32,32 +32,32 @@ pfx_lane_revb,wire_length_um,149986
 pfx_top,bench_cycles,18578
 pfx_top,bench_merged_per_kcycle,7929
 pfx_top,bench_mixed_merged_per_kcycle,7562
-pfx_top,cell_area_um2,5586.98
+pfx_top,cell_area_um2,5561.91
 pfx_top,core_area_um2,97445.7
 pfx_top,die_area_um2,98238.6
 pfx_top,excepted_endpoints,17343
 pfx_top,exceptions,17
-pfx_top,hold_slack_ns,0.005096
+pfx_top,hold_slack_ns,0.011168
 pfx_top,max_delays_ns,11.176
 pfx_top,period_ns,1.176
-pfx_top,power_mw,125.569
-pfx_top,setup_slack_ns,0.058142
+pfx_top,power_mw,125.464
+pfx_top,setup_slack_ns,0.053021
 pfx_top,synth_cells,22791
 pfx_top,timed_endpoints,42479
-pfx_top,wire_length_um,612608
+pfx_top,wire_length_um,607412
 pfx_top_revb,bench_cycles,18578
 pfx_top_revb,bench_merged_per_kcycle,7929
 pfx_top_revb,bench_mixed_merged_per_kcycle,7562
-pfx_top_revb,cell_area_um2,5690.81
+pfx_top_revb,cell_area_um2,5609.82
 pfx_top_revb,core_area_um2,93523.7
 pfx_top_revb,die_area_um2,94309
 pfx_top_revb,excepted_endpoints,17343
 pfx_top_revb,exceptions,17
-pfx_top_revb,hold_slack_ns,0.013689
+pfx_top_revb,hold_slack_ns,0.013609
 pfx_top_revb,max_delays_ns,11.176
 pfx_top_revb,period_ns,1.176
-pfx_top_revb,power_mw,125.882
-pfx_top_revb,setup_slack_ns,0.039425
+pfx_top_revb,power_mw,125.697
+pfx_top_revb,setup_slack_ns,0.05626
 pfx_top_revb,synth_cells,22791
 pfx_top_revb,timed_endpoints,42479
-pfx_top_revb,wire_length_um,629945
+pfx_top_revb,wire_length_um,619203
