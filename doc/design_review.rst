@@ -200,7 +200,7 @@ The testbench's runs are ``workload``, ``mixed``, ``ignore_ready``, ``directed``
      - The trunk's rule doubles the spacing alone, and the trunk's nets keep to M6 and M7 in both routers.
      - the clock report's trunk table at the three stages (runs/clock_trace.rst, runs/top_clock.rst)
    * - K2
-     - The clock gates stood at their enable logic, up to 77 um from their registers, and the score table's gated registers came up to 45 ps late at sign-off.
+     - The clock gates stood at their enable logic, up to 77 um from their registers, and a score table gate's registers were the latest of revision B at sign-off (runs/clock_trace.rst).
      - medium
      - Each clock gate moves to the middle of its registers before the trees are built, and the trees' nets keep to M4 to M7.
      - sign-off's skew goal at both tops, release 1.3 run
