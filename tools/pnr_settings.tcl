@@ -7,3 +7,15 @@ set_opt_config -keep_port_buffers 1
 if {[info exists ::env(ECO_KEEP_LOGIC)] && $::env(ECO_KEEP_LOGIC)} {
   set_opt_config -keep_logic 1 -copy_registers off
 }
+
+# COMMANDS
+# Steps that the stage scripts call by these names, on the layout tool's own
+# commands and options: a net's routing layers for both routers, and an
+# extraction that timing takes up at once.
+proc keep_routing_layers {layers nets} {
+  set_net_routing -layers $layers $nets
+}
+
+proc extract_for_timing {} {
+  extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+}
