@@ -76,7 +76,7 @@ foreach net $trunk_nets {
 # and came out 13 ps late. The trunk keeps to M6 and M7 in both routers,
 # so that the taps are balanced on global routes that the detailed routes
 # follow.
-set_net_routing -layers $::env(TOP_TRUNK_LAYERS) [lmap net $trunk_nets { $net getName }]
+keep_routing_layers $::env(TOP_TRUNK_LAYERS) [lmap net $trunk_nets { $net getName }]
 
 # SINKS
 # Lanes 2c and 2c+1 hang on the tap of column c; registers and clock gates
@@ -173,7 +173,7 @@ foreach net [$block getNets] {
     lappend tree_nets [$net getName]
   }
 }
-set_net_routing -layers $::env(CLOCK_LAYERS) $tree_nets
+keep_routing_layers $::env(CLOCK_LAYERS) $tree_nets
 
 # SCAN CHAINS
 stitch_top_chains $::env(TOP_LANES) $::env(TOP_LANE_SCAN_PINS) $::env(TOP_LANE_CHAIN_FLOPS) \

@@ -63,7 +63,7 @@ proc add_tap_delay {column master} {
 }
 
 proc timed_arrivals {} {
-  extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+  extract_for_timing
   return [tap_arrivals]
 }
 
