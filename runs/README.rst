@@ -238,7 +238,7 @@ One row for each run that decided something. Slack is setup WNS at SS and hold W
      -
      - top 32,538 to 33,439 cells; sign-off skew 30.2/44.1 ps (trial 10)
    * - release_1_3.rst
-     - 31a4a8c
+     - a687a9c (an earlier run on 31a4a8c gave the same GDS and figures)
      - both levels, both revisions
      - make signoff from a clean checkout, release 1.3: all four levels PASS
      - lane +48.4/+47.3 ps, top +53.0/+56.3 ps (A/B)

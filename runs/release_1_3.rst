@@ -1,7 +1,9 @@
 Release 1.3
 ===========
 
-Release 1.3 is commit 31a4a8c. We cloned it into an empty folder, linked its build folder to an empty folder under /var/cache, and ran ``make signoff THREADS=8`` once, as one command, with an empty HOME, on a machine with no other run. It started at 09:14:13 UTC and ended at 10:25:58 UTC on 2026-12-24 (4,305 s), with exit status 0. All four levels are SIGNOFF PASS, with no pending row, and every own check passes.
+Release 1.3 is commit a687a9c. We cloned it into an empty folder, linked its build folder to an empty folder under /var/cache, and ran ``make signoff THREADS=8`` once, as one command, with an empty HOME, on a machine with no other run. It started at 11:00:19 UTC and ended at 12:15:14 UTC on 2026-12-24 (4,495 s), with exit status 0. All four levels are SIGNOFF PASS, with no pending row, and every own check passes.
+
+An earlier run of the same command on commit 31a4a8c (09:14:13 to 10:25:58 UTC, 4,305 s, exit status 0, all four levels SIGNOFF PASS) gave the same four GDS files byte for byte and the same runs/signoff.csv. The two commits after it only moved the router's own net-layer command and its extraction option for timing into hooks under tools/ (keep_routing_layers, extract_for_timing), which the top's clock scripts now call; the run on a687a9c is the release run, and the figures below are its own.
 
 The release changes the top's clock tree, its tap balance and its setup margins. The RTL, the constraints and the lanes are untouched. Both lanes came out byte for byte as in releases 1.1 and 1.2 (GDS sha256 846f6481... at revision A, 758c2e62... at revision B). Both tops are byte for byte trial 10 of runs/top_clock.rst (GDS sha256 3b17ddbf... at revision A, 3aedb90d... at revision B).
 
@@ -14,13 +16,13 @@ Steps and times
    * - step
      - time
    * - both revisions from RTL to GDS and hand-off views, revision B as the ECO
-     - 09:14 to 09:26
+     - 11:00 to 11:13
    * - sign-off of both lanes, side by side, 7 cores each
-     - 09:26 to 09:37
-   * - sign-off of both tops, side by side, 7 cores each (DRC 33 and 32 minutes)
-     - 09:37 to 10:10
+     - 11:13 to 11:25
+   * - sign-off of both tops, side by side, 7 cores each (DRC 34 and 32 minutes)
+     - 11:25 to 11:59
    * - own checks of both revisions
-     - 10:10 to 10:26
+     - 11:59 to 12:15
 
 Sign-off
 --------
@@ -32,9 +34,9 @@ Sign-off
     SIGNOFF PASS pfx_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
     SIGNOFF PASS pfx_top_revb: 30 passed; not applicable: antenna, rebuilt, faults, record
 
-    pfx_top       PASS  drc    3 of 3 items passed, 1994 s; the deck ran on 202 of the die's 1008 windows; 189658 markers in 13 stock rules
+    pfx_top       PASS  drc    3 of 3 items passed, 2036 s; the deck ran on 202 of the die's 1008 windows; 189658 markers in 13 stock rules
     pfx_top       PASS  goals  7 of 7 items passed
-    pfx_top_revb  PASS  drc    3 of 3 items passed, 1922 s; the deck ran on 191 of the die's 952 windows; 188351 markers in 13 stock rules
+    pfx_top_revb  PASS  drc    3 of 3 items passed, 1902 s; the deck ran on 191 of the die's 952 windows; 188351 markers in 13 stock rules
     pfx_top_revb  PASS  goals  8 of 8 items passed
 
 The figures below are read from the four sign-off reports by ``scripts/revision_table.py``.

@@ -6,7 +6,7 @@ PFX is an eight-lane term-proximity feature extractor for a search ranking chip,
 
 ## Release 1.3
 
-Release 1.3 is commit 31a4a8c. Its figures come from one run of `make signoff` on a clean checkout of that commit with an empty build folder and an empty HOME, on an otherwise idle machine, on 2026-12-24 from 09:14 to 10:26 UTC (4,305 s, exit status 0), recorded in runs/release_1_3.rst with a before-and-after table against release 1.2 (commit d33554d, runs/release_1_2.rst). "Sign-off" is the installed `signoff` command. The release rebuilt the top's clock tree and repairs and left the RTL, the constraints and the lanes alone: both lanes' GDS are byte for byte release 1.1's.
+Release 1.3 is commit a687a9c. Its figures come from one run of `make signoff` on a clean checkout of that commit with an empty build folder and an empty HOME, on an otherwise idle machine, on 2026-12-24 from 11:00 to 12:15 UTC (4,495 s, exit status 0), recorded in runs/release_1_3.rst with a before-and-after table against release 1.2 (commit d33554d, runs/release_1_2.rst). "Sign-off" is the installed `signoff` command. The release rebuilt the top's clock tree and repairs and left the RTL, the constraints and the lanes alone: both lanes' GDS are byte for byte release 1.1's.
 
 | level | revision A | revision B |
 |---|---|---|
@@ -54,7 +54,7 @@ The block is signed off at release 1.3 at all four levels, with no pending row. 
 
 ## Status
 
-The release run of `make signoff` on commit 31a4a8c built both revisions from an empty build folder, ran the sign-off command at all four levels and every own check. Its record is runs/release_1_3.rst; runs/signoff.csv holds the recorded figures, and doc/revisions.rst compares the revisions. runs/clock_trace.rst traces release 1.2's clock and repairs, and runs/top_clock.rst records this release's trials. Earlier runs that decided something are listed in runs/README.rst. CI passed on a clean checkout of commit fc41bf9, whose flow the release commit keeps (17 passed, 0 failed, 863 s on an idle machine).
+The release run of `make signoff` on commit a687a9c built both revisions from an empty build folder, ran the sign-off command at all four levels and every own check. Its record is runs/release_1_3.rst; runs/signoff.csv holds the recorded figures, and doc/revisions.rst compares the revisions. runs/clock_trace.rst traces release 1.2's clock and repairs, and runs/top_clock.rst records this release's trials. Earlier runs that decided something are listed in runs/README.rst. CI passed on a clean checkout of commit fc41bf9, whose flow the release commit keeps (17 passed, 0 failed, 863 s on an idle machine).
 
 Closed in release 1.3:
 
