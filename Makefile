@@ -250,6 +250,19 @@ top-clock-report-fails:
 	grep -q "tap spread: FAIL, 31.0 ps at slow" $(RESULTS_DIR)/taps_fails.log
 	@echo "the tap check fails on tests/cases/taps, taps 31 ps apart, as it must"
 
+# Trace of registers' clock paths on the routed top (TRACE_INSTS, names as
+# the DEF writes them), and the global router's guides of one net
+# (GUIDE_NET, at GUIDE_STAGE), for a clock trace in runs/.
+GUIDE_STAGE ?= 5_1_grt
+top-clock-path:
+	@mkdir -p $(REPORTS_DIR)
+	python3 scripts/clock_path_trace.py $(RESULTS_DIR)/final.def $(TRACE_INSTS) > $(REPORTS_DIR)/clock_path.txt; \
+	  status=$$?; cat $(REPORTS_DIR)/clock_path.txt; exit $$status
+
+top-net-guides:
+	GUIDE_STAGE=$(GUIDE_STAGE) GUIDE_NET='$(GUIDE_NET)' $(call pnr_run,net_guides,top/net_guides.tcl)
+	@cat $(REPORTS_DIR)/guides_$(GUIDE_STAGE)_$(GUIDE_NET).txt
+
 # Timing of the routed top, one corner a session.
 TIMING_STAGE ?= 6_final
 top-timing: $(RESULTS_DIR)/$(TIMING_STAGE).odb

@@ -104,6 +104,32 @@ Sign-off's skew over the top's registers is 30.2, 27.1 and 27.2 ps at SS, TT and
 - Revision A: ``u_score.pipeline[1].slope_read[11]`` at 527.5 ps and ``u_config.score_table[27].slope_word[29]`` at 557.7 ps. Both are under tap 3, the second behind one of the score table's clock gates.
 - Revision B: ``u_collect_column2.fifo[0].stored[61]`` at 526.8 ps (tap 2, behind its FIFO's clock gate) and ``u_config.score_table[22].slope_word[25]`` at 571.0 ps (tap 3). The latter's gated tree has a root net that is 89 um long at revision A and came out as 200 um of wire at revision B (runs/top_clock.rst, trial 10).
 
+Revision B's late register, traced
+----------------------------------
+
+After the release run, ``make DESIGN=pfx_top [REVISION=b] top-clock-path`` (scripts/clock_path_trace.py on each top's final DEF) walked both registers of revision B's pair and the late one at revision A back to the clock port, and ``make top-net-guides GUIDE_NET=clknet_0__08147_`` (flow/top/net_guides.tcl) printed the global router's guides of its gated tree's root net from 5_1_grt.odb. Lengths are routed wire from the DEF; the half perimeter is taken over the cells' origins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - net of ``u_config.score_table[22].slope_word[25]``'s path
+     - revision A
+     - revision B
+   * - trunk root, trunk east branch (M6 and M7)
+     - 310.2 um, 146.7 um
+     - 300.4 um, 155.4 um
+   * - tap 3 to the gate: the seven nets of tap 3's tree, in all
+     - 188.3 um
+     - 188.6 um
+   * - ``clknet_0__08147_``, the gate's root net, 4 sinks, half perimeter 75.8 / 75.3 um
+     - 88.6 um (M6 60.8, M7 23.2), box y 85.0 to 98.1 um
+     - 199.5 um (M6 63.8, M7 134.7), box y 83.0 to 115.7 um
+   * - leaf net of the register, 11 sinks
+     - 21.5 um
+     - 18.1 um
+
+Every net of the path but one is within 10 um of its length at revision A. The gate's root net runs its horizontal wire on M6 at y 85 to 89 um at revision A, along the spine beside the trunk. At revision B it climbs on M7 to y 110 to 116 um, across the north row of lanes, runs there on M6 and comes back down, which adds 111 um of wire. The detour is already in revision B's global routing: the guides of that net in 5_1_grt.odb go up to y 110.6 to 116.3 um, where revision A's stay at y 85.5 to 86.1 um on M4. Revision B's congestion report of its route stage shows horizontal gcell edges over their adjusted capacity along the trunk between x 391 and 424 um, y 84.9 to 88.4 um (capacity 11 to 20 tracks, usage 15 to 26), with this tree's neighbours among the nets that use them. Revision A's report shows as many such edges in the same window, so the congestion names where the router turned away, not why it turned away at revision B only. The early register ``u_collect_column2.fifo[0].stored[61]`` (tap 2) has no such net: its longest one is tap 2's fourth level, 161.0 um for a half perimeter of 116.9 um.
+
 Clock report
 ------------
 
@@ -276,5 +302,5 @@ Open
 
 - The spine's slew buffers stay at 2,110. Design repair on the routed layers' wire model cut its own buffers by 690 but setup repair, on the platform's estimate, added more (runs/top_clock.rst, trial 5a). The trace found weak drivers of synthesis, not the wire model, behind most of them.
 - The hit inputs keep 910 hold cells at revision A. Clocking their registers one tree level early took 200 of them away but broke the skew target (trial 6a). The derates on clock paths that share only the trunk remain their cause.
-- Revision B's skew of 44.1 ps comes from one score table tree whose root net was routed around a detour at revision B. It is within the 50 ps target, but the detour was not traced.
+- Revision B's skew of 44.1 ps comes from one score table tree whose root net the global router sent 25 um north over the north lanes, 199.5 um of wire against 88.6 um at revision A (section Revision B's late register, traced). The detour is traced to revision B's global routing guides and to horizontal overflow along the trunk; why the router took it at revision B and not at revision A, whose window is as crowded, is not found. The skew is within the 50 ps target.
 - Further DRC draws (``make drc-draws``) were not run on this release's layouts.
