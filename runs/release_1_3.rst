@@ -215,7 +215,7 @@ Before and after
      - byte for byte
    * - CI time on an idle machine
      - 1,051 s (1,295 s beside three DRC runs)
-     - 863 s (commit fc41bf9)
+     - 891 s (commit 5d541e4; 863 s on fc41bf9)
      - at most 1,200 s
    * - port skew
      - 14.8 / 16.3 ps
@@ -295,7 +295,7 @@ Hold cells on the port paths fell from 1,111 to 910 at revision A, and those on 
 CI
 --
 
-On a clean clone of fc41bf9, which holds the release's flow, with an empty HOME and an empty build folder, on an idle machine: ``.ci/run`` passed 17 steps with 0 failed in 863 s. The layout steps took 270 s in all, beside the function steps (top 765 s and lane 97 s). ``ci.sh`` prints each step's time.
+On a clean clone of 5d541e4, which holds the release commit's flow and this record, with an empty HOME and an empty build folder, on an idle machine, from 14:42:03 to 14:56:54 UTC: ``.ci/run`` passed 17 steps with 0 failed in 891 s (the steps after the lock took 890 s). The layout steps took 264 s in all, beside the function steps (top 789 s and lane 101 s). An earlier run on a clean clone of fc41bf9 passed the same 17 steps in 863 s: its layout steps took 270 s in all, beside the function steps (top 765 s and lane 97 s). ``ci.sh`` prints each step's time.
 
 Open
 ----

@@ -26,7 +26,7 @@ The block is signed off at release 1.3 at all four levels, with no pending row. 
 | hold slack, sign-off and flat check, not negative | +5.1 / +13.7 ps, flat +3.6 / +12.0 ps | +11.2 ps, flat +10.7 ps | +13.6 ps, flat +12.0 ps | yes |
 | power on the workload, not higher | 125.57 / 125.88 mW | 125.46 mW | 125.70 mW | yes |
 | lane GDS byte for byte release 1.1's | yes | yes (846f6481...) | yes (758c2e62...) | yes |
-| CI time on an idle machine, at most 1,200 s | 1,051 s | 863 s (commit fc41bf9, release flow) | | yes |
+| CI time on an idle machine, at most 1,200 s | 1,051 s | 891 s (commit 5d541e4, release flow and record; 863 s on fc41bf9) | | yes |
 
 ## Targets and results
 
@@ -54,7 +54,7 @@ The block is signed off at release 1.3 at all four levels, with no pending row. 
 
 ## Status
 
-The release run of `make signoff` on commit a687a9c built both revisions from an empty build folder, ran the sign-off command at all four levels and every own check. Its record is runs/release_1_3.rst; runs/signoff.csv holds the recorded figures, and doc/revisions.rst compares the revisions. runs/clock_trace.rst traces release 1.2's clock and repairs, and runs/top_clock.rst records this release's trials. Earlier runs that decided something are listed in runs/README.rst. CI passed on a clean checkout of commit fc41bf9, whose flow the release commit keeps (17 passed, 0 failed, 863 s on an idle machine).
+The release run of `make signoff` on commit a687a9c built both revisions from an empty build folder, ran the sign-off command at all four levels and every own check. Its record is runs/release_1_3.rst; runs/signoff.csv holds the recorded figures, and doc/revisions.rst compares the revisions. runs/clock_trace.rst traces release 1.2's clock and repairs, and runs/top_clock.rst records this release's trials. Earlier runs that decided something are listed in runs/README.rst. CI passed on a clean checkout of commit 5d541e4, which holds the release commit's flow and its record, on an idle machine: 17 passed, 0 failed, 891 s (and 863 s on commit fc41bf9, whose flow the release keeps).
 
 Closed in release 1.3:
 
@@ -62,7 +62,7 @@ Closed in release 1.3:
 - Sign-off's clock skew over the top's registers is 30.2 and 44.1 ps, down from 60.7 and 65.1 ps, and the pairs behind both releases' figures are traced (runs/clock_trace.rst, runs/release_1_3.rst).
 - The setup margin is derived at each revision from sign-off's and the flat check's offsets to the flow on the same paths: the routed repair keeps 25 ps at revision A and 30 ps at revision B, and the stages ahead of routing 20 ps (doc/plan.rst, Repair margins).
 - The top has 32,613 and 32,538 own cells, within its goal of 33,000, so the pending rows are gone.
-- CI runs the simulations beside the layout steps and took 863 s on an idle machine.
+- CI runs the simulations beside the layout steps and took 891 s on an idle machine (commit 5d541e4).
 
 ### Open items
 
