@@ -292,6 +292,19 @@ Cells of the top by origin, release 1.2 against release 1.3 (``make DESIGN=pfx_t
 
 Hold cells on the port paths fell from 1,111 to 910 at revision A, and those on chain hops from 550 to 449 (on 390 of 7,265 hops, every one between different clock leaves). Setup repair fell by 482 cells at revision A and 969 at revision B, and design repair stayed within 2.6% of release 1.2's.
 
+Further DRC draws
+-----------------
+
+``make drc-draws`` on the release build, after the release run and CI (14:59:00 to 15:38:16 UTC, 2,356 s, exit status 0, three draws side by side with 5 cores each, with the single-thread clock path trace of the section above beside them for a few minutes). Each run's report.json names the release's top GDS (3b17ddbf... and 3aedb90d...) and lane GDS:
+
+::
+
+    pfx_top seed 2       PASS drc, 3 of 3 items, 2268 s; 202 of 1008 windows; 183026 markers in 13 stock rules
+    pfx_top seed 3       PASS drc, 3 of 3 items, 2355 s; 202 of 1008 windows; 186562 markers in 13 stock rules
+    pfx_top_revb seed 2  PASS drc, 3 of 3 items, 2159 s; 191 of 952 windows; 185044 markers in 13 stock rules
+
+No draw, the default ones included, lists a marker in violations.txt, and none found a marker outside the stock classes.
+
 CI
 --
 
@@ -303,4 +316,3 @@ Open
 - The spine's slew buffers stay at 2,110. Design repair on the routed layers' wire model cut its own buffers by 690 but setup repair, on the platform's estimate, added more (runs/top_clock.rst, trial 5a). The trace found weak drivers of synthesis, not the wire model, behind most of them.
 - The hit inputs keep 910 hold cells at revision A. Clocking their registers one tree level early took 200 of them away but broke the skew target (trial 6a). The derates on clock paths that share only the trunk remain their cause.
 - Revision B's skew of 44.1 ps comes from one score table tree whose root net the global router sent 25 um north over the north lanes, 199.5 um of wire against 88.6 um at revision A (section Revision B's late register, traced). The detour is traced to revision B's global routing guides and to horizontal overflow along the trunk; why the router took it at revision B and not at revision A, whose window is as crowded, is not found. The skew is within the 50 ps target.
-- Further DRC draws (``make drc-draws``) were not run on this release's layouts.

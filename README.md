@@ -70,7 +70,7 @@ Closed in release 1.3:
 - The spine's slew buffers stay at about 2,110. A wire model of the long nets' layers cut design repair by 690 buffers, but setup repair on the platform's estimate added more, and the trace found weak drivers of synthesis behind most of them.
 - The routed repair picks the port budgets' reference register before any wires, as in release 1.2; picking it on the routed wires cost 55 to 170 hold cells. Sign-off reads the worst hit path at +22.7 ps.
 - Revision B's skew of 44.1 ps comes from one score table tree whose root net came out as 199.5 um of wire against 88.6 um at revision A. The trace on the release run's layouts (runs/release_1_3.rst) finds the detour already in revision B's global routing guides, 25 um north over the north lanes, around horizontal overflow along the trunk; why the router took it at revision B only is not found.
-- The top may use the platform's four-stage delay buffer `HB4xp67` as a hold cell, the only fractional-drive cell in the layouts. DRC of both tops passes at the default draws; the further draws (`make drc-draws`) were run on release 1.2's layouts, not on this release's, and are not part of `make signoff`.
+- The top may use the platform's four-stage delay buffer `HB4xp67` as a hold cell, the only fractional-drive cell in the layouts. DRC of both tops passes at the default draws and at the further draws of `make drc-draws` (seeds 2 and 3 of revision A, seed 2 of revision B), run on the release build after the release run (runs/release_1_3.rst); the further draws are not part of `make signoff`.
 - One mutant of the top's control draw survives (`u_lane3.u_decoder.beat_last` stuck at 0 as the condition that clears the decoder's part-full word). From an order-error beat with `hit_tlast` to the switch the decoder takes no beat and writes no word, and the switch clears the count, so we hold the mutant equivalent (runs/sram_word_check.rst). The lane's draws have no survivor.
 - The testbench's credit-timing check, which holds every beat to the decoder's stated rate, is off while the source ignores `hit_lane_ready`, and for a lane with documents back to back it checks only the first document after an idle spell. The testbench is locked, so this stays as it is.
 - Sign-off's rtl check rests 48 of 14,697 compare points of the lane (the decoder's drop counters) on 20,000 random cycles rather than a proof; the equivalence job proves the whole lane.
