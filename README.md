@@ -92,6 +92,7 @@ The project needs the installed `signoff` command, OpenROAD, Verilator, KLayout 
 | `make checks-rtl checks-lane checks-top checks-revb` | the own checks: four-state reset simulation, SLVT share, scan shift and scan rules, flat timing, and on revision B also its floorplan checks |
 | `make check-scan-top-rules`, `make check-scan-rules-fails` | the scan rules alone on a top netlist (`CHECKS_SCAN_TOP=`), and each rule seen to fail on a planted breach |
 | `make DESIGN=pfx_top [REVISION=b] top-clock-report` | the top's clock arrivals by tap, with the lanes' registers, at SS and FF, and the trunk cells (`CLOCK_STAGE=4_cts`, `5_1_grt` or `6_final`) |
+| `make DESIGN=pfx_top [REVISION=b] top-clock-path TRACE_INSTS=...`, `top-net-guides GUIDE_NET=...` | registers' clock paths traced back to the port on the routed top, net by net with routed wire by layer, and the global router's guides of one net (`GUIDE_STAGE=5_1_grt`) |
 | `make check-taps` | the taps' means on both routed tops within 20 ps at SS, and the check seen to fail on `tests/cases/taps` |
 | `make check-pins` | the top's pins of revision B against revision A's, and the lane's moved by the cut (`check-pins-fails` shows it failing on a moved pin) |
 | `make DESIGN=pfx_top [REVISION=b] top-breakdown` | the top's own cells by origin and stage, and its repair cells by what they serve, in build/pfx_top[_revb]/reports/breakdown.rpt; `BREAKDOWN_BUILD=` reads another build folder, and `top-breakdown-fails` shows the check failing on a cell of unknown origin |
