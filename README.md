@@ -54,7 +54,7 @@ The block is signed off at release 1.3 at all four levels, with no pending row. 
 
 ## Status
 
-The release run of `make signoff` on commit a687a9c built both revisions from an empty build folder, ran the sign-off command at all four levels and every own check. Its record is runs/release_1_3.rst; runs/signoff.csv holds the recorded figures, and doc/revisions.rst compares the revisions. runs/clock_trace.rst traces release 1.2's clock and repairs, and runs/top_clock.rst records this release's trials. Earlier runs that decided something are listed in runs/README.rst. CI passed on a clean checkout of commit 5d541e4, which holds the release commit's flow and its record, on an idle machine: 17 passed, 0 failed, 891 s (and 863 s on commit fc41bf9, whose flow the release keeps).
+The release run of `make signoff` on commit a687a9c built both revisions from an empty build folder, ran the sign-off command at all four levels and every own check. Its record is runs/release_1_3.rst; runs/signoff.csv holds the recorded figures, and doc/revisions.rst compares the revisions. runs/clock_trace.rst traces release 1.2's clock and repairs, and runs/top_clock.rst records this release's trials. Earlier runs that decided something are listed in runs/README.rst. CI passed on a clean checkout of commit 5d541e4, which holds the release commit's flow and its record, on an idle machine: 17 passed, 0 failed, 891 s (and 863 s on commit fc41bf9, whose flow the release keeps). On commit 884ffd0, which adds the clock path trace and these records, it passed the same 17 steps in 619 s, the top's function runs taking 508 s against 789 s on the same machine.
 
 Closed in release 1.3:
 
