@@ -308,7 +308,7 @@ No draw, the default ones included, lists a marker in violations.txt, and none f
 CI
 --
 
-On a clean clone of 5d541e4, which holds the release commit's flow and this record, with an empty HOME and an empty build folder, on an idle machine, from 14:42:03 to 14:56:54 UTC: ``.ci/run`` passed 17 steps with 0 failed in 891 s (the steps after the lock took 890 s). The layout steps took 264 s in all, beside the function steps (top 789 s and lane 101 s). An earlier run on a clean clone of fc41bf9 passed the same 17 steps in 863 s: its layout steps took 270 s in all, beside the function steps (top 765 s and lane 97 s). On a clean clone of 884ffd0 (15:55:39 to 16:05:58 UTC, idle machine) it passed the same 17 steps in 619 s: layout steps 280 s in all, the function steps top 508 s and lane 110 s. The top's function runs vary by about 280 s between these runs on the same machine, for reasons not traced. ``ci.sh`` prints each step's time.
+On a clean clone of 5d541e4, which holds the release commit's flow and this record, with an empty HOME and an empty build folder, on an idle machine, from 14:42:03 to 14:56:54 UTC: ``.ci/run`` passed 17 steps with 0 failed in 891 s (the steps after the lock took 890 s). The layout steps took 264 s in all, beside the function steps (top 789 s and lane 101 s). An earlier run on a clean clone of fc41bf9 passed the same 17 steps in 863 s: its layout steps took 270 s in all, beside the function steps (top 765 s and lane 97 s). On a clean clone of 884ffd0 (15:55:39 to 16:05:58 UTC, idle machine) it passed the same 17 steps in 619 s: layout steps 279 s in all, the function steps top 508 s and lane 110 s. The top's function runs vary by about 280 s between these runs on the same machine, for reasons not traced. ``ci.sh`` prints each step's time.
 
 Open
 ----
