@@ -52,13 +52,18 @@ def check_layers(check, settings, design):
         check.expect(not high, f"net {net} has wires on {', '.join(sorted(high))}")
 
 
-def check_utilization(check, settings, design, macros, reports, target=None, start=None):
+def check_utilization(check, settings, design, macros, reports, target=None, start=None, ceiling=None):
     result = figures(design, macros, start)
-    target = float(settings["CORE_UTILIZATION"]) if target is None else target
     utilization = result["utilization_pct"]
-    print(f"utilization at global placement {utilization:.2f}% (target {target:.0f}% +-1)")
-    check.expect(abs(utilization - target) <= 1.0,
-                 f"utilization {utilization:.2f}% is not within 1 of {target:.0f}%")
+    if ceiling is not None:
+        # A fixed outline: utilization follows from the cells and has a ceiling.
+        print(f"utilization at global placement {utilization:.2f}% (at most {ceiling:.0f}%)")
+        check.expect(utilization <= ceiling, f"utilization {utilization:.2f}% is above {ceiling:.0f}%")
+    else:
+        target = float(settings["CORE_UTILIZATION"]) if target is None else target
+        print(f"utilization at global placement {utilization:.2f}% (target {target:.0f}% +-1)")
+        check.expect(abs(utilization - target) <= 1.0,
+                     f"utilization {utilization:.2f}% is not within 1 of {target:.0f}%")
     if reports:
         with open(f"{reports}/utilization_gplace.rpt", "w") as stream:
             for key, value in result.items():
@@ -294,6 +299,8 @@ def main():
     parser.add_argument("--reports")
     parser.add_argument("--utilization", type=float, help="target in place of CORE_UTILIZATION")
     parser.add_argument("--cells-of", help="count the standard cells of this DEF, as utilization.py does")
+    parser.add_argument("--max-utilization", type=float,
+                        help="for a fixed outline: a ceiling in place of the target")
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
@@ -310,7 +317,7 @@ def main():
         parts = [
             ("layers", lambda: check_layers(check, settings, placed)),
             ("utilization", lambda: check_utilization(check, settings, global_placement, macros, args.reports,
-                                                      args.utilization, start)),
+                                                      args.utilization, start, args.max_utilization)),
             ("macros", lambda: check_macros(check, settings, placed, macros)),
             ("grid", lambda: check_sram_grid(check, settings, placed, macros, args.lef)),
             ("pins", lambda: check_pins(check, settings, placed)),

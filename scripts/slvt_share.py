@@ -145,13 +145,19 @@ def main():
     parser.add_argument("--lane", help="the lane's netlist or DEF, counted once for each lane instance in --top")
     parser.add_argument("--lane-master", default="pfx_lane")
     parser.add_argument("--macros", nargs="*", default=["fakeram_*"], help="masters that are not counted")
+    parser.add_argument("--own-only", action="store_true",
+                        help="the share of the level's own cells, its lane instances left out")
     parser.add_argument("--max-pct", type=float, default=28.0)
     args = parser.parse_args()
 
     try:
         by_vt, physical, lanes = count(args.top, args.top_module, args.lane_master, args.macros)
         parts = [f"own {sum(by_vt.values())}"]
-        if lanes and not args.lane:
+        if args.own_only and args.lane:
+            raise Unreadable("--own-only leaves the lanes out, so --lane has no place")
+        if args.own_only:
+            parts.append(f"{lanes} x {args.lane_master} left out")
+        elif lanes and not args.lane:
             raise Unreadable(f"{args.top} holds {lanes} {args.lane_master}, whose cells need --lane")
         if args.lane:
             if not lanes:
