@@ -56,18 +56,24 @@ check-four-state-fails:
 CHECKS_SLVT_TOP ?= build/pfx_top/final.def
 CHECKS_SLVT_LANE ?= build/pfx_lane/final.def
 
-.PHONY: check-slvt check-slvt-lane check-slvt-fails
+.PHONY: check-slvt check-slvt-lane check-slvt-top check-slvt-fails
 check-slvt:
 	python3 scripts/slvt_share.py --top $(CHECKS_SLVT_TOP) --lane $(CHECKS_SLVT_LANE)
 
 check-slvt-lane:
 	python3 scripts/slvt_share.py --top $(CHECKS_SLVT_LANE)
 
+# The top's own cells alone, the lanes not counted.
+check-slvt-top:
+	python3 scripts/slvt_share.py --top $(CHECKS_SLVT_TOP) --own-only
+
 check-slvt-fails:
 	@mkdir -p $(CHECKS_DIR)/slvt
 	! python3 scripts/slvt_share.py --top tests/cases/checks/slvt_top.v --lane tests/cases/checks/slvt_lane.def \
 	  > $(CHECKS_DIR)/slvt/heavy.txt
 	grep -E "FAIL, [0-9.]+% of" $(CHECKS_DIR)/slvt/heavy.txt
+	! python3 scripts/slvt_share.py --top tests/cases/checks/slvt_top_heavy.v --own-only > $(CHECKS_DIR)/slvt/heavy_own.txt
+	grep -E "FAIL, 50.00% of 4 cells \(own 4 \+ 8 x pfx_lane left out" $(CHECKS_DIR)/slvt/heavy_own.txt
 
 # SCAN SHIFT
 CHECKS_SCAN_LANE ?= build/pfx_lane/6_final.v
@@ -131,8 +137,9 @@ CHECKS_FLAT_TOP_SPEF ?= build/pfx_top/6_final.spef
 CHECKS_FLAT_LANE_NETLIST ?= build/pfx_lane/6_final.v
 CHECKS_FLAT_LANE_SPEF ?= build/pfx_lane/6_final.spef
 CHECKS_SRAM_LIB = $(CHECKS_LIB_DIR)/fakeram_256x64.lib
+CHECKS_FLAT_SDC ?= constraints/pfx_top.sdc
 checks_flat = python3 scripts/flat_timing.py --top-netlist $(1) --top-spef $(2) \
-  --lane-netlist $(CHECKS_FLAT_LANE_NETLIST) --lane-spef $(CHECKS_FLAT_LANE_SPEF) --sdc constraints/pfx_top.sdc \
+  --lane-netlist $(CHECKS_FLAT_LANE_NETLIST) --lane-spef $(CHECKS_FLAT_LANE_SPEF) --sdc $(CHECKS_FLAT_SDC) \
   --slow-libs $(call corner_libs,SS) $(CHECKS_SRAM_LIB) --fast-libs $(call corner_libs,FF) $(CHECKS_SRAM_LIB)
 
 # Every threshold's views are read, so that any cell the layout swapped in
