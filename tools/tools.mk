@@ -52,14 +52,15 @@ equiv_run = rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in && \
 
 # A routed netlist against the RTL, in functional mode: scan_en held low, and
 # the scan outputs, which the RTL ties low, taken off both sides. Taps and
-# fill, which have no function, are left out of the netlist's copy.
+# fill, which have no function, are left out of the netlist's copy. Every
+# threshold of the level is read, since repairs may swap in any of them.
 define equiv_final_job
 input_paths:
   - ['in/ref.v', 'in/ref.v.boxes']
   - ['in/final.v', 'in/ref.v.boxes']
 verilog_design1_top: '$(DESIGN)'
 verilog_design2_top: '$(DESIGN)'
-liberty_files: [$(subst $(space),$(comma) ,$(strip $(foreach lib,$(SYNTH_LIBS) $(MACRO_LIBS),$(realpath $(lib)))))]
+liberty_files: [$(subst $(space),$(comma) ,$(strip $(foreach lib,$(SLOW_LIBS) $(MACRO_LIBS),$(realpath $(lib)))))]
 mode: replace
 golden_x: free
 coarse_cells: true
