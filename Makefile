@@ -13,7 +13,7 @@ export FLOW_HOME
 # next. The lane comes first, since the top reads its views.
 LEVELS = pfx_lane $(if $(wildcard flow/pfx_top.mk),pfx_top)
 LEVEL_GOALS = level synth floorplan place cts route final views equivalence utilization \
-  ci-place check-floorplan check-floorplan-fails pnr-script
+  ci-place check-floorplan check-floorplan-fails pnr-script path-groups
 TOP_GOALS = top-check top-bumps top-ir top-power-sources top-clock-report top-clock-report-fails top-picture \
   top-timing top-breakdown top-breakdown-fails
 
@@ -24,7 +24,7 @@ include tools/checks.mk
 ifneq ($(origin DESIGN),command line)
 
 .PHONY: all $(LEVEL_GOALS) $(TOP_GOALS)
-all: revb
+all: revb grade
 
 .PHONY: reva revb
 reva:
@@ -33,6 +33,14 @@ reva:
 # Revision B is an ECO on revision A's databases, lane first.
 revb: reva
 	$(foreach name,$(LEVELS),$(MAKE) DESIGN=$(name) REVISION=b level &&) true
+
+# The 1 GHz grade: both levels again from the same RTL in revision A's
+# outline, lane first, with the grade's own settings (flow/grade_1ghz.mk)
+# and build folders. Nothing of revision A's or B's builds is read but the
+# pin places that the grade's checks compare.
+.PHONY: grade
+grade:
+	$(foreach name,$(LEVELS),$(MAKE) DESIGN=$(name) GRADE=1ghz level &&) true
 
 # Without DESIGN, a stage's goal is the lane's.
 $(LEVEL_GOALS):
@@ -52,16 +60,16 @@ ci:
 # each level (the two lanes side by side, then the two tops), and the
 # project's own checks. Every part runs even after a failure, and the goal
 # fails if any part did.
-SIGNOFF_JOBS ?= 7
-SIGNOFF_LANES = pfx_lane pfx_lane_revb
-SIGNOFF_TOPS = pfx_top pfx_top_revb
+SIGNOFF_JOBS ?= 5
+SIGNOFF_LANES = pfx_lane pfx_lane_revb pfx_lane_1ghz
+SIGNOFF_TOPS = pfx_top pfx_top_revb pfx_top_1ghz
 SIGNOFF_RUNS = $(addprefix signoff-,$(SIGNOFF_LANES) $(SIGNOFF_TOPS))
 .PHONY: signoff signoff-checks $(SIGNOFF_RUNS)
 signoff: all
 	status=0; \
 	$(MAKE) power-sources || status=1; \
-	$(MAKE) -k -j 2 $(addprefix signoff-,$(SIGNOFF_LANES)) || status=1; \
-	$(MAKE) -k -j 2 $(addprefix signoff-,$(SIGNOFF_TOPS)) || status=1; \
+	$(MAKE) -k -j 3 $(addprefix signoff-,$(SIGNOFF_LANES)) || status=1; \
+	$(MAKE) -k -j 3 $(addprefix signoff-,$(SIGNOFF_TOPS)) || status=1; \
 	$(MAKE) -k signoff-checks || status=1; \
 	exit $$status
 
@@ -88,7 +96,7 @@ $(SIGNOFF_RUNS): signoff-%:
 	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) --record > build/signoff_$*.log 2>&1; status=$$?; \
 	  tail -n 3 build/signoff_$*.log; exit $$status
 
-signoff-checks: checks-rtl checks-lane checks-top checks-revb check-pins check-pins-fails check-taps
+signoff-checks: checks-rtl checks-lane checks-top checks-revb checks-grade check-pins check-pins-fails check-taps
 
 # The four taps' means on the routed wires of each top at SS, by the clock
 # report (doc/plan.rst, Clock tree).
@@ -108,6 +116,7 @@ TOP_BUMPS = python3 scripts/top_bumps.py $(1) $(shell sed -n 's/^TOP_BUMP_PITCH 
 power-sources:
 	$(call TOP_BUMPS,build/pfx_top/final.def,signoff/pfx_top.power.toml)
 	$(call TOP_BUMPS,build/pfx_top_revb/final.def,signoff/pfx_top_revb.power.toml)
+	$(call TOP_BUMPS,build/pfx_top_1ghz/final.def,signoff/pfx_top_1ghz.power.toml)
 
 # REVISION B CHECKS
 # The top's signal pins stand exactly where revision A has them, and the
@@ -134,12 +143,36 @@ checks-revb:
 	$(MAKE) DESIGN=pfx_lane REVISION=b check-floorplan
 	$(MAKE) DESIGN=pfx_top REVISION=b top-check
 
+# GRADE CHECKS
+# The own checks of the 1 GHz grade on its routed levels: SLVT share of each
+# level and of the block, scan shift and rules, flat timing on the grade's
+# constraints, four-state reset on its netlists, both floorplans, the taps,
+# and every signal pin of both levels at revision A's place.
+GRADE_CHECKS = CHECKS_DIR=build/checks_1ghz CHECKS_SLVT_TOP=build/pfx_top_1ghz/final.def \
+  CHECKS_SLVT_LANE=build/pfx_lane_1ghz/final.def CHECKS_SCAN_LANE=build/pfx_lane_1ghz/6_final.v \
+  CHECKS_SCAN_TOP=build/pfx_top_1ghz/6_final.v CHECKS_FLAT_SDC=constraints/pfx_top_1ghz.sdc \
+  CHECKS_FLAT_TOP_NETLIST=build/pfx_top_1ghz/6_final.v CHECKS_FLAT_TOP_SPEF=build/pfx_top_1ghz/6_final.spef \
+  CHECKS_FLAT_LANE_NETLIST=build/pfx_lane_1ghz/6_final.v CHECKS_FLAT_LANE_SPEF=build/pfx_lane_1ghz/6_final.spef \
+  CHECKS_TOP_NETLIST=build/pfx_top_1ghz/synth.v CHECKS_LANE_NETLIST=build/pfx_lane_1ghz/synth.v
+.PHONY: checks-grade
+checks-grade:
+	$(MAKE) check-slvt check-slvt-lane check-slvt-top check-scan-lane check-scan-top check-flat-timing \
+	  check-four-state-netlist $(GRADE_CHECKS)
+	$(MAKE) DESIGN=pfx_lane GRADE=1ghz check-floorplan check-floorplan-fails
+	$(MAKE) DESIGN=pfx_top GRADE=1ghz top-check
+	$(MAKE) DESIGN=pfx_top GRADE=1ghz top-clock-report CLOCK_STAGE=6_final TAP_SPREAD_LIMIT=$(TAP_SPREAD_LIMIT)
+	python3 scripts/compare_pins.py --start build/pfx_top/final.def --revised build/pfx_top_1ghz/final.def
+	python3 scripts/compare_pins.py --start build/pfx_lane/final.def --revised build/pfx_lane_1ghz/final.def
+
 else
 
 include tools/tools.mk
 include flow/$(DESIGN).mk
 ifeq ($(REVISION),b)
 include eco/revb.mk
+endif
+ifneq ($(GRADE),)
+include flow/grade_$(GRADE).mk
 endif
 include flow/stages.mk
 
@@ -167,7 +200,8 @@ ci-place: $(RESULTS_DIR)/3_place.checked check-floorplan check-floorplan-fails
 check-floorplan: $(RESULTS_DIR)/3_place.odb
 	python3 scripts/check_floorplan.py --def $(RESULTS_DIR)/3_1_gplace.def --placed $(RESULTS_DIR)/3_place.def \
 	  --lef $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) --settings flow/$(DESIGN).mk --reports $(REPORTS_DIR) \
-	  $(if $(REVISION_SUFFIX),--utilization $(ECO_UTILIZATION) --cells-of $(UTILIZATION_CELLS_OF))
+	  $(if $(REVISION_SUFFIX),--utilization $(ECO_UTILIZATION) --cells-of $(UTILIZATION_CELLS_OF)) \
+	  $(if $(MAX_UTILIZATION),--max-utilization $(MAX_UTILIZATION))
 
 # The check must fail on a broken floorplan, and for the planted faults.
 check-floorplan-fails:
@@ -178,6 +212,13 @@ check-floorplan-fails:
 	grep -q "pin in_valid is not on the north edge" $(RESULTS_DIR)/bad_floorplan.log
 	grep -q "macro u_ram_west is N, planned MY" $(RESULTS_DIR)/bad_floorplan.log
 	@echo "the floorplan check fails on tests/cases/bad_floorplan.def as it must"
+ifneq ($(MAX_UTILIZATION),)
+	@python3 scripts/check_floorplan.py --def tests/cases/bad_floorplan.def --placed tests/cases/bad_floorplan.def \
+	  --lef $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) --settings flow/$(DESIGN).mk --max-utilization $(MAX_UTILIZATION) \
+	  > $(RESULTS_DIR)/bad_utilization.log; test $$? -eq 1
+	grep -q "utilization 60.60% is above $(MAX_UTILIZATION)%" $(RESULTS_DIR)/bad_utilization.log
+	@echo "the utilization ceiling of a fixed outline fails on tests/cases/bad_floorplan.def as it must"
+endif
 ifneq ($(SRAM_PIN_ZONE),)
 	@python3 scripts/check_floorplan.py --def tests/cases/grid_offset.def --placed tests/cases/grid_offset.def \
 	  --lef $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) --settings flow/$(DESIGN).mk > $(RESULTS_DIR)/grid_offset.log; \
@@ -195,6 +236,17 @@ ifneq ($(SRAM_PIN_ZONE),)
 	grep -q "VSS bar of u_posbuf.u_buffer0.u_ram at y = 2.304 um has no via" $(RESULTS_DIR)/grid_bar.log
 	@echo "the floorplan check fails on the same case with the vias of one bar taken out, as it must"
 endif
+
+# The worst setup path into each module and out of each macro at a stage,
+# and the worst setup and hold paths from inputs.
+PATHS_STAGE ?= 3_place
+PATH_MODULES ?= u_inbuf u_decoder u_posbuf u_prefetch u_heap u_window u_features
+PATH_MACROS ?= u_posbuf.u_buffer0.u_ram u_posbuf.u_buffer1.u_ram
+PATH_FROM ?=
+.PHONY: path-groups
+path-groups: $(RESULTS_DIR)/$(PATHS_STAGE).odb
+	PATHS_STAGE=$(PATHS_STAGE) PATH_MODULES='$(PATH_MODULES)' PATH_MACROS='$(PATH_MACROS)' PATH_FROM='$(PATH_FROM)' $(call pnr_run,path_groups_$(PATHS_STAGE),path_groups.tcl)
+	@sed -n '1,/^$$/p' $(REPORTS_DIR)/path_groups_$(PATHS_STAGE).rpt
 
 # Runs a Tcl file of one's own in the layout tool with the level's settings.
 .PHONY: pnr-script

@@ -71,15 +71,26 @@ proc place_taps {} {
     -halo_width_x $::env(MACRO_HALO_X) -halo_width_y $::env(MACRO_HALO_Y)
 }
 
+# A level whose outline is fixed gives its core as CORE_ROWS rows of
+# CORE_SITES sites instead, and utilization follows from it.
+set fixed_outline [expr {[info exists ::env(CORE_ROWS)] && $::env(CORE_ROWS) ne ""}]
+
 set tap_area 0.0
 set outline {}
 for {set try 1} {$try <= 6} {incr try} {
-  set core_area [expr {($cell_area + $tap_area + $macro_area) / $utilization}]
-  set height [expr {max(sqrt($core_area / $aspect), $min_height)}]
-  set rows [expr {int(ceil($height / $row_height))}]
-  set height [expr {$rows * $row_height}]
-  set sites [expr {int(round($core_area / $height / $site_width))}]
-  set width [expr {$sites * $site_width}]
+  if {$fixed_outline} {
+    set rows $::env(CORE_ROWS)
+    set sites $::env(CORE_SITES)
+    set height [expr {$rows * $row_height}]
+    set width [expr {$sites * $site_width}]
+  } else {
+    set core_area [expr {($cell_area + $tap_area + $macro_area) / $utilization}]
+    set height [expr {max(sqrt($core_area / $aspect), $min_height)}]
+    set rows [expr {int(ceil($height / $row_height))}]
+    set height [expr {$rows * $row_height}]
+    set sites [expr {int(round($core_area / $height / $site_width))}]
+    set width [expr {$sites * $site_width}]
+  }
   if {$outline eq [list $rows $sites]} break
   set outline [list $rows $sites]
 

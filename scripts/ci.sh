@@ -49,6 +49,18 @@ layout_steps() {
   step top-cts make DESIGN=pfx_top cts
   step top-scan-rules make check-scan-top-rules CHECKS_SCAN_TOP=build/pfx_top/4_cts.v
 
+  # 1 GHZ GRADE
+  # The grade's lane through placement, its placed netlist proved against the
+  # RTL, and the grade's top synthesized on the grade lane's views.
+  step grade-lane-place make DESIGN=pfx_lane GRADE=1ghz ci-place
+  step grade-lane-equivalence make DESIGN=pfx_lane GRADE=1ghz equivalence EQUIV_NETLIST=build/pfx_lane_1ghz/3_place.v
+  step grade-lane-early signoff run signoff/pfx_lane_1ghz.toml --early build/pfx_lane_1ghz/3_place.def -j "$LAYOUT_JOBS" \
+    --out "$OUT/grade_lane_early"
+  step grade-lane-views make DESIGN=pfx_lane GRADE=1ghz views
+  step grade-top-synth make DESIGN=pfx_top GRADE=1ghz synth
+  step grade-top-early signoff run signoff/pfx_top_1ghz.toml --early build/pfx_top_1ghz/synth.v -j "$LAYOUT_JOBS" \
+    --out "$OUT/grade_top_early"
+
   # OWN CHECKS
   step checks-rtl make checks-rtl
   step checks-lane make checks-lane
