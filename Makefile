@@ -326,9 +326,9 @@ top-picture: picture
 # The top's own cells by origin and by what the repairs serve, from the stage
 # files of a build folder (BREAKDOWN_BUILD), revision B's after revision A's.
 BREAKDOWN_BUILD ?= build
-BREAKDOWN_RESULTS = $(BREAKDOWN_BUILD)/pfx_top$(REVISION_SUFFIX)
+BREAKDOWN_RESULTS = $(BREAKDOWN_BUILD)/pfx_top$(GRADE_SUFFIX)$(REVISION_SUFFIX)
 BREAKDOWN_START = $(if $(REVISION_SUFFIX),$(BREAKDOWN_BUILD)/pfx_top)
-BREAKDOWN_SIGNOFF = $(wildcard $(BREAKDOWN_BUILD)/signoff/pfx_top$(REVISION_SUFFIX)/report.json)
+BREAKDOWN_SIGNOFF = $(wildcard $(BREAKDOWN_BUILD)/signoff/pfx_top$(GRADE_SUFFIX)$(REVISION_SUFFIX)/report.json)
 grt_netlist = NETLIST_DB=$(1)/5_1_grt.odb NETLIST_FILE=$(2) $(call pnr_run,breakdown_$(notdir $(basename $(2))),top/grt_netlist.tcl)
 top-breakdown:
 	@mkdir -p $(RESULTS_DIR)/breakdown $(REPORTS_DIR) $(LOG_DIR)
@@ -336,7 +336,7 @@ top-breakdown:
 	$(if $(BREAKDOWN_START),$(call grt_netlist,$(BREAKDOWN_START),$(RESULTS_DIR)/breakdown/start_5_1_grt.v))
 	python3 scripts/top_breakdown.py --results $(BREAKDOWN_RESULTS) --grt $(RESULTS_DIR)/breakdown/5_1_grt.v \
 	  $(if $(BREAKDOWN_START),--start $(BREAKDOWN_START) --start-grt $(RESULTS_DIR)/breakdown/start_5_1_grt.v) \
-	  --lef $(SC_LEFS) $(BREAKDOWN_BUILD)/pfx_lane$(REVISION_SUFFIX)/pfx_lane.lef $(addprefix --signoff ,$(BREAKDOWN_SIGNOFF)) \
+	  --lef $(SC_LEFS) $(BREAKDOWN_BUILD)/pfx_lane$(GRADE_SUFFIX)$(REVISION_SUFFIX)/pfx_lane.lef $(addprefix --signoff ,$(BREAKDOWN_SIGNOFF)) \
 	  --report $(REPORTS_DIR)/breakdown.rpt > /dev/null
 	@sed -n '/^origin/,/^total/p' $(REPORTS_DIR)/breakdown.rpt
 

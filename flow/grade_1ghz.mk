@@ -33,4 +33,7 @@ endif
 
 ifeq ($(DESIGN),pfx_top)
 LANE_VIEWS = build/pfx_lane_1ghz
+
+# Every signal pin at revision A's place, from its pin definition.
+PIN_PLACES = build/pfx_top/pfx_top.pins.def
 endif

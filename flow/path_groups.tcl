@@ -16,7 +16,9 @@ proc summary {name ends} {
   if {![llength $ends]} {
     return [format "%-16s no path" $name]
   }
-  set end [lindex $ends 0]
+  # One path comes back for each path group; the worst of them counts.
+  set end [lindex [lsort -real -command {apply {{a b} {
+    expr {[get_property $a slack] < [get_property $b slack] ? -1 : 1}}}} $ends] 0]
   format "%-16s %7.1f ps  %s -> %s" $name [get_property $end slack] \
     [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]]
 }

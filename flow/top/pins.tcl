@@ -43,5 +43,49 @@ for {set column 0} {$column < 4} {incr column} {
 }
 
 # PLACE
-place_pins -hor_layers $::env(PIN_HOR_LAYERS) -ver_layers $::env(PIN_VER_LAYERS) \
-  -exclude top:* -corner_avoidance 0
+# With PIN_PLACES the pins are not placed anew: every signal pin takes its
+# layer, shape and place from that pin definition, so that a chip wires the
+# level exactly as the one that wrote it.
+proc place_pins_as {file} {
+  set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
+  set stream [open $file]
+  set text [read $stream]
+  close $stream
+  if {![regexp {UNITS DISTANCE MICRONS (\d+) ;} $text match def_units]} {
+    error "pins: $file gives no units"
+  }
+  set scale [expr {double([$block getDbUnitsPerMicron]) / $def_units}]
+  set pin {- (\S+) \+ NET \S+ \+ DIRECTION \S+ \+ USE SIGNAL\s+\+ PORT\s+\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\s+\+ PLACED \( (-?\d+) (-?\d+) \) N ;}
+  set placed 0
+  foreach {match name layer x1 y1 x2 y2 x y} [regexp -all -inline -- $pin $text] {
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+      error "pins: $name of $file is not a port"
+    }
+    set box [lmap value [list [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]] {
+      expr {round($value * $scale)}
+    }]
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin [$tech findLayer $layer] {*}$box
+    $bpin setPlacementStatus PLACED
+    incr placed
+  }
+  set signals 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND}} {
+      incr signals
+    }
+  }
+  if {$placed != $signals} {
+    error "pins: $placed of $signals signal ports placed from $file"
+  }
+  puts "pins: $placed signal pins placed as in $file"
+}
+
+if {[info exists ::env(PIN_PLACES)] && $::env(PIN_PLACES) ne ""} {
+  place_pins_as $::env(PIN_PLACES)
+} else {
+  place_pins -hor_layers $::env(PIN_HOR_LAYERS) -ver_layers $::env(PIN_VER_LAYERS) \
+    -exclude top:* -corner_avoidance 0
+}
