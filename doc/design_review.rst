@@ -1,7 +1,7 @@
 PFX design review
 =================
 
-The block architecture was reviewed before any design work, by working concrete cases through it and recomputing its budgets. Each fault below came with a failing case. The specification has been changed for each, and each is covered by a testbench run or a layout check. R1 to R10 keep the numbering of "Design review of the block architecture". L1 to L4 were found later, when the specification was written, and had the same review. E1 to E5 are the faults that a review of the release 1.3 plan found in it, and K1 to K3 the clock faults that the trace of release 1.2 found (runs/clock_trace.rst).
+The block architecture was reviewed before any design work, by working concrete cases through it and recomputing its budgets. Each fault below came with a failing case. The specification has been changed for each, and each is covered by a testbench run or a layout check. R1 to R10 keep the numbering of "Design review of the block architecture". L1 to L4 were found later, when the specification was written, and had the same review. E1 to E5 are the faults that a review of the release 1.3 plan found in it, and K1 to K3 the clock faults that the trace of release 1.2 found (runs/clock_trace.rst). G1 to G5 are the faults that a review of the 1 GHz grade's limits and budgets found.
 
 The testbench's runs are ``workload``, ``mixed``, ``ignore_ready``, ``directed``, ``backpressure``, ``resets``, ``random_start`` and ``registers``. The layout checks are ``scripts/check_floorplan.py`` (lane), ``scripts/top_check_floorplan.py`` (top), and ``scripts/utilization.py``.
 
@@ -209,5 +209,30 @@ The testbench's runs are ``workload``, ``mixed``, ``ignore_ready``, ``directed``
      - medium
      - The routing stage's tap balance counts and sizes the delay buffers from the taps' arrivals on the detailed routes, at each revision (doc/plan.rst, Clock tree).
      - ``make check-taps`` (at most 20 ps, fails on ``tests/cases/taps``) and sign-off's clocks check (port skew), release 1.3 run
+   * - G1
+     - The grade's feature output budget was the 850 MHz one scaled with the period, with no stated cause. The feature route crosses the die and is mostly wire, which does not scale, so the scaled budget was kinder than that route allows.
+     - high
+     - The derivative chip puts a register stage with a skid buffer on the feature route, in a channel of its own, so that the block keeps its share of 545 ps. The specification and the integration notes say so (doc/plan.rst, The 1 GHz grade).
+     - the feature output budget in ``constraints/pfx_top_1ghz.sdc``, held by sign-off's sdc check at ``pfx_top_1ghz``, and sign-off's slack there
+   * - G2
+     - The lane's path figure for 1 GHz left out the 35 ps of uncertainty and kept no margin for the 11 ps by which the flat check read lane paths below the lane's sign-off.
+     - high
+     - The lane must take 139 ps off its worst path of 1,128 ps with uncertainty, and its repairs keep 11 ps of setup slack (``SETUP_MARGIN`` in flow/grade_1ghz.mk).
+     - sign-off's setup slack at ``pfx_lane_1ghz`` and the own flat timing check of the grade
+   * - G3
+     - The SLVT share was stated for the whole block, while the checks hold each level.
+     - medium
+     - At most 28% at each level, lane and top, and so of the whole block. The own SLVT check measures the lane, the top's own cells and the block.
+     - ``make checks-grade`` (``check-slvt-lane``, ``check-slvt-top``, ``check-slvt``), which fail on the planted heavy lane and heavy top
+   * - G4
+     - A fixed outline was asked of a floorplan that derives its outline from the cells at 53% utilization.
+     - medium
+     - The grade gives the core as revision A's rows and sites, and utilization at global placement becomes a ceiling of 58%.
+     - the lane's floorplan check of the grade (fails on the planted floorplan of 60.60%), sign-off's die area goals at both grade levels, the pin comparison against revision A
+   * - G5
+     - Settings shared with the 850 MHz levels would have changed their GDS.
+     - high
+     - The grade sets its own thresholds, constraints, design files and build folders. Shared scripts gained only settings that the 850 MHz levels leave empty.
+     - the release run, which compares the four released GDS files' sha256 with release 1.3's
 
 The ``random_start`` run applies both resets together from a random state. The ``registers`` run covers the register map and the reset values.

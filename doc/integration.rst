@@ -38,6 +38,34 @@ Both revisions are delivered with the same ports, netlist and pin order. Revisio
 
 A flat netlist or flat timing also needs the lane's files of the same revision, ``build/pfx_lane/`` or ``build/pfx_lane_revb/``, which hold the same set for ``pfx_lane``. The block's GDS already contains the lanes' layout. The SRAM cell ``fakeram_256x64`` is empty in both, since the kit has only its abstract, and the chip merges the memory's own layout into it. The PFX revision note lists what changed between the revisions and the figures of each.
 
+The 1 GHz grade
+---------------
+
+The grade has revision A's outline, pins, ports and pin order, so a chip wires it exactly as revision A. Its files have the same names as revision A's and stand in ``build/pfx_top_1ghz/``, with the lane's in ``build/pfx_lane_1ghz/``. Its constraints give ``clk`` a period of 1.000 ns and keep ``reg_clk`` at 5 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - block's budget at 1 GHz
+     - what the chip provides
+   * - hit input, west
+     - 451 ps in and out
+     - the dispatcher adjacent to the west edge, on the same clock
+   * - feature output, east
+     - 545 ps in and out
+     - a register stage with a skid buffer on the feature route, in a channel of its own near the east edge
+   * - register port, south
+     - 2.5 ns in and out of ``reg_clk``
+     - as at 850 MHz
+   * - resets and test inputs
+     - a bound of 1,000 ps on their wires and logic
+     - as at 850 MHz
+
+At 850 MHz the feature route takes 640 ps of the period across the die, and that delay is mostly wire, which does not shrink with the period. The chip's register stage splits the route so that the block keeps its share of 545 ps. The stage is a register slice. It registers ``feat_valid`` and ``feat_data``, drives ``feat_ready`` from a register, and keeps in its skid buffer the record that it takes in the cycle its own ready falls, so the block sees the handshake of the PFX interface note at one record per cycle.
+
+The grade takes about 215 mA on each rail at its workload power of 150.1 mW (working build at commit c2f0199), about 8 mA a bump, from the same bump array as revision A. Sign-off reads 0.47% of drop at its top against the 2%.
+
 Clocks
 ------
 

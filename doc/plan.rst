@@ -728,6 +728,79 @@ At the smallest document of the workload, ``N = 256``, the ceiling is 7,938. The
 
 The workload run keeps every lane busy. Its configuration enables all eight slots and pairs with a gap limit of 16, and ``feat_ready`` stays high. Each document has 288 positions, 12 for every slot in each of three fields, sent as one beat per slot and field at random offsets. Its source obeys ``hit_lane_ready``. It prints ``FIGURE merged_per_kcycle N``, the positions merged by all lanes per 1,000 ``clk`` cycles over the window in which every lane has a document queued. At 288 positions the ceiling is 7,945.
 
+The 1 GHz grade
+---------------
+
+A derivative chip runs the block at 1 GHz. The grade is a third build of the same RTL (frozen at commit 507e202) in revision A's outline, with the levels ``pfx_lane_1ghz`` and ``pfx_top_1ghz``. Its clocks, modes, ports, pins and partitions are revision A's. Only the period, the port budgets, the thresholds and the outline's derivation change, and these are set in the grade's own files (``flow/grade_1ghz.mk``, ``constraints/pfx_*_1ghz.sdc``, ``signoff/pfx_*_1ghz.toml``), so the 850 MHz levels build to the same GDS. ``make grade`` builds it into ``build/pfx_lane_1ghz`` and ``build/pfx_top_1ghz``.
+
+Clocks and budgets
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - 850 MHz
+     - 1 GHz grade
+   * - ``clk`` at SS, 0.63 V, 100 C
+     - 1.176 ns
+     - 1.000 ns, with the same 35 ps setup and 8 ps hold uncertainty and 5% OCV
+   * - ``reg_clk``, scan shift
+     - 5 ns, 10 ns
+     - 5 ns, 10 ns
+   * - hit input, in and out
+     - 530 ps
+     - 451 ps
+   * - feature output, in and out
+     - 640 ps
+     - 545 ps
+   * - register port
+     - 2.5 ns
+     - 2.5 ns
+   * - crossing, reset and test bounds
+     - 1,176 ps
+     - 1,000 ps
+   * - lane port, the spine's part
+     - 700 ps
+     - 595 ps
+   * - lane port, the lane's part, uncertainty included
+     - 476 ps
+     - 405 ps
+
+Each port budget keeps the share of the period that it has at 850 MHz: 530 and 640 of 1,176 ps give 450.7 and 544.2 ps, rounded up to whole picoseconds, so the block's part is never larger than its share. The dispatcher is adjacent to the west edge and runs on the same clock, so the hit input scales with the period. The feature route crosses the die, and its delay is mostly wire, which does not scale. The derivative chip therefore puts a register stage with a skid buffer on that route, in a channel of its own, placed so that the block keeps its share (PFX integration notes, The 1 GHz grade).
+
+The lane ports split each spine path as at 850 MHz, 59.5% to the spine and 40.5% to the lane: 595 ps and 405 ps. No report has called for another split. The lane's part holds its own input and output registers at the pin edge, as before (Budgets, Timing).
+
+Lane timing
+~~~~~~~~~~~
+
+The 850 MHz lane signs off at +48.4 ps, so its worst path takes 1,128 ps with the 35 ps of uncertainty. At 1 GHz it must take at most 1,000 ps, 128 ps less. In release 1.3 the flat check read lane paths up to 11 ps below the lane's own sign-off, so the lane's repairs keep 11 ps of setup slack (``SETUP_MARGIN``), and the lane's worst path must come down by at least 139 ps. Placed timing at SS is judged before the lane is routed. It must be within about 5% of the period.
+
+Thresholds
+~~~~~~~~~~
+
+Synthesis maps the grade to RVT and LVT cells, so that LVT goes wherever the period needs it. The repairs in layout may also take SLVT, on the paths that still miss. Every level, lane and top, holds at most 28% SLVT cells, and so does the block. The own SLVT check measures each level (``make checks-grade``), and the layout's utilization report fails above 28% too. Synthesis with SLVT as well gave the lane 12.8% SLVT cells against none, for 13 ps more slack at placement (runs/grade_1ghz.rst).
+
+Outline and utilization
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The outline is revision A's and is fixed. The lane's core is 266 rows of 2,409 sites (130.086 x 71.820 um) in a die of 131.166 x 72.900 um, given to the floorplan as ``CORE_ROWS`` and ``CORE_SITES`` in place of the 53% from which revision A derives it. SRAM places, pins, halos and the grid follow from the outline and are revision A's. Utilization at global placement then follows from the grade's cells and may be at most 58%. The lane's floorplan check holds that ceiling (``MAX_UTILIZATION``) and fails on the planted floorplan of 60.60%. The routed figure is reported against revision A's 52.99% at global placement and 57.24% routed. The top's outline follows from the lane's LEF as before, 559.764 x 175.500 um.
+
+Top
+~~~
+
+The grade's top is revision A's, on the grade's lane views: the same floorplan, tree, tap balance, scan order and repair margins (Clock tree, Repair margins). Its pins are not placed anew. Each signal pin takes its layer, shape and place from revision A's pin definition (``PIN_PLACES``), so revision A's top is built first. The register read, from the bridge's address through the 96-word read multiplexer to ``u_config.read_data``, binds the top at 1 GHz, and its repair on the global routes adds about 3,100 buffers (runs/grade_1ghz.rst).
+
+Supply and power
+~~~~~~~~~~~~~~~~
+
+For the static drop each SRAM is taken at 3.6 mW, its 3 mW at 850 MHz scaled to 1 GHz. The lane keeps its 1% and the top its 2% of the 3% per rail, on the same grids and bumps. Power on the workload may rise with the clock plus 10%: the lane at most 18.7 mW (14.42 mW x 1,000/850 x 1.1) and the top at most 162 mW (125.46 mW likewise). These are goals of the grade's sign-off configurations.
+
+Throughput and scan
+~~~~~~~~~~~~~~~~~~~
+
+The RTL is unchanged, so each lane still merges one position per cycle, and the workload's 7,800 positions per 1,000 cycles become 7.8 positions per ns. The chains are revision A's, at most 1,400 flops each, shifted at their traced length by the own scan check.
+
 RTL freeze
 ----------
 

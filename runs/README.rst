@@ -247,3 +247,44 @@ One row for each run that decided something. Slack is setup WNS at SS and hold W
      - 0
      - 0 at both tops (default draws)
      - top 32,613/32,538 cells (A/B); skew 30.2/44.1 ps
+   * - grade_1ghz.rst
+     - ce36680 to c2f0199, working build
+     - 1 GHz grade, both levels
+     - first layouts of the grade: three lanes (thresholds in synthesis, setup margin), three tops (lane views, pins); sign-off of lane 3 and tops 2 and 3
+     - lane +32.3 ps, top +68.0 ps (sign-off, top 3)
+     - 0
+     - lane +10.0 ps, top +11.6 ps (sign-off); flat +10.9 ps
+     - 0
+     - 0 (default draw)
+     - top 32,683 to 35,336 cells; lane 25,076 cells, 4.22% SLVT
+
+Each release record holds the release run, its before-and-after table against the release before it, and what stayed open. The trials behind a release have records of their own (top_repairs.rst for release 1.2, clock_trace.rst and top_clock.rst for release 1.3).
+
+Pictures
+--------
+
+The routed layouts in runs/pictures are drawn from a level's final DEF by the ``picture`` goal (flow/top/picture.tcl).
+
+.. list-table::
+   :header-rows: 1
+
+   * - picture
+     - layout
+   * - pfx_top_routed.png
+     - top, revision A, release 1.3 (run on 31a4a8c, the same GDS as a687a9c)
+   * - pfx_top_revb_routed.png
+     - top, revision B, release 1.3 (run on 31a4a8c, the same GDS as a687a9c)
+   * - pfx_lane_routed.png
+     - lane, revision A, release 1.1 (commit 9ef4449), the same GDS through release 1.3
+   * - pfx_lane_revb_routed.png
+     - lane, revision B, release 1.1 (commit 9ef4449), the same GDS through release 1.3
+   * - pfx_lane_pin_edge_1_0.png, pfx_lane_pin_edge_1_1.png
+     - the lane's west SRAM pin edge before and after the new lane grid (sram_pin_zone.rst)
+
+The README's picture, doc/pictures/pfx_top_small.png, is made from pfx_top_routed.png, 1,200 px wide in 128 colours (94,416 bytes), with ImageMagick 7.1.1:
+
+::
+
+    convert runs/pictures/pfx_top_routed.png -resize 1200x -colors 128 -strip PNG8:doc/pictures/pfx_top_small.png
+
+Make it again from the full-size picture whenever that picture changes.

@@ -310,6 +310,12 @@ CI
 
 On a clean clone of 5d541e4, which holds the release commit's flow and this record, with an empty HOME and an empty build folder, on an idle machine, from 14:42:03 to 14:56:54 UTC: ``.ci/run`` passed 17 steps with 0 failed in 891 s (the steps after the lock took 890 s). The layout steps took 264 s in all, beside the function steps (top 789 s and lane 101 s). An earlier run on a clean clone of fc41bf9 passed the same 17 steps in 863 s: its layout steps took 270 s in all, beside the function steps (top 765 s and lane 97 s). On a clean clone of 884ffd0 (15:55:39 to 16:05:58 UTC, idle machine) it passed the same 17 steps in 619 s: layout steps 279 s in all, the function steps top 508 s and lane 110 s. The top's function runs vary by about 280 s between these runs on the same machine, for reasons not traced. ``ci.sh`` prints each step's time.
 
+Closed in this release
+----------------------
+
+- The taps are balanced at their cause. The trunk's rule of twice the width had never been laid, and the global router had put the trunk on M4 with detours. The trunk now has a rule of twice the spacing and keeps to M6 and M7, the trees' nets keep to M4 to M7, and each clock gate stands at its registers (runs/top_clock.rst, trials 1 to 5). What difference remains is measured on the detailed routes and balanced there by delay buffers that the flow counts and sizes at each revision (doc/plan.rst, Clock tree).
+- The setup margin is derived at each revision from sign-off's and the flat check's offsets to the flow on the same paths. The routed repair keeps 25 ps at revision A and 30 ps at revision B, and the stages ahead of routing keep 20 ps (doc/plan.rst, Repair margins).
+
 Open
 ----
 

@@ -14,6 +14,21 @@ pfx_lane,setup_slack_ns,0.04836
 pfx_lane,synth_cells,21085
 pfx_lane,timed_endpoints,24660
 pfx_lane,wire_length_um,151874
+pfx_lane_1ghz,bench_cycles,18941
+pfx_lane_1ghz,bench_merged_per_kcycle,7929
+pfx_lane_1ghz,bench_mixed_merged_per_kcycle,7781
+pfx_lane_1ghz,cell_area_um2,3936.26
+pfx_lane_1ghz,core_area_um2,9342.78
+pfx_lane_1ghz,die_area_um2,9562
+pfx_lane_1ghz,excepted_endpoints,0
+pfx_lane_1ghz,exceptions,1
+pfx_lane_1ghz,hold_slack_ns,0.009972
+pfx_lane_1ghz,period_ns,1
+pfx_lane_1ghz,power_mw,17.1657
+pfx_lane_1ghz,setup_slack_ns,0.032267
+pfx_lane_1ghz,synth_cells,21349
+pfx_lane_1ghz,timed_endpoints,24660
+pfx_lane_1ghz,wire_length_um,155925
 pfx_lane_revb,bench_cycles,18578
 pfx_lane_revb,bench_merged_per_kcycle,7929
 pfx_lane_revb,bench_mixed_merged_per_kcycle,7562
@@ -45,6 +60,22 @@ pfx_top,setup_slack_ns,0.053021
 pfx_top,synth_cells,22791
 pfx_top,timed_endpoints,42479
 pfx_top,wire_length_um,607412
+pfx_top_1ghz,bench_cycles,18941
+pfx_top_1ghz,bench_merged_per_kcycle,7929
+pfx_top_1ghz,bench_mixed_merged_per_kcycle,7781
+pfx_top_1ghz,cell_area_um2,5854.38
+pfx_top_1ghz,core_area_um2,97445.7
+pfx_top_1ghz,die_area_um2,98238.6
+pfx_top_1ghz,excepted_endpoints,17343
+pfx_top_1ghz,exceptions,17
+pfx_top_1ghz,hold_slack_ns,0.011627
+pfx_top_1ghz,max_delays_ns,11
+pfx_top_1ghz,period_ns,1
+pfx_top_1ghz,power_mw,150.09
+pfx_top_1ghz,setup_slack_ns,0.068017
+pfx_top_1ghz,synth_cells,23133
+pfx_top_1ghz,timed_endpoints,42479
+pfx_top_1ghz,wire_length_um,650509
 pfx_top_revb,bench_cycles,18578
 pfx_top_revb,bench_merged_per_kcycle,7929
 pfx_top_revb,bench_mixed_merged_per_kcycle,7562
