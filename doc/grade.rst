@@ -18,7 +18,7 @@ PFX design specification, section The 1 GHz grade, derives each of these. runs/g
 Figures
 -------
 
-The 850 MHz figures are revision A's from the release 1.3 run (commit a687a9c). The grade's are from the sign-off and own checks of the working build at commit c2f0199 on 2026-12-24, whose layouts the release run of release 1.4 rebuilds.
+All figures are from the release run of release 1.4 (``make signoff`` on commit 3856384, runs/release_1_4.rst), whose 850 MHz figures are release 1.3's unchanged.
 
 .. list-table::
    :header-rows: 1

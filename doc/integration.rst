@@ -64,7 +64,7 @@ The grade has revision A's outline, pins, ports and pin order, so a chip wires i
 
 At 850 MHz the feature route takes 640 ps of the period across the die, and that delay is mostly wire, which does not shrink with the period. The chip's register stage splits the route so that the block keeps its share of 545 ps. The stage is a register slice. It registers ``feat_valid`` and ``feat_data``, drives ``feat_ready`` from a register, and keeps in its skid buffer the record that it takes in the cycle its own ready falls, so the block sees the handshake of the PFX interface note at one record per cycle.
 
-The grade takes about 215 mA on each rail at its workload power of 150.1 mW (working build at commit c2f0199), about 8 mA a bump, from the same bump array as revision A. Sign-off reads 0.47% of drop at its top against the 2%.
+The grade takes about 215 mA on each rail at its workload power of 150.1 mW (release 1.4, commit 3856384), about 8 mA a bump, from the same bump array as revision A. Sign-off reads 0.47% of drop at its top against the 2%.
 
 Clocks
 ------

@@ -257,6 +257,16 @@ One row for each run that decided something. Slack is setup WNS at SS and hold W
      - 0
      - 0 (default draw)
      - top 32,683 to 35,336 cells; lane 25,076 cells, 4.22% SLVT
+   * - release_1_4.rst
+     - 3856384
+     - both levels, both revisions and the 1 GHz grade
+     - make signoff from a clean checkout, release 1.4: all six levels PASS, 850 MHz GDS and figures as in release 1.3
+     - lane +48.4/+47.3/+32.3 ps, top +53.0/+56.3/+68.0 ps (A/B/grade)
+     - 0
+     - lane +10.2/+9.9/+10.0 ps, top +11.2/+13.6/+11.6 ps (A/B/grade); flat hold +10.7/+12.0/+10.9 ps
+     - 0
+     - 0 at every top (default draws)
+     - top 32,613/32,538/35,336 cells (A/B/grade); skew 30.2/44.1/30.7 ps
 
 Each release record holds the release run, its before-and-after table against the release before it, and what stayed open. The trials behind a release have records of their own (top_repairs.rst for release 1.2, clock_trace.rst and top_clock.rst for release 1.3).
 
@@ -278,6 +288,10 @@ The routed layouts in runs/pictures are drawn from a level's final DEF by the ``
      - lane, revision A, release 1.1 (commit 9ef4449), the same GDS through release 1.3
    * - pfx_lane_revb_routed.png
      - lane, revision B, release 1.1 (commit 9ef4449), the same GDS through release 1.3
+   * - pfx_top_1ghz_routed.png
+     - top of the 1 GHz grade, release 1.4 run (commit 3856384)
+   * - pfx_lane_1ghz_routed.png
+     - lane of the 1 GHz grade, release 1.4 run (commit 3856384), drawn at 0.133 um a pixel
    * - pfx_lane_pin_edge_1_0.png, pfx_lane_pin_edge_1_1.png
      - the lane's west SRAM pin edge before and after the new lane grid (sram_pin_zone.rst)
 

@@ -148,3 +148,16 @@ The other paths that the specification names, at placement and on the global rou
      - +231.2 ps
 
 The placed slacks use ideal clocks, so the port paths read far better there than on the global routes, where the budgets count from the tree's mean arrival. ``feat_ready`` keeps 15 ps at global route, where release 1.3's cells were estimated 28 ps short at 545 ps: the LVT and SLVT cells of its path make up the difference. The hit inputs' hold at FF does not get worse with the faster cells, because the hold repair after detailed routing pads them as at 850 MHz (1,506 hold cells on top 3, 1,826 on top 2).
+
+Sign-off of the grade's top (top 3, ``make signoff-pfx_top_1ghz``) reads these paths on the routed top, from its timing tables (build/signoff/pfx_top_1ghz/timing):
+
+::
+
+    setup   +68.0 ps  u_reg_bridge.access_address[9] to u_config.drops[209]        (SS)
+    hold    +11.6 ps  worst of every mode and corner
+    feat_ready        setup +79.3 ps (SS), hold +23.1 ps (FF); feature outputs hold +50.4 ps (feat_data[58], FF)
+    hit inputs        setup +77.2 ps (SS, hit_tdata[149]), hold +27.4 ps (FF, hit_tuser[8])
+    scan_en bound     +192.7 ps to the top's scan enables, +284.5 ps to the lanes' pins (SS, bound 1,000 ps)
+    clock skew        30.7 ps; port skew 11.6 ps; power 150.09 mW; drop 0.47%; DRC 0 outside stock classes
+
+The scan enable uses 807 ps of its 1,000 ps bound at 1 GHz. The 1,000 ps stays a period of ``clk``, as the tester holds the enable for many cycles.

@@ -8,7 +8,7 @@ The full-size pictures of both levels and both revisions are in runs/pictures.
 
 ## Targets and results
 
-Revision A and B figures come from the release 1.3 run (commit a687a9c, 2026-12-24). The grade's come from the sign-off and own checks of the working build at commit c2f0199 (2026-12-24, runs/grade_1ghz.rst). Where the grade's specification differs, it is given in the specification column.
+Every figure comes from the release 1.4 run, `make signoff` on commit 3856384 (2026-12-24, runs/release_1_4.rst), which gave the revision A and B figures of release 1.3 (commit a687a9c) unchanged. Where the grade's specification differs, it is given in the specification column.
 
 | target | specification | revision A | revision B | 1 GHz grade | from |
 |---|---|---|---|---|---|
@@ -35,9 +35,9 @@ Revision A and B figures come from the release 1.3 run (commit a687a9c, 2026-12-
 
 ## Status
 
-Release 1.3 is commit a687a9c, and it is signed off. One run of `make signoff` on a clean checkout of that commit, on 2026-12-24 from 11:00 to 12:15 UTC, gave SIGNOFF PASS at all four 850 MHz levels (both lanes and both tops), and every own check passed. "Sign-off" is the installed `signoff` command. The run is recorded in runs/release_1_3.rst with its before-and-after table against release 1.2, runs/signoff.csv holds the recorded figures, and doc/revisions.rst compares the revisions. CI passed its 17 steps on a clean checkout of commit 884ffd0 in 619 s on an idle machine. The RTL is frozen at commit 507e202 (doc/plan.rst, RTL freeze), and since then only the assertions changed (commit 58b003e), with the same synthesized netlist.
+Release 1.4 is commit 3856384, and it is signed off at all six levels. One run of `make signoff` on a clean checkout of that commit, with an empty build folder and an empty HOME on an otherwise idle machine, on 2026-12-24 from 19:11 to 21:04 UTC (6,788 s, exit status 0), gave SIGNOFF PASS at both lanes and both tops of the 850 MHz release and at `pfx_lane_1ghz` and `pfx_top_1ghz` of the 1 GHz grade, with no pending row, and every own check of the three designs passed. "Sign-off" is the installed `signoff` command. The four 850 MHz GDS files are release 1.3's byte for byte, and their recorded figures in runs/signoff.csv did not change. The run is recorded in runs/release_1_4.rst, release 1.3's in runs/release_1_3.rst, the grade's first layouts in runs/grade_1ghz.rst, and doc/grade.rst and doc/revisions.rst compare the grade and the revisions with revision A.
 
-The 1 GHz grade (doc/grade.rst) signs off at both of its levels in the working build at commit c2f0199: `pfx_lane_1ghz` and `pfx_top_1ghz` are SIGNOFF PASS with no pending row, and every own check of the grade passes (SLVT share, scan shift and rules, flat timing, four-state reset, floorplans, taps and pins). Its release run is pending.
+CI passed its 24 steps on a clean checkout of commit 3856384 on an idle machine, 657 s after the lock step, as scripts/ci.sh prints it. The RTL is frozen at commit 507e202 (doc/plan.rst, RTL freeze), and since then only the assertions changed (commit 58b003e), with the same synthesized netlist.
 
 ### Open items
 
@@ -47,6 +47,7 @@ The 1 GHz grade (doc/grade.rst) signs off at both of its levels in the working b
 - Revision B's skew of 44.1 ps comes from one score table tree whose root net the global router sent 25 um north (199.5 um of wire against 88.6 um at revision A). Why the router took this detour at revision B only is not found (runs/release_1_3.rst, Revision B's late register, traced).
 - The top may use the platform's four-stage delay buffer `HB4xp67` as a hold cell, the only fractional-drive cell in the layouts. DRC passes at the further draws of `make drc-draws` too, but these are not part of `make signoff` (runs/release_1_3.rst, Further DRC draws).
 - The grade's top has 35,336 own cells against release 1.3's 32,613. About 3,100 buffers and 14,400 resized cells come from setup repair on the first global routes of the register read path (bridge address through the score table's read multiplexer), which reads -240 ps there; release 1.3's top reads the same path at -214 ps on its global routes and closes it by resizing. Whether the global routes misjudge this path is not traced (runs/grade_1ghz.rst).
+- The grade's top passes DRC at the default draw of its sign-off. `make drc-draws` covers the 850 MHz tops alone, so no further draw of the grade was run.
 - One mutant of the top's control draw survives (`u_lane3.u_decoder.beat_last` stuck at 0), which we hold equivalent (runs/sram_word_check.rst). The lane's draws have no survivor.
 - The testbench's credit-timing check is off while the source ignores `hit_lane_ready`, and for a lane with documents back to back it checks only the first document after an idle spell. The testbench is locked, so this stays as it is.
 - Sign-off's rtl check rests 48 of 14,697 compare points of the lane (the decoder's drop counters) on 20,000 random cycles rather than a proof. The equivalence job proves the whole lane.
