@@ -208,7 +208,7 @@ The grade against its targets
      - 35 chains of 81 to 1,346 flops, 45,828 flops
      - yes
    * - equivalence, DRC at the default draws, LVS
-     - sign-off equiv and rtl at both levels, the routed lane proved by the equivalence job; DRC 0 outside stock classes; LVS clean
+     - sign-off equiv and rtl at both levels, and the routed netlists of both levels proved by the equivalence job with ``scan_en`` held low (lanes as boxes at the top); DRC 0 outside stock classes; LVS clean
      - yes
 
 The grade's top has 35,336 own cells against release 1.3's 32,613 (``make DESIGN=pfx_top GRADE=1ghz top-breakdown``). Its synthesis gives 22,645, and the setup repair 5,085, of which 3,267 on the global routes of the register read path (runs/grade_1ghz.rst). The rest are port buffers (577), design repair (4,801), the clock tree (638), hold repair (1,545), scan (41) and ties (4).

@@ -30,7 +30,7 @@ Every figure comes from the release 1.4 run, `make signoff` on commit 3856384 (2
 | power on the workload | grade lane at most 18.7 mW, top at most 162 mW | 125.46 mW (lanes 14.42 mW each) | 125.70 mW (lanes 14.44 mW each) | 150.09 mW (lanes 17.17 mW each) | sign-off power |
 | layers | lane M1 to M5, top M1 to M7, M8 and M9 power | held | held | held | sign-off routing |
 | scan | full scan, 35 chains (grade chains of at most 1,400 flops) | 45,828 flops in 35 chains of at most 1,346, each shifted at its traced length | the same chains | 45,828 flops in 35 chains of at most 1,346, each shifted at its traced length | own scan shift check and scan rules |
-| equivalence | final netlist equal to the RTL | sign-off equiv and rtl at both levels, synthesis checked by the equivalence job | sign-off equiv and rtl at both levels, the routed lane by the equivalence job | sign-off equiv and rtl at both levels, the routed lane by the equivalence job | sign-off, `make equivalence` |
+| equivalence | final netlist equal to the RTL | sign-off equiv and rtl at both levels, synthesis checked by the equivalence job | sign-off equiv and rtl at both levels, the routed lane by the equivalence job | sign-off equiv and rtl at both levels, the routed netlists of both levels by the equivalence job | sign-off, `make equivalence` |
 | DRC, LVS | clean but for stock classes | LVS clean; DRC clean at both levels (default draws) | LVS clean; DRC clean at both levels (default draws) | LVS clean; DRC clean at both levels (default draws) | sign-off drc and lvs |
 
 ## Status
