@@ -253,6 +253,11 @@ Before and after
 
 Every figure of the four 850 MHz levels is release 1.3's (runs/release_1_3.rst), so this release has no before-and-after table of its own. doc/grade.rst sets the grade's figures beside revision A's.
 
+CI
+--
+
+``.ci/run`` on a clean checkout with an empty HOME, on an otherwise idle machine, passed the lock step and 23 steps with none failed. The steps after the lock took 657 s on commit 3856384 (18:47 to 18:58 UTC, before the release run) and 619 s on commit 19cb59a, which adds this record (21:20 to 21:31 UTC). The grade's six steps took 171 s and 157 s of the layout steps, which run beside the simulations (top function 555 s and 517 s).
+
 What was not run
 ----------------
 

@@ -37,7 +37,7 @@ Every figure comes from the release 1.4 run, `make signoff` on commit 3856384 (2
 
 Release 1.4 is commit 3856384, and it is signed off at all six levels. One run of `make signoff` on a clean checkout of that commit, with an empty build folder and an empty HOME on an otherwise idle machine, on 2026-12-24 from 19:11 to 21:04 UTC (6,788 s, exit status 0), gave SIGNOFF PASS at both lanes and both tops of the 850 MHz release and at `pfx_lane_1ghz` and `pfx_top_1ghz` of the 1 GHz grade, with no pending row, and every own check of the three designs passed. "Sign-off" is the installed `signoff` command. The four 850 MHz GDS files are release 1.3's byte for byte, and their recorded figures in runs/signoff.csv did not change. The run is recorded in runs/release_1_4.rst, release 1.3's in runs/release_1_3.rst, the grade's first layouts in runs/grade_1ghz.rst, and doc/grade.rst and doc/revisions.rst compare the grade and the revisions with revision A.
 
-CI passed its 24 steps on a clean checkout of commit 3856384 on an idle machine, 657 s after the lock step, as scripts/ci.sh prints it. The RTL is frozen at commit 507e202 (doc/plan.rst, RTL freeze), and since then only the assertions changed (commit 58b003e), with the same synthesized netlist.
+CI passed its 24 steps on a clean checkout of commit 3856384 on an idle machine, 657 s after the lock step, as scripts/ci.sh prints it, and on commit 19cb59a, which adds the release record, in 619 s. The RTL is frozen at commit 507e202 (doc/plan.rst, RTL freeze), and since then only the assertions changed (commit 58b003e), with the same synthesized netlist.
 
 ### Open items
 
