@@ -46,7 +46,7 @@ CI passed its 24 steps on a clean checkout of commit 3856384 on an idle machine,
 - The routed repair picks the port budgets' reference register before any wires, because picking it on the routed wires cost 55 to 170 hold cells (runs/top_clock.rst, trial 6b). Sign-off reads the worst hit path at +22.7 ps.
 - Revision B's skew of 44.1 ps comes from one score table tree whose root net the global router sent 25 um north (199.5 um of wire against 88.6 um at revision A). Why the router took this detour at revision B only is not found (runs/release_1_3.rst, Revision B's late register, traced).
 - The top may use the platform's four-stage delay buffer `HB4xp67` as a hold cell, the only fractional-drive cell in the layouts. DRC passes at the further draws of `make drc-draws` too, but these are not part of `make signoff` (runs/release_1_3.rst, Further DRC draws).
-- The grade's top has 35,336 own cells against release 1.3's 32,613. About 3,100 buffers and 14,400 resized cells come from setup repair on the first global routes of the register read path (bridge address through the score table's read multiplexer), which reads -240 ps there; release 1.3's top reads the same path at -214 ps on its global routes and closes it by resizing. Whether the global routes misjudge this path is not traced (runs/grade_1ghz.rst).
+- The grade's top has 35,336 own cells against release 1.3's 32,613. About 3,100 buffers and 14,400 resized cells come from setup repair on the first global routes of the register read path (bridge address through the score table's read multiplexer), which reads -240 ps there; release 1.3's top reads the same path at -214 ps on its global routes and closes it by resizing. A probe found the read multiplexer's single-fanout nets twice as long on the first global routes as on the placement estimate (11 to 20 fF against 2 to 10 fF); whether by detours round the crowded spine or by their layers is not split (runs/grade_1ghz.rst).
 - The grade's top passes DRC at the default draw of its sign-off. `make drc-draws` covers the 850 MHz tops alone, so no further draw of the grade was run.
 - One mutant of the top's control draw survives (`u_lane3.u_decoder.beat_last` stuck at 0), which we hold equivalent (runs/sram_word_check.rst). The lane's draws have no survivor.
 - The testbench's credit-timing check is off while the source ignores `hit_lane_ready`, and for a lane with documents back to back it checks only the first document after an idle spell. The testbench is locked, so this stays as it is.
