@@ -121,7 +121,7 @@ The first top stood on lane 1's views and placed its own pins. Its setup closed 
      - 35,336 (5,085, 1,545)
      - 15.4%
 
-The path that binds the grade's top is the register read, from ``u_reg_bridge.access_address`` through the 96-word read multiplexer of the score table and counters to ``u_config.read_data``. On the first global routes it reads -115.6 ps in top 2 and -240.0 ps in top 3, and the repair on the global routes brings it back with about 2,800 and 3,100 buffers and 10,500 and 14,400 resized cells, most of them on paths that already met. Release 1.3's top reads the same path at -213.9 ps on its first global routes at 850 MHz, and resizing alone (6,020 cells) closes it there. Whether the first global routes misjudge this path, and by how much, is not traced. A probe after the release run timed the grade's top from its tree stage (4_cts.odb) on the placement estimate and again on a first global route, with no repair in between. The worst read path goes from +86.3 ps to -240.0 ps. Its first half, through the address decode, is much the same in both. The late half is a chain of single-fanout nets from the read multiplexer's gates (``OA331x1``, ``AND5x1``, ``OA22x2``) to ``read_data``, which carry 11 to 20 fF each on the global routes against 2 to 10 fF on the placement estimate, and the weak gates turn that into 140 to 160 ps a stage. The global routes therefore lay these nets about twice as long as placement expects. Whether by detours round the crowded spine or by their layers is not split. With revision A's pins the first global route was a little more crowded (2,907 against 2,771 gcell edges over capacity before the repair), and the top's own cells rose by 2,650 over top 2, all of them setup repair on the global routes.
+The path that binds the grade's top is the register read, from ``u_reg_bridge.access_address`` through the 96-word read multiplexer of the score table and counters to ``u_config.read_data``. On the first global routes it reads -115.6 ps in top 2 and -240.0 ps in top 3, and the repair on the global routes brings it back with about 2,800 and 3,100 buffers and 10,500 and 14,400 resized cells, most of them on paths that already met. Release 1.3's top reads the same path at -213.9 ps on its first global routes at 850 MHz, and resizing alone (6,020 cells) closes it there. Whether the first global routes misjudge this path, and by how much, is not traced. A probe after the release run timed the grade's top from its tree stage (4_cts.odb) on the placement estimate and again on a first global route, with no repair in between (``PROBE_PINS='u_config.read_data*/D' make DESIGN=pfx_top GRADE=1ghz pnr-script SCRIPT=flow/grt_probe.tcl``, on the working build, whose grade top has the release's GDS). The worst read path goes from +86.3 ps to -240.0 ps. Its first half, through the address decode, is much the same in both. The late half is a chain of single-fanout nets from the read multiplexer's gates (``OA331x1``, ``AND5x1``, ``OA22x2``) to ``read_data``, which carry 11 to 20 fF each on the global routes against 2 to 10 fF on the placement estimate, and the weak gates turn that into 140 to 160 ps a stage. The global routes therefore lay these nets about twice as long as placement expects. Whether by detours round the crowded spine or by their layers is not split. With revision A's pins the first global route was a little more crowded (2,907 against 2,771 gcell edges over capacity before the repair), and the top's own cells rose by 2,650 over top 2, all of them setup repair on the global routes.
 
 The other paths that the specification names, at placement and on the global routes of top 2:
 
