@@ -73,6 +73,7 @@ The project needs the installed `signoff` command, OpenROAD, Verilator, KLayout 
 | `make check-taps` | the taps' means on both routed tops within 20 ps at SS, and the check seen to fail on `tests/cases/taps` |
 | `make check-pins` | the top's pins of revision B against revision A's, and the lane's moved by the cut (`check-pins-fails` shows it failing on a moved pin) |
 | `make DESIGN=pfx_top [REVISION=b] top-breakdown` | the top's own cells by origin and stage, and its repair cells by what they serve, in build/pfx_top[_revb]/reports/breakdown.rpt; `BREAKDOWN_BUILD=` reads another build folder, and `top-breakdown-fails` shows the check failing on a cell of unknown origin |
+| `make DESIGN=... [GRADE=1ghz] path-groups PATHS_STAGE=...` | the worst setup path into each unit and out of each SRAM at a stage, and from named inputs (`PATH_FROM=`), in the level's reports/path_groups_<stage>.rpt |
 | `make drc-draws` | further window draws of the tops' DRC, each in a folder of its own: seeds 2 and 3 of revision A, seed 2 of revision B (about 50 minutes, side by side) |
 
 ## Layout of the repository
