@@ -24,7 +24,7 @@ include tools/checks.mk
 ifneq ($(origin DESIGN),command line)
 
 .PHONY: all $(LEVEL_GOALS) $(TOP_GOALS)
-all: revb grade
+all: revb grade eco1
 
 .PHONY: reva revb
 reva:
@@ -41,6 +41,13 @@ revb: reva
 .PHONY: grade
 grade:
 	$(foreach name,$(LEVELS),$(MAKE) DESIGN=$(name) GRADE=1ghz level &&) true
+
+# ECO1: the idle status register as a functional ECO on the routed top of
+# each revision, from a patched copy of the sources (eco/eco1).
+.PHONY: eco1
+eco1: revb
+	$(MAKE) DESIGN=pfx_top ECO=eco1 level
+	$(MAKE) DESIGN=pfx_top ECO=eco1 REVISION=b level
 
 # Without DESIGN, a stage's goal is the lane's.
 $(LEVEL_GOALS):
@@ -62,7 +69,7 @@ ci:
 # fails if any part did.
 SIGNOFF_JOBS ?= 5
 SIGNOFF_LANES = pfx_lane pfx_lane_revb pfx_lane_1ghz
-SIGNOFF_TOPS = pfx_top pfx_top_revb pfx_top_1ghz
+SIGNOFF_TOPS = pfx_top pfx_top_revb pfx_top_1ghz pfx_top_eco1 pfx_top_revb_eco1
 SIGNOFF_RUNS = $(addprefix signoff-,$(SIGNOFF_LANES) $(SIGNOFF_TOPS))
 .PHONY: signoff signoff-checks $(SIGNOFF_RUNS)
 signoff: all
@@ -96,7 +103,7 @@ $(SIGNOFF_RUNS): signoff-%:
 	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) --record > build/signoff_$*.log 2>&1; status=$$?; \
 	  tail -n 3 build/signoff_$*.log; exit $$status
 
-signoff-checks: checks-rtl checks-lane checks-top checks-revb checks-grade check-pins check-pins-fails check-taps
+signoff-checks: checks-rtl checks-lane checks-top checks-revb checks-grade checks-eco1 check-pins check-pins-fails check-taps
 
 # The four taps' means on the routed wires of each top at SS, by the clock
 # report (doc/plan.rst, Clock tree).
@@ -117,6 +124,8 @@ power-sources:
 	$(call TOP_BUMPS,build/pfx_top/final.def,signoff/pfx_top.power.toml)
 	$(call TOP_BUMPS,build/pfx_top_revb/final.def,signoff/pfx_top_revb.power.toml)
 	$(call TOP_BUMPS,build/pfx_top_1ghz/final.def,signoff/pfx_top_1ghz.power.toml)
+	$(call TOP_BUMPS,build/pfx_top_eco1/final.def,signoff/pfx_top_eco1.power.toml)
+	$(call TOP_BUMPS,build/pfx_top_revb_eco1/final.def,signoff/pfx_top_revb_eco1.power.toml)
 
 # REVISION B CHECKS
 # The top's signal pins stand exactly where revision A has them, and the
@@ -164,12 +173,34 @@ checks-grade:
 	python3 scripts/compare_pins.py --start build/pfx_top/final.def --revised build/pfx_top_1ghz/final.def
 	python3 scripts/compare_pins.py --start build/pfx_lane/final.def --revised build/pfx_lane_1ghz/final.def
 
+# ECO1 CHECKS
+# The own checks of each ECO1 top: SLVT share, scan shift with every new flop
+# in a chain, flat timing with its revision's lanes, four-state reset on the
+# resynthesized netlist, the taps, and every pin and the outline as in the
+# released top.
+eco1_checks = CHECKS_DIR=build/checks_eco1$(1) CHECKS_SLVT_TOP=build/pfx_top$(1)_eco1/final.def \
+  CHECKS_SLVT_LANE=build/pfx_lane$(1)/final.def CHECKS_SCAN_LANE=build/pfx_lane$(1)/6_final.v \
+  CHECKS_SCAN_TOP=build/pfx_top$(1)_eco1/6_final.v CHECKS_FLAT_TOP_NETLIST=build/pfx_top$(1)_eco1/6_final.v \
+  CHECKS_FLAT_TOP_SPEF=build/pfx_top$(1)_eco1/6_final.spef CHECKS_FLAT_LANE_NETLIST=build/pfx_lane$(1)/6_final.v \
+  CHECKS_FLAT_LANE_SPEF=build/pfx_lane$(1)/6_final.spef CHECKS_TOP_NETLIST=build/pfx_top_eco1/synth.v
+.PHONY: checks-eco1
+checks-eco1:
+	$(MAKE) check-slvt check-slvt-top check-scan-top check-flat-timing check-four-state-netlist $(call eco1_checks,)
+	$(MAKE) check-slvt check-slvt-top check-scan-top check-flat-timing $(call eco1_checks,_revb)
+	$(MAKE) DESIGN=pfx_top ECO=eco1 top-clock-report CLOCK_STAGE=6_final TAP_SPREAD_LIMIT=$(TAP_SPREAD_LIMIT)
+	$(MAKE) DESIGN=pfx_top ECO=eco1 REVISION=b top-clock-report CLOCK_STAGE=6_final TAP_SPREAD_LIMIT=$(TAP_SPREAD_LIMIT)
+	python3 scripts/compare_pins.py --start build/pfx_top/final.def --revised build/pfx_top_eco1/final.def
+	python3 scripts/compare_pins.py --start build/pfx_top_revb/final.def --revised build/pfx_top_revb_eco1/final.def
+
 else
 
 include tools/tools.mk
 include flow/$(DESIGN).mk
 ifeq ($(REVISION),b)
 include eco/revb.mk
+endif
+ifneq ($(ECO),)
+include eco/$(ECO)/$(ECO).mk
 endif
 ifneq ($(GRADE),)
 include flow/grade_$(GRADE).mk

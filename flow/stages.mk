@@ -1,12 +1,12 @@
 # Stages of one level's layout; the level is DESIGN, its settings flow/$(DESIGN).mk
 
-RESULTS_DIR = build/$(DESIGN)$(GRADE_SUFFIX)$(REVISION_SUFFIX)
+RESULTS_DIR = build/$(DESIGN)$(GRADE_SUFFIX)$(REVISION_SUFFIX)$(ECO_SUFFIX)
 REPORTS_DIR = $(RESULTS_DIR)/reports
 LOG_DIR = $(RESULTS_DIR)/logs
 FLOW_DIR = flow
 
-SYNTH_NETLIST = build/$(DESIGN)$(GRADE_SUFFIX)/synth.v
-SYNTH_STAGES = build/$(DESIGN)$(GRADE_SUFFIX)/synth_stages
+SYNTH_NETLIST = build/$(DESIGN)$(GRADE_SUFFIX)$(ECO_SUFFIX)/synth.v
+SYNTH_STAGES = build/$(DESIGN)$(GRADE_SUFFIX)$(ECO_SUFFIX)/synth_stages
 SYNTH_REPORTS = $(REPORTS_DIR)
 SYNTH_LIBS ?= $(SLOW_LIBS)
 # A level may keep some of the fractional-drive cells in PNR_FRACTIONAL_DONT_USE.
@@ -134,6 +134,7 @@ $(RESULTS_DIR)/4_cts.odb: $(RESULTS_DIR)/4_cts.inputs
 # ROUTING
 ROUTE_SETTINGS = $(VIEW_SETTINGS) HOLD_MARGIN SETUP_MARGIN PLACED_SETUP_MARGIN ROUTE_ADJUSTMENT TOP_LAYER ROUTED_DESIGN_REPAIR HOLD_BEFORE_ROUTE \
   ROUTED_CLOCK_TCL
+ifeq ($(ECO_ROUTE_TCL),)
 $(RESULTS_DIR)/5_route.inputs: FORCE $(RESULTS_DIR)/4_cts.odb
 	$(call stage_inputs,5_route,$(ROUTE_SETTINGS),$(RESULTS_DIR)/4_cts.odb $(COMMON_TCL) $(FLOW_DIR)/$(ROUTE_TCL) \
 	  $(addprefix $(FLOW_DIR)/,$(ROUTED_CLOCK_TCL)))
@@ -141,6 +142,25 @@ $(RESULTS_DIR)/5_route.inputs: FORCE $(RESULTS_DIR)/4_cts.odb
 $(RESULTS_DIR)/5_route.odb: $(RESULTS_DIR)/5_route.inputs
 	@echo "routing of $(DESIGN)"
 	$(call pnr_run,5_route,$(ROUTE_TCL))
+else
+# A functional ECO on a released routed database: the netlist change is
+# derived from the resynthesized netlist and placed, routed and repaired on
+# the start database.
+$(RESULTS_DIR)/eco_edits.tcl: $(SYNTH_NETLIST) $(ECO_START_SYNTH) $(ECO_START_DEF) $(ECO_START_NETLIST) scripts/eco_patch.py $(ECO_SETTINGS_FILE)
+	@mkdir -p $(RESULTS_DIR) $(REPORTS_DIR)
+	python3 scripts/eco_patch.py --start-synth $(ECO_START_SYNTH) --new-synth $(SYNTH_NETLIST) \
+	  --start-netlist $(ECO_START_NETLIST) --start-def $(ECO_START_DEF) $(foreach c,$(ECO_CHANGED),--changed '$(c)') \
+	  $(addprefix --lef ,$(SC_LEFS) $(MACRO_LEFS)) --clock $(ECO_CLOCK) $(ECO_EDIT_ARGS) --report $(REPORTS_DIR)/eco_edits.rpt -o $@
+
+$(RESULTS_DIR)/5_route.inputs: FORCE $(ECO_START_DB) $(RESULTS_DIR)/eco_edits.tcl
+	$(call stage_inputs,5_route,$(ROUTE_SETTINGS) ECO_START_DB,$(ECO_START_DB) $(RESULTS_DIR)/eco_edits.tcl $(COMMON_TCL) \
+	  $(ECO_ROUTE_TCL))
+
+$(RESULTS_DIR)/5_route.odb: $(RESULTS_DIR)/5_route.inputs
+	@mkdir -p $(LOG_DIR) $(REPORTS_DIR)
+	@echo "ECO of $(DESIGN) on $(ECO_START_DB)"
+	$(call pnr_run,5_route,../$(ECO_ROUTE_TCL))
+endif
 
 # FILL, GDS AND FINAL DATABASE
 FINAL_SETTINGS = $(VIEW_SETTINGS) FILL_CELLS SC_GDS MACRO_GDS GDS_ALLOW_EMPTY MACRO_POWER
@@ -183,7 +203,7 @@ $(RESULTS_DIR)/views.done: $(RESULTS_DIR)/views.inputs
 # EQUIVALENCE
 # A grade proves its own netlist (EQUIV_NETLIST, which its settings name)
 # as revision B does.
-ifeq ($(REVISION_SUFFIX)$(GRADE_SUFFIX),)
+ifeq ($(REVISION_SUFFIX)$(GRADE_SUFFIX)$(ECO_SUFFIX),)
 $(RESULTS_DIR)/equivalence.ok: $(SYNTH_NETLIST) $(RESULTS_DIR)/synth.inputs
 	@echo "equivalence of $(DESIGN)"
 	@rm -f $@
