@@ -91,5 +91,5 @@ POST_ROUTE_TCL = tools/route_repair.tcl
 ECO_ROUTE_HOOK = tools/eco_route.tcl
 GDS_TCL = tools/write_gds.tcl
 CTS_TOOL_ARGS = -max_skew $(CTS_MAX_SKEW)
-TOOL_HOOKS = tools/tools.mk $(PNR_SETTINGS_TCL) $(POST_ROUTE_TCL) $(GDS_TCL) $(ECO_ROUTE_HOOK)
+TOOL_HOOKS = tools/tools.mk $(PNR_SETTINGS_TCL) $(POST_ROUTE_TCL) $(GDS_TCL)
 export PNR_SETTINGS_TCL POST_ROUTE_TCL GDS_TCL CTS_TOOL_ARGS ECO_ROUTE_HOOK
