@@ -15,7 +15,7 @@ LEVELS = pfx_lane $(if $(wildcard flow/pfx_top.mk),pfx_top)
 LEVEL_GOALS = level synth floorplan place cts route final views equivalence utilization \
   ci-place check-floorplan check-floorplan-fails pnr-script path-groups
 TOP_GOALS = top-check top-bumps top-ir top-power-sources top-clock-report top-clock-report-fails top-picture \
-  top-timing top-breakdown top-breakdown-fails
+  top-timing top-breakdown top-breakdown-fails top-read-path
 
 -include tools/sim.mk
 include flow/platform.mk
@@ -353,6 +353,11 @@ top-timing: $(RESULTS_DIR)/$(TIMING_STAGE).odb
 	@grep -h "^$(TIMING_STAGE) at" $(foreach c,slow fast,$(LOG_DIR)/timing_$(TIMING_STAGE)_$(c).log)
 
 top-picture: picture
+
+# The register read path on the final parasitics, as ECO1's record compares it.
+top-read-path: $(RESULTS_DIR)/6_final.odb
+	CORNERS=slow $(call pnr_run,read_path,top/read_path.tcl)
+	@grep -m2 "slack" $(REPORTS_DIR)/read_path.rpt
 
 # The top's own cells by origin and by what the repairs serve, from the stage
 # files of a build folder (BREAKDOWN_BUILD), revision B's after revision A's.

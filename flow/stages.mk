@@ -153,7 +153,7 @@ $(RESULTS_DIR)/eco_edits.tcl: $(SYNTH_NETLIST) $(ECO_START_SYNTH) $(ECO_START_DE
 	  $(addprefix --lef ,$(SC_LEFS) $(MACRO_LEFS)) --clock $(ECO_CLOCK) $(ECO_EDIT_ARGS) --report $(REPORTS_DIR)/eco_edits.rpt -o $@
 
 $(RESULTS_DIR)/5_route.inputs: FORCE $(ECO_START_DB) $(RESULTS_DIR)/eco_edits.tcl
-	$(call stage_inputs,5_route,$(ROUTE_SETTINGS) ECO_START_DB,$(ECO_START_DB) $(RESULTS_DIR)/eco_edits.tcl $(COMMON_TCL) \
+	$(call stage_inputs,5_route,$(ROUTE_SETTINGS) ECO_START_DB,$(ECO_START_DB) $(RESULTS_DIR)/eco_edits.tcl $(COMMON_TCL) $(ECO_ROUTE_HOOK) \
 	  $(ECO_ROUTE_TCL))
 
 $(RESULTS_DIR)/5_route.odb: $(RESULTS_DIR)/5_route.inputs
