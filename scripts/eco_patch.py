@@ -21,6 +21,7 @@ REGISTER_SUFFIX = re.compile(r'\$_[A-Z0-9_]+_$')
 SCAN_FLOP = 'SDFHx1_ASAP7_75t_R'
 TIE_LOW = 'TIELOx1_ASAP7_75t_R'
 TIE_HIGH = 'TIEHIx1_ASAP7_75t_R'
+TAP_INVERTER = 'INVx1_ASAP7_75t_R'
 GLOBAL_SINKS = 100
 GROUP_REACH = 30
 MAX_CONE = 400
@@ -185,6 +186,11 @@ class Connectivity:
         return self.directions[self.master(instance)][pin] == 'output'
 
 
+def drive(master):
+    match = re.search(r'x(\d+)', master)
+    return int(match.group(1)) if match else 0
+
+
 def is_flop(master):
     return bool(FLOP_PATTERN.match(master))
 
@@ -251,6 +257,9 @@ def main():
     parser.add_argument('--changed', action='append', default=[])
     parser.add_argument('--near', action='append', default=[], help='PATTERN=INSTANCE: new registers placed at a cell of the release')
     parser.add_argument('--chain', action='append', default=[], help='REG,REG,...: stages spread evenly between the first and the last')
+    parser.add_argument('--tap-inverted', action='append', default=[],
+                        help='register pattern on a critical path: its output is read behind the inverter it drives, '
+                        'and its clock leaf takes no new flop')
     parser.add_argument('--distributed', action='append', default=[], help='register whose output reaches the whole block, such as a reset')
     parser.add_argument('--clock', default='clk')
     parser.add_argument('--scan-enable', default='scan_en')
@@ -323,6 +332,25 @@ def main():
         if kind[0] == 'const':
             continue
         mapped[net] = routed_net(kind)
+
+    # Registers on a critical path are read behind the inverter that their
+    # output already drives, through an inverter of the ECO's own, so that
+    # their output net gains no load.
+    inverted = {}
+    tap_notes = []
+    for net, kind in boundary.items():
+        if kind[0] != 'cell' or kind[2] != 'QN':
+            continue
+        if not any(fnmatch.fnmatchcase(kind[1], pattern) for pattern in args.tap_inverted):
+            continue
+        inverters = [i for copy in copies(mapped[net]) for i, p in conn.loads.get(copy, [])
+                     if conn.master(i).startswith('INV')]
+        if not inverters:
+            tap_notes.append(f'{kind[1]}: no inverter behind its output, read at the output')
+            continue
+        out = [n for p, n in conn.pins(inverters[0]).items() if conn.is_output(inverters[0], p)]
+        inverted[net] = routed.resolve(out[0])
+        tap_notes.append(f'{kind[1]}: read behind {inverters[0]}')
 
     # REGISTER PLACES
     # Registers go by their own inputs of the release, by a named cell, or
@@ -424,6 +452,8 @@ def main():
 
     def local_net(net, index):
         """The name of a new-netlist net as group index sees it."""
+        if net in inverted:
+            return ('new', eco_net(('tap', net, index)))
         if net in mapped:
             return ('routed', mapped[net])
         if net in ("1'b0", "1'b1"):
@@ -447,6 +477,12 @@ def main():
         new_cells[target] = [SCAN_FLOP, {p: local_net(new.resolve(n), index) for p, n in pins.items() if p != 'CLK'},
                              target]
         cell_group[target] = index
+    for key, name in list(net_names.items()):
+        if isinstance(key, tuple) and key[0] == 'tap':
+            net, index = key[1], key[2]
+            tap = f'eco1_tap{len([c for c in new_cells if c.startswith("eco1_tap")])}_g{index}'
+            new_cells[tap] = [TAP_INVERTER, {'A': ('routed', inverted[net]), 'Y': ('new', name)}, None]
+            cell_group[tap] = index
     for index in sorted(set(cell_group.values())):
         for value, master, pin in (("1'b0", TIE_LOW, 'L'), ("1'b1", TIE_HIGH, 'H')):
             if (value, index) in net_names:
@@ -502,14 +538,21 @@ def main():
             net = routed.resolve(conn.pins(name)['CLK'])
             leaves.setdefault(net, driver_place(net))
     free_flops = [name for name, gated in top_flops if not gated]
+    for name, gated in top_flops:
+        if any(fnmatch.fnmatchcase(base_name(name), pattern) for pattern in args.tap_inverted):
+            leaves.pop(routed.resolve(conn.pins(name)['CLK']), None)
 
     connections, disconnections, report = [], [], []
     chain_inputs = {}
     for name, (master, pins, origin) in sorted(new_cells.items()):
         for pin, (kind, net) in pins.items():
-            if kind == 'routed':
-                if len(copies(net)) > 1:
-                    options = [n for n in copies(net) if driver_place(n) is not None]
+            if kind == 'routed' and len(copies(net)) > 1:
+                options = [n for n in copies(net) if driver_place(n) is not None]
+                if name.startswith('eco1_tap'):
+                    # a tap loads the strongest copy, where it costs the path least
+                    net = max(options, key=lambda n: (drive(conn.master(conn.driver[n][0])),
+                                                      -distance(driver_place(n), position[name])))
+                else:
                     net = min(options, key=lambda n: distance(driver_place(n), position[name]))
             connections.append((name, pin, net))
         if master == SCAN_FLOP:
@@ -538,6 +581,10 @@ def main():
     def tcl(text):
         return '{' + text + '}'
 
+    def escaped(text):
+        # the database keeps a register's brackets escaped, as the release has them
+        return tcl(text.replace('[', '\\[').replace(']', '\\]'))
+
     with open(args.output, 'w') as out:
         out.write('# Generated by scripts/eco_patch.py from ' + args.new_synth + '; do not edit.\n')
         out.write('set eco_nets {\n')
@@ -547,15 +594,15 @@ def main():
         out.write('set eco_cells {\n')
         for name, (master, pins, origin) in sorted(new_cells.items()):
             x, y = position[name]
-            out.write(f'  {{{tcl(name)} {master} {int(x)} {int(y)}}}\n')
+            out.write(f'  {{{escaped(name)} {master} {int(x)} {int(y)}}}\n')
         out.write('}\n')
         out.write('set eco_disconnect {\n')
-        for instance, pin in disconnections:
-            out.write(f'  {{{tcl(instance)} {pin}}}\n')
+        for name, pin in disconnections:
+            out.write(f'  {{{escaped(name)} {pin}}}\n')
         out.write('}\n')
         out.write('set eco_connect {\n')
-        for instance, pin, net in connections:
-            out.write(f'  {{{tcl(instance)} {pin} {tcl(net)}}}\n')
+        for name, pin, net in connections:
+            out.write(f'  {{{escaped(name)} {pin} {tcl(net)}}}\n')
         out.write('}\n')
 
     with open(args.report, 'w') as out:
@@ -570,7 +617,7 @@ def main():
         out.write('boundary nets:\n')
         for net, kind in sorted(boundary.items()):
             out.write(f'  {net}: {" ".join(kind)} -> {mapped.get(net)}\n')
-        out.write('\n'.join(report) + '\n')
+        out.write('\n'.join(tap_notes + report) + '\n')
         out.write('places (um):\n')
         for name in sorted(new_cells):
             x, y = position[name]

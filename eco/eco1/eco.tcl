@@ -32,9 +32,14 @@ foreach cell $eco_cells {
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
 }
+# Released nets that lose or gain a pin are routed again from scratch, since
+# the router keeps the old wires of a net and leaves its new pins open.
+set touched [dict create]
 foreach item $eco_disconnect {
   lassign $item name pin
-  [[$block findInst $name] findITerm $pin] disconnect
+  set iterm [[$block findInst $name] findITerm $pin]
+  dict set touched [[$iterm getNet] getName] 1
+  $iterm disconnect
 }
 foreach item $eco_connect {
   lassign $item name pin net
@@ -45,8 +50,20 @@ foreach item $eco_connect {
     error "ECO net $net of $name/$pin is not in the design"
   }
   $iterm connect $target
+  if {$net ni $eco_nets} {
+    dict set touched $net 1
+  }
 }
 global_connect
+set rerouted 0
+foreach net [dict keys $touched] {
+  set wire [[$block findNet $net] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr rerouted
+  }
+}
+puts "released nets with other pins, their wires taken up: $rerouted"
 
 # RELEASED CELLS
 # Every released cell but the fillers is fixed and untouched, so the new cells

@@ -8,7 +8,7 @@ ECO_SUFFIX = _eco1
 # The patches apply to a copy of rtl/, tb/ and model/; the released sources
 # stay as they are.
 ECO1_SOURCES = build/eco1
-ECO1_PATCHES = eco/eco1/rtl.patch
+ECO1_PATCHES = eco/eco1/rtl.patch eco/eco1/tb.patch eco/eco1/model.patch
 RTL_FILES := $(addprefix $(ECO1_SOURCES)/,$(patsubst rtl/pfx_top.sv,rtl/pfx_status.sv rtl/pfx_top.sv,$(RTL_FILES)))
 
 # START
@@ -28,11 +28,12 @@ ECO_CLOCK = clk
 # bridge's held data, which reads IDLE, and the start and end stages spread
 # evenly along the spine between the skid, the output stage and the counter
 # (doc/plan.rst, ECO1). The core reset reaches every group through its own
-# tree.
+# tree. The address decodes read access_address behind its first inverter,
+# which leaves the read multiplexer's path without a new load.
 ECO_EDIT_ARGS = --near 'u_status.in_flight*=u_reg_bridge.held_data[0]' --near 'u_status.idle=u_reg_bridge.held_data[0]' \
   --chain 'u_dispatch.doc_start,u_status.start_stage[0],u_status.start_stage[1],u_status.in_flight[0]' \
   --chain 'u_out_stage.doc_end,u_status.end_stage[0],u_status.end_stage[1],u_status.in_flight[0]' \
-  --distributed u_reset.core_reset_n
+  --distributed u_reset.core_reset_n --tap-inverted 'u_reg_bridge.access_address*'
 ECO_SETTINGS_FILE = eco/eco1/eco1.mk
 
 # STAGES
@@ -61,3 +62,12 @@ $(ECO1_APPLIED): $(ECO1_PATCHES) $(shell find rtl tb model -type f)
 	touch $@
 
 build/$(DESIGN)$(REVISION_SUFFIX)$(ECO_SUFFIX)/synth.inputs: $(ECO1_APPLIED)
+
+# A patch whose context no longer matches the sources must stop the build.
+.PHONY: eco1-sources-fails
+eco1-sources-fails:
+	@mkdir -p build
+	! $(MAKE) --no-print-directory DESIGN=$(DESIGN) ECO=eco1 ECO1_SOURCES=build/eco1_stale \
+	  ECO1_PATCHES=tests/cases/eco1/stale.patch eco1-sources > build/eco1_stale.log 2>&1
+	grep -q "FAILED" build/eco1_stale.log
+	@echo "the stale patch stops the build, as it must"
