@@ -15,7 +15,7 @@ LEVELS = pfx_lane $(if $(wildcard flow/pfx_top.mk),pfx_top)
 LEVEL_GOALS = level synth floorplan place cts route final views equivalence utilization \
   ci-place check-floorplan check-floorplan-fails pnr-script path-groups
 TOP_GOALS = top-check top-bumps top-ir top-power-sources top-clock-report top-clock-report-fails top-picture \
-  top-timing top-breakdown top-breakdown-fails top-read-path
+  top-timing top-breakdown top-breakdown-fails top-read-path eco-picture
 
 -include tools/sim.mk
 include flow/platform.mk
@@ -183,12 +183,23 @@ eco1_checks = CHECKS_DIR=build/checks_eco1$(1) CHECKS_SLVT_TOP=build/pfx_top$(1)
   CHECKS_SCAN_TOP=build/pfx_top$(1)_eco1/6_final.v CHECKS_FLAT_TOP_NETLIST=build/pfx_top$(1)_eco1/6_final.v \
   CHECKS_FLAT_TOP_SPEF=build/pfx_top$(1)_eco1/6_final.spef CHECKS_FLAT_LANE_NETLIST=build/pfx_lane$(1)/6_final.v \
   CHECKS_FLAT_LANE_SPEF=build/pfx_lane$(1)/6_final.spef CHECKS_TOP_NETLIST=build/pfx_top_eco1/synth.v
+eco1_flops = python3 scripts/eco_check.py --netlist build/pfx_top$(1)_eco1/6_final.v \
+  --edits build/pfx_top$(1)_eco1/eco_edits.tcl $(addprefix --lef ,$(SC_LEFS) build/pfx_lane$(1)/pfx_lane.lef)
 .PHONY: checks-eco1
 checks-eco1:
+	$(call eco1_flops,)
+	$(call eco1_flops,_revb)
+	@mkdir -p build/checks_eco1
+	! $(call eco1_flops,) --plant-gated > build/checks_eco1/gated_flop.txt
+	grep -E "clock from clk through .*u_gate.*FAIL, 1 faults" <(tr '\n' ' ' < build/checks_eco1/gated_flop.txt)
 	$(MAKE) check-slvt check-slvt-top check-scan-top check-flat-timing check-four-state-netlist $(call eco1_checks,)
 	$(MAKE) check-slvt check-slvt-top check-scan-top check-flat-timing $(call eco1_checks,_revb)
 	$(MAKE) DESIGN=pfx_top ECO=eco1 top-clock-report CLOCK_STAGE=6_final TAP_SPREAD_LIMIT=$(TAP_SPREAD_LIMIT)
 	$(MAKE) DESIGN=pfx_top ECO=eco1 REVISION=b top-clock-report CLOCK_STAGE=6_final TAP_SPREAD_LIMIT=$(TAP_SPREAD_LIMIT)
+	$(MAKE) DESIGN=pfx_top ECO=eco1 top-read-path READ_PATH_FROM=build/pfx_top
+	$(MAKE) DESIGN=pfx_top ECO=eco1 top-read-path
+	$(MAKE) DESIGN=pfx_top ECO=eco1 REVISION=b top-read-path READ_PATH_FROM=build/pfx_top_revb
+	$(MAKE) DESIGN=pfx_top ECO=eco1 REVISION=b top-read-path
 	python3 scripts/compare_pins.py --start build/pfx_top/final.def --revised build/pfx_top_eco1/final.def
 	python3 scripts/compare_pins.py --start build/pfx_top_revb/final.def --revised build/pfx_top_revb_eco1/final.def
 
@@ -354,10 +365,19 @@ top-timing: $(RESULTS_DIR)/$(TIMING_STAGE).odb
 
 top-picture: picture
 
-# The register read path on the final parasitics, as ECO1's record compares it.
-top-read-path: $(RESULTS_DIR)/6_final.odb
-	CORNERS=slow $(call pnr_run,read_path,top/read_path.tcl)
-	@grep -m2 "slack" $(REPORTS_DIR)/read_path.rpt
+# Where an ECO's cells stand on its start layout.
+eco-picture: $(RESULTS_DIR)/6_final.odb
+	python3 scripts/eco_picture.py --start $(ECO_START_DEF) --final $(RESULTS_DIR)/6_final.def \
+	  $(addprefix --lef ,$(SC_LEFS) $(MACRO_LEFS)) -o $(REPORTS_DIR)/eco_cells.png
+
+# The register read path on a built level's final parasitics, as ECO1's
+# record compares it; READ_PATH_FROM may name another level's build folder.
+READ_PATH_FROM ?= $(RESULTS_DIR)
+READ_PATH_REPORT = $(REPORTS_DIR)/read_path_$(notdir $(READ_PATH_FROM)).rpt
+top-read-path:
+	CORNERS=slow READ_PATH_FROM=$(READ_PATH_FROM) READ_PATH_REPORT=$(READ_PATH_REPORT) \
+	  $(call pnr_run,read_path_$(notdir $(READ_PATH_FROM)),top/read_path.tcl)
+	@echo "$(notdir $(READ_PATH_FROM)): $$(grep -m1 'slack' $(READ_PATH_REPORT))"
 
 # The top's own cells by origin and by what the repairs serve, from the stage
 # files of a build folder (BREAKDOWN_BUILD), revision B's after revision A's.

@@ -30,6 +30,9 @@ step() {
 function_steps() {
   step top-function signoff run signoff/pfx_top.toml --only lock,design,bench,coverage,mutants -j "$JOBS" --out "$OUT/top_function"
   step lane-function signoff run signoff/pfx_lane.toml --only lock,design,bench,coverage,mutants -j "$JOBS" --out "$OUT/lane_function"
+
+  # The patched testbench of ECO1, with its status run, on the patched RTL.
+  step eco1-function signoff run signoff/pfx_top_eco1.toml --only lock,design,bench -j "$JOBS" --out "$OUT/eco1_function"
 }
 
 layout_steps() {
@@ -43,6 +46,7 @@ layout_steps() {
   step lane-views make DESIGN=pfx_lane views
   step top-place make DESIGN=pfx_top place
   step top-floorplan make DESIGN=pfx_top top-check
+  step eco1-synth make DESIGN=pfx_top ECO=eco1 synth
   step top-early signoff run signoff/pfx_top.toml --early build/pfx_top/3_place.def -j "$LAYOUT_JOBS" --out "$OUT/top_early"
 
   # The top's chains are stitched behind its clock tree.
@@ -71,6 +75,13 @@ layout_steps() {
 
 step lock signoff lock
 start=$SECONDS
+
+# ECO1 SOURCES
+# The patches applied to a copy of the sources, which the function and
+# synthesis steps read, and a stale patch refused.
+step eco1-sources make DESIGN=pfx_top ECO=eco1 eco1-sources
+step eco1-sources-fails make DESIGN=pfx_top ECO=eco1 eco1-sources-fails
+
 function_steps > "$OUT/function_steps.out" &
 layout_steps
 wait

@@ -63,8 +63,7 @@ reason = "command held while the request is up, read data held while the acknowl
 [frozen]
 start = "build/pfx_top/final.def"
 keep = ["placement", "pins", "pin_order", "outline"]
-except = ["FILLER_*"]
-reason = "new cells take the room of fill cells, which have no function; every other released cell stays where it was"
+reason = "ECO1 adds cells in the room of fill cells and moves, removes and resizes no released cell, so the placement, the pins, their order and the outline are the released top's"
 
 # The change's own targets.
 [[goal]]
