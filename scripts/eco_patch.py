@@ -22,6 +22,7 @@ SCAN_FLOP = 'SDFHx1_ASAP7_75t_R'
 TIE_LOW = 'TIELOx1_ASAP7_75t_R'
 TIE_HIGH = 'TIEHIx1_ASAP7_75t_R'
 TAP_INVERTER = 'INVx1_ASAP7_75t_R'
+RECEIVE_BUFFER = 'BUFx2_ASAP7_75t_R'
 GLOBAL_SINKS = 100
 GROUP_REACH = 30
 MAX_CONE = 400
@@ -321,6 +322,12 @@ def main():
                             stack.append(routed.resolve(out_net))
         return found
 
+    def net_points(net):
+        points = [place_of(i) for i, p in conn.loads.get(net, []) if i in places]
+        if driver_place(net) is not None:
+            points.append(driver_place(net))
+        return points
+
     def driver_place(net):
         instance, pin = conn.driver[net]
         if instance == 'PORT':
@@ -461,7 +468,13 @@ def main():
         driver = new_conn.driver[net]
         if driver[0] in cone_cells and len(owners[driver[0]]) > 1:
             return ('new', eco_net((net, index)))
+        if driver[0] in group_of and group_of[driver[0]] != index and group_loads(net, index) > 1:
+            return ('new', eco_net(('receive', net, index)))
         return ('new', eco_net((net, None)))
+
+    def group_loads(net, index):
+        return sum(1 for instance, pin in new_conn.loads.get(net, [])
+                   if index in owners.get(instance, []) or group_of.get(instance) == index)
 
     new_cells = {}
     cell_group = {}
@@ -469,7 +482,14 @@ def main():
         for index in owners[cell]:
             name = 'eco1_' + cell.strip('_') + (f'_g{index}' if len(owners[cell]) > 1 else '')
             master, pins = new.cells[cell]
-            new_cells[name] = [master, {p: local_net(new.resolve(n), index) for p, n in pins.items()}, cell]
+            nets = {p: local_net(new.resolve(n), index) for p, n in pins.items()}
+            if len(owners[cell]) > 1 and any(new.resolve(n) in global_nets for n in pins.values()):
+                # a copy in each group drives that group alone, and loads the
+                # released tree it reads as little as it can
+                smallest = re.sub(r'x\d+[a-z]*_', 'x1_', master)
+                if smallest in directions:
+                    master = smallest
+            new_cells[name] = [master, nets, cell]
             cell_group[name] = index
     for target in sorted(new_registers):
         master, pins = new.cells[target]
@@ -477,12 +497,23 @@ def main():
         new_cells[target] = [SCAN_FLOP, {p: local_net(new.resolve(n), index) for p, n in pins.items() if p != 'CLK'},
                              target]
         cell_group[target] = index
+    # A register's output that several gates of another group read is
+    # buffered once in that group, so the register drives one load across
+    # the spine.
+    for key, name in list(net_names.items()):
+        if isinstance(key, tuple) and key[0] == 'receive':
+            net, index = key[1], key[2]
+            buffer = f'eco1_receive{len([c for c in new_cells if c.startswith("eco1_receive")])}_g{index}'
+            new_cells[buffer] = [RECEIVE_BUFFER, {'A': ('new', eco_net((net, None))), 'Y': ('new', name)}, None]
+            cell_group[buffer] = index
+    tap_reads = {}
     for key, name in list(net_names.items()):
         if isinstance(key, tuple) and key[0] == 'tap':
             net, index = key[1], key[2]
             tap = f'eco1_tap{len([c for c in new_cells if c.startswith("eco1_tap")])}_g{index}'
             new_cells[tap] = [TAP_INVERTER, {'A': ('routed', inverted[net]), 'Y': ('new', name)}, None]
             cell_group[tap] = index
+            tap_reads[tap] = boundary[net][1]
     for index in sorted(set(cell_group.values())):
         for value, master, pin in (("1'b0", TIE_LOW, 'L'), ("1'b1", TIE_HIGH, 'H')):
             if (value, index) in net_names:
@@ -548,12 +579,13 @@ def main():
         for pin, (kind, net) in pins.items():
             if kind == 'routed' and len(copies(net)) > 1:
                 options = [n for n in copies(net) if driver_place(n) is not None]
-                if name.startswith('eco1_tap'):
+                if name in tap_reads and tap_reads[name] not in args.distributed:
                     # a tap loads the strongest copy, where it costs the path least
                     net = max(options, key=lambda n: (drive(conn.master(conn.driver[n][0])),
                                                       -distance(driver_place(n), position[name])))
                 else:
-                    net = min(options, key=lambda n: distance(driver_place(n), position[name]))
+                    # the copy whose wire runs nearest, by its driver and its loads
+                    net = min(options, key=lambda n: min(distance(p, position[name]) for p in net_points(n)))
             connections.append((name, pin, net))
         if master == SCAN_FLOP:
             leaf = min(leaves, key=lambda n: distance(leaves[n], position[name]))

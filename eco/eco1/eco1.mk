@@ -27,13 +27,14 @@ ECO_CLOCK = clk
 # New registers stand by what they read. The counter and IDLE stand at the
 # bridge's held data, which reads IDLE, and the start and end stages spread
 # evenly along the spine between the skid, the output stage and the counter
-# (doc/plan.rst, ECO1). The core reset reaches every group through its own
-# tree. The address decodes read access_address behind its first inverter,
-# which leaves the read multiplexer's path without a new load.
+# (doc/plan.rst, ECO1). Each group reads the core reset from the nearest
+# net of the released reset tree, behind the inverter that the reset register
+# drives, and the address decodes read access_address behind its first
+# inverter, which leaves the read multiplexer's path without a new load.
 ECO_EDIT_ARGS = --near 'u_status.in_flight*=u_reg_bridge.held_data[0]' --near 'u_status.idle=u_reg_bridge.held_data[0]' \
   --chain 'u_dispatch.doc_start,u_status.start_stage[0],u_status.start_stage[1],u_status.in_flight[0]' \
   --chain 'u_out_stage.doc_end,u_status.end_stage[0],u_status.end_stage[1],u_status.in_flight[0]' \
-  --distributed u_reset.core_reset_n --tap-inverted 'u_reg_bridge.access_address*'
+  --distributed u_reset.core_reset_n --tap-inverted u_reset.core_reset_n --tap-inverted 'u_reg_bridge.access_address*'
 ECO_SETTINGS_FILE = eco/eco1/eco1.mk
 
 # STAGES
