@@ -19,6 +19,7 @@ from collections import defaultdict
 FLOP_PATTERN = re.compile(r'^(DFF|SDF)')
 REGISTER_SUFFIX = re.compile(r'\$_[A-Z0-9_]+_$')
 SCAN_FLOP = 'SDFHx1_ASAP7_75t_R'
+STAGE_FLOP = 'SDFHx4_ASAP7_75t_R'
 TIE_LOW = 'TIELOx1_ASAP7_75t_R'
 TIE_HIGH = 'TIEHIx1_ASAP7_75t_R'
 TAP_INVERTER = 'INVx1_ASAP7_75t_R'
@@ -494,8 +495,14 @@ def main():
     for target in sorted(new_registers):
         master, pins = new.cells[target]
         index = group_of[target]
-        new_cells[target] = [SCAN_FLOP, {p: local_net(new.resolve(n), index) for p, n in pins.items() if p != 'CLK'},
-                             target]
+        # a register that drives a net across the spine to another group is
+        # the strong flop, for the slew at the far end
+        output = new.resolve(pins['QN'])
+        remote = any(group_of.get(instance, index) != index or
+                     any(owner != index for owner in owners.get(instance, []))
+                     for instance, pin in new_conn.loads.get(output, []))
+        new_cells[target] = [STAGE_FLOP if remote else SCAN_FLOP,
+                             {p: local_net(new.resolve(n), index) for p, n in pins.items() if p != 'CLK'}, target]
         cell_group[target] = index
     # A register's output that several gates of another group read is
     # buffered once in that group, so the register drives one load across
@@ -587,7 +594,7 @@ def main():
                     # the copy whose wire runs nearest, by its driver and its loads
                     net = min(options, key=lambda n: min(distance(p, position[name]) for p in net_points(n)))
             connections.append((name, pin, net))
-        if master == SCAN_FLOP:
+        if master in (SCAN_FLOP, STAGE_FLOP):
             leaf = min(leaves, key=lambda n: distance(leaves[n], position[name]))
             connections.append((name, 'CLK', leaf))
             nearest = min(free_flops, key=lambda n: distance(place_of(n), position[name]))
