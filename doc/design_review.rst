@@ -1,7 +1,7 @@
 PFX design review
 =================
 
-The block architecture was reviewed before any design work, by working concrete cases through it and recomputing its budgets. Each fault below came with a failing case. The specification has been changed for each, and each is covered by a testbench run or a layout check. R1 to R10 keep the numbering of "Design review of the block architecture". L1 to L4 were found later, when the specification was written, and had the same review. E1 to E5 are the faults that a review of the release 1.3 plan found in it, and K1 to K3 the clock faults that the trace of release 1.2 found (runs/clock_trace.rst). G1 to G5 are the faults that a review of the 1 GHz grade's limits and budgets found.
+The block architecture was reviewed before any design work, by working concrete cases through it and recomputing its budgets. Each fault below came with a failing case. The specification has been changed for each, and each is covered by a testbench run or a layout check. R1 to R10 keep the numbering of "Design review of the block architecture". L1 to L4 were found later, when the specification was written, and had the same review. E1 to E5 are the faults that a review of the release 1.3 plan found in it, and K1 to K3 the clock faults that the trace of release 1.2 found (runs/clock_trace.rst). G1 to G5 are the faults that a review of the 1 GHz grade's limits and budgets found, and S1 to S5 those that a review of the ECO1 plan found.
 
 The testbench's runs are ``workload``, ``mixed``, ``ignore_ready``, ``directed``, ``backpressure``, ``resets``, ``random_start`` and ``registers``. The layout checks are ``scripts/check_floorplan.py`` (lane), ``scripts/top_check_floorplan.py`` (top), and ``scripts/utilization.py``.
 
@@ -234,5 +234,30 @@ The testbench's runs are ``workload``, ``mixed``, ``ignore_ready``, ``directed``
      - high
      - The grade sets its own thresholds, constraints, design files and build folders. Shared scripts gained only settings that the 850 MHz levels leave empty.
      - the release run, which compares the four released GDS files' sha256 with release 1.3's
+   * - S1
+     - New flops clocked from a gated leaf would miss their events whenever the gate is closed.
+     - high
+     - The ECO takes each new flop's clock from the nearest ``clk`` leaf that no clock gate drives, traced back to the port (doc/plan.rst, ECO1).
+     - ``scripts/eco_check.py`` in ``make checks-eco1`` at both ECO1 tops, which fails on a flop planted on a gated leaf, and the ``status`` run on the routed ECO1 netlists by sign-off's gatesim
+   * - S2
+     - An end event taken at a lane boundary would count a record that still waits in the collector as answered, so ``IDLE`` could rise while records are still inside.
+     - high
+     - Ends are taken only at the output handshake, from ``feat_valid``, ``feat_ready`` and the record's ``last`` flag.
+     - ``status`` run: ``feat_ready`` held low for 1,000 cycles after every lane has passed its last record, with ``IDLE`` read low throughout
+   * - S3
+     - An in-flight bound that left out the stages behind the merge could wrap the counter and show ``IDLE`` with documents inside.
+     - high
+     - The bound counts every place from the skid to the output register, 96 documents, and the counter has 7 bits (doc/plan.rst, ECO1, In-flight bound).
+     - ``status`` run with one-beat documents and ``feat_ready`` low until ``hit_tready`` stays low, whose assertion holds the documents in flight at the ports to 96, and the counter's own assertions in the patched RTL
+   * - S4
+     - A reset test asked for ``IDLE`` high after ``reg_rst_n`` alone, against the rule that ``reg_rst_n`` alone leaves the core as it is.
+     - medium
+     - ``IDLE`` and its counter are cleared only by the core reset. The test reads ``IDLE`` after ``reg_rst_n`` alone with documents in flight and expects it unchanged.
+     - ``status`` run, reset part
+   * - S5
+     - A table-write sequence that stops the source at a random cycle could leave a document open, and its poll would never end.
+     - medium
+     - The firmware stops the source at a document boundary and closes every open document before it polls, with a poll limit of 1,000 reads (PFX interface note, ECO1 registers).
+     - ``status`` run, table-write part: stop at a random cycle, close the open documents, poll, write, COMMIT, restart, with every scored record checked against the model
 
 The ``random_start`` run applies both resets together from a random state. The ``registers`` run covers the register map and the reset values.

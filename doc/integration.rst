@@ -38,6 +38,27 @@ Both revisions are delivered with the same ports, netlist and pin order. Revisio
 
 A flat netlist or flat timing also needs the lane's files of the same revision, ``build/pfx_lane/`` or ``build/pfx_lane_revb/``, which hold the same set for ``pfx_lane``. The block's GDS already contains the lanes' layout. The SRAM cell ``fakeram_256x64`` is empty in both, since the kit has only its abstract, and the chip merges the memory's own layout into it. The PFX revision note lists what changed between the revisions and the figures of each.
 
+ECO1
+----
+
+ECO1 adds the ``STATUS`` register with its ``IDLE`` bit and changes ``ID`` to 0x50465802 (PFX interface note, ECO1 registers). It is delivered as two tops of its own, one for each revision, with the same outline, ports, pins and pin order as the released top of that revision. Their files have the same names as the released top's and stand in ``build/pfx_top_eco1/`` and ``build/pfx_top_revb_eco1/``. They use the lanes of their revision unchanged, ``build/pfx_lane/`` or ``build/pfx_lane_revb/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - deliverable
+     - ECO1
+   * - ``pfx_top_eco1``, ``pfx_top_revb_eco1``
+     - carried
+   * - ``pfx_top``, ``pfx_top_revb`` (release 1.4)
+     - not carried: ``ID`` reads 0x50465801 and 0x008 reads 0
+   * - ``pfx_top_1ghz`` (the 1 GHz grade)
+     - not carried: release 1.4's function
+   * - ``pfx_lane``, ``pfx_lane_revb``, ``pfx_lane_1ghz``
+     - unchanged; ECO1 touches no lane
+
+A chip that takes an ECO1 top programs the score table by the firmware sequence of the interface note, and can read ``ID`` to tell which top it has.
+
 The 1 GHz grade
 ---------------
 

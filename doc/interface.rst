@@ -342,6 +342,42 @@ Addresses are byte addresses of 32-bit registers. An address that is not listed 
 
 The lane counters add a document's ``drops`` and ``order_errors`` when its last record is taken from the lane. A write to a counter in the same cycle as such an addition leaves the written value plus the addition. A new active set reaches a lane within 8 cycles of COMMIT and is taken by the next document that starts to merge there. A record that is scored in the cycle in which a table entry is written uses the old or the new entry, so the table is written while no document is in flight.
 
+ECO1 registers
+~~~~~~~~~~~~~~
+
+The ECO1 levels, ``pfx_top_eco1`` and ``pfx_top_revb_eco1``, differ from the table above in two registers. The released tops and the 1 GHz grade keep the table as it stands.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - meaning
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x50465802
+     - block identifier of ECO1
+   * - 0x008
+     - ``STATUS``
+     - RO
+     - 0x00000001
+     - bit 0 ``IDLE``: no document is in flight; bits 31:1 read 0
+
+A document is in flight from the cycle its first beat is taken at the hit input until the cycle its last record is taken at the feature output. ``IDLE`` is a register and lags by 5 ``clk`` cycles: it reads low from the fifth cycle after the cycle in which a first beat is taken, at the latest, and it never reads high while a document is in flight, except within those 5 cycles after a first beat. It rises at least 4 cycles after the last record is taken. A core reset (``rst_n``, alone or with ``reg_rst_n``) clears every document with the lanes, so ``IDLE`` reads high from the first cycle after it. ``reg_rst_n`` alone leaves ``IDLE`` as it is. The block holds at most 96 documents at once (PFX design specification, ECO1).
+
+The table is written while no document is in flight. Firmware does it in this order:
+
+1. Stop the source at a document boundary: every lane that has a document open gets its beats up to ``hit_tlast``, and no further beat is sent.
+2. Wait 5 ``clk`` cycles, the lag of ``IDLE``. Any register access takes longer, so the first poll already waits long enough.
+3. Read ``STATUS`` until ``IDLE`` is 1, at most 1,000 times. If the limit runs out, ``feat_ready`` is held low or the source did not stop, and the table must not be written.
+4. Write the table and COMMIT.
+5. Restart the source.
+
+The poll limit follows from the longest drain. With the source stopped and ``feat_ready`` high, each lane holds at most two documents with positions still to merge, one in each position buffer, of at most 768 positions each, so it ends within about 1,600 cycles, and the port then sends at most 1,536 records (96 documents of at most 16 fields) at one per cycle. That is about 3,200 ``clk`` cycles, or 3.8 us. A register read takes at least four ``reg_clk`` cycles (20 ns), so 1,000 reads last at least 20 us.
+
 Register port handshake
 -----------------------
 

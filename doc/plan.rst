@@ -821,3 +821,166 @@ The RTL is frozen at commit 507e202, after line and branch coverage passed 90% a
      - 559.764 x 175.500 um (98,239 um2)
      - 558.684 x 174.420 um
      - lanes as macros, 84.0%
+
+ECO1
+----
+
+ECO1 adds a view of the documents in flight, so that the chip's firmware can tell when the score table may be written (PFX interface note, Registers). It is a functional ECO on the released routed top of each revision. The RTL stays frozen at commit 507e202, and the change is a set of patches in ``eco/eco1`` that make applies to a copy of ``rtl/``, ``tb/`` and ``model/`` in ``build/eco1``. The copy is synthesized only to derive the netlist change and to serve sign-off as the resynthesized netlist. The ECO levels are ``pfx_top_eco1`` and ``pfx_top_revb_eco1``. The lanes and the 1 GHz grade keep release 1.4's function.
+
+Function
+~~~~~~~~
+
+``STATUS`` (0x008) bit 0 is ``IDLE``, and ``ID`` reads 0x50465802. ``IDLE`` is high when every document whose first beat was taken at the hit input has had its last record taken at the feature output. Each end of the block counts its own event. The skid counts a start when a beat is taken for a lane that has no document open, and the beat's ``hit_tlast`` closes that lane's document again. The output stage counts an end when a record with ``last`` set leaves the port (``feat_valid`` and ``feat_ready`` high). Every ``hit_tlast`` closes exactly one document and every document gets exactly one last record, empty documents and order errors included, so the two counts meet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - place
+     - function
+   * - ``u_dispatch.entry_seen[1:0]``
+     - skid
+     - each skid entry's valid flag one cycle late, so that an entry that turns valid marks a beat taken in the cycle before
+   * - ``u_dispatch.lane_open[7:0]``
+     - skid
+     - a document is open on the lane, set by a taken beat without ``hit_tlast`` and cleared by one with it
+   * - ``u_dispatch.doc_start``
+     - skid
+     - a taken beat found its lane closed
+   * - ``u_out_stage.doc_end``
+     - output stage
+     - a last record left the port
+   * - ``u_status.start_stage[1:0]``
+     - spine, west half
+     - two stages that carry ``doc_start`` to the counter
+   * - ``u_status.end_stage[1:0]``
+     - spine, east half
+     - two stages that carry ``doc_end`` to the counter
+   * - ``u_status.in_flight[6:0]``
+     - at the register bridge
+     - documents started and not ended, as the stages deliver them
+   * - ``u_status.idle``
+     - at the register bridge
+     - ``in_flight`` is zero after this cycle's update
+   * - ``u_reg_bridge.access_identifier``, ``u_reg_bridge.access_status``
+     - at the register bridge
+     - a read of ``ID`` or of ``STATUS``, decoded from ``access_address`` in the cycle that the read multiplexer takes
+
+The skid's start flags read only registers, the entry valid flags and the entry's stored lane and last flag, so no hit pin gains a path. ``ID`` and ``STATUS`` join the read data at the output register of the read multiplexer, ``u_config.read_data``. The bridge's held data takes bit 1 as ``read_data[1] | access_identifier`` and bit 0 as ``read_data[0] & !access_identifier | access_status & idle``, so the multiplexer's path from ``access_address`` to ``read_data`` keeps its length and its logic. The multiplexer still holds the released identifier, and the decode of ``ID`` changes its two low bits.
+
+A core reset clears the counter, the stages and the skid's flags, and ``idle`` resets high, so ``IDLE`` reads high from the first cycle after the reset. ``reg_rst_n`` alone reaches only the bridge's ``reg_clk`` side, and leaves them as they are.
+
+Lag
+~~~
+
+Let the first beat of a document be taken in cycle ``c``. Its skid entry is valid in ``c + 1``, ``doc_start`` is high in ``c + 2``, the two start stages in ``c + 3`` and ``c + 4``, and ``in_flight`` and ``idle`` take the start at the end of ``c + 4``. ``IDLE`` therefore reads low from cycle ``c + 5`` at the latest, a lag of 5 ``clk`` cycles (5.9 ns). A read whose held data is taken in ``c + 5`` or later sees it. An end is counted at the end of cycle ``d + 3`` for a record that leaves in cycle ``d``, so ``IDLE`` rises in ``d + 4`` at the earliest.
+
+A document's end can reach the counter before its own start only if its last record leaves less than 2 cycles after its first beat was taken. The shortest such latency is 20 cycles (below), so the counter never goes below zero. An end of one document in the same cycle as the start of another can make ``IDLE`` read high for a few cycles while the new document is in flight, within the lag.
+
+In-flight bound
+~~~~~~~~~~~~~~~
+
+The IDLE bit is high while no document is in flight. A document is in flight from the edge that takes its first beat at the hit input to the edge that takes its last record at the feature output. The status counter is sized from the most documents that the block can hold at once, with ``feat_ready`` held low and a source that sends as fast as the port allows and may ignore ``hit_lane_ready``.
+
+We count each document at one place only. Once the lane has formed its last record, that is the place of the record. Before that, it is the place furthest downstream that holds the document's beats or its decoder or merge state. A document of several beats that still has beats upstream is therefore counted once, and the places below add up to an upper bound.
+
+.. list-table::
+   :header-rows: 1
+
+   * - place
+     - documents at most
+     - reason
+   * - skid
+     - 2
+     - Two entries. ``hit_tready`` is low while both are full.
+   * - spine stages and input buffer, per lane
+     - 4
+     - A beat leaves the skid only against one of the lane's ``LANE_BEATS`` credits, and the credit returns after the decoder has taken the beat.
+   * - decoder, per lane
+     - 1
+     - It takes no beat of the next document until the swap.
+   * - position buffers and prefetcher, per lane
+     - 0
+     - One buffer holds the decoder's document and the other the heap's. The prefetcher is loaded with the heap.
+   * - heap, per lane
+     - 1
+     - It holds one document from the swap until it finishes.
+   * - heap pop stage, window tracker and record queue, per lane
+     - 3
+     - The heap pops or finishes only while the queue holds at most one record, and three more records can follow from the pipeline. Two finishes are at least two cycles apart, so at most two of those three are last records.
+   * - lane output register, per lane
+     - 1
+     - One record.
+   * - collector stages
+     - 8
+     - Four stages of two records.
+   * - score pipeline, output FIFO and output register
+     - 6
+     - The output stage allows six places from the take at the last collector stage until the record leaves.
+
+A lane holds at most 10 documents, and the block at most 2 + 8 x 10 + 8 + 6 = 96. The counter therefore needs ceil(log2(97)) = 7 bits.
+
+The bound is reached. A one-beat document whose slot is ``TERM_SLOTS`` or more is an order error. The decoder closes it in the cycle that it takes the beat, and the heap has no list to merge. A lane can then finish such documents every two cycles, and three last records reach the queue before the heap stops. Every other document takes at least three cycles from one swap to the next. The queue then keeps two last records, which gives 88.
+
+The shortest latency is 20 cycles, from the edge that takes the first beat to the edge that takes the last record. The fastest document is the one-beat order error. On an idle block each collector stage and the output stage wait one cycle for their registered grant, and a lane in column ``j`` takes ``24 - j`` cycles (21 at the east column). When records of other lanes run just ahead, these grants are already high, and a document from any column takes 20 cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge, idle block
+     - edge, records ahead
+     - event
+   * - 0
+     - 0
+     - first beat taken into the skid
+   * - ``1 + j``
+     - ``1 + j``
+     - beat in the spine stage of column ``j``
+   * - ``2 + j``
+     - ``2 + j``
+     - beat in the input buffer
+   * - ``3 + j``
+     - ``3 + j``
+     - beat taken by the decoder, document closed
+   * - ``4 + j``
+     - ``4 + j``
+     - heap loaded at the swap
+   * - ``6 + j``
+     - ``6 + j``
+     - heap finished, end in the pop stage
+   * - ``8 + j``
+     - ``8 + j``
+     - last record in the queue
+   * - ``9 + j``
+     - ``9 + j``
+     - record in the lane's output register
+   * - ``11 + j``
+     - ``11 + j``
+     - record in the collector stage of column ``j``
+   * - ``17 - j``
+     - 14
+     - record in the last collector stage
+   * - ``23 - j``
+     - 19
+     - record in the output register, ``feat_valid`` high
+   * - ``24 - j``
+     - 20
+     - record taken at the feature output
+
+The status counter takes a start 4 cycles after the take and an end 3 cycles after the handshake. It needs a latency of at least 2 cycles, and 20 leaves a margin of 18.
+
+The ``status`` run of the ECO1 testbench fills the block with one-beat documents while ``feat_ready`` is low, and its assertion holds the documents in flight at the ports to this bound (runs/eco1.rst).
+
+Placement
+~~~~~~~~~
+
+The new logic stands where its inputs are. The skid's flags and ``doc_start`` stand at the skid at the west end of the spine, ``doc_end`` at the output stage, the decodes at the bridge's address register, and the counter and ``idle`` at the bridge's held data, which reads ``IDLE``. The start stages stand at a third and two thirds of the way from the skid to the counter, about 85 um apart, and the end stages likewise between the output stage and the counter. Each group of registers has its own copy of the gates it needs, so every new net between groups is driven by a register, and no new gate sits between two stages. A register output that several gates of another group read is buffered once in that group, so the register drives a single load across the spine. The core reset reaches each group from the nearest net of the released reset tree, read behind the inverter that ``u_reset.core_reset_n`` drives.
+
+The decodes read ``access_address`` behind its first inverter, on the strongest copy of that net, and their flops take another clock leaf than the address register's. The address register's own output and clock net then gain no load, and the read multiplexer's path keeps its timing to within a picosecond (runs/eco1.rst).
+
+New flops are scan flops. Each is clocked from the nearest leaf of ``clk`` that no clock gate drives and takes its scan enable from the nearest flop, and it is stitched into the chain ahead of the nearest flop on an ungated ``clk`` leaf. Every chain stays within 1,400 flops.
+
+Layout
+~~~~~~
+
+The ECO stage (``eco/eco1/eco.tcl``) starts from the revision's released routed database. ``scripts/eco_patch.py`` compares the resynthesized netlist with the released one. The registers that it adds, and ``u_reg_bridge.held_data[1:0]``, whose next state changes, take their fan-in cones from the resynthesized netlist up to registers, blocks and ports of the release, which are found in the routed netlist by name. Every released cell except fill is fixed and untouched during the ECO. The new cells take the room of fill cells near their places, the changed nets are routed incrementally, and setup and hold are repaired on extracted wires by sizing and buffering the new logic alone. Fill, GDS, parasitics and views then follow as for the released top. The released cell left without a load by the change of ``held_data[1:0]`` stays in place, as no released cell may be removed.
