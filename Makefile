@@ -68,6 +68,9 @@ ci:
 # project's own checks. Every part runs even after a failure, and the goal
 # fails if any part did.
 SIGNOFF_JOBS ?= 5
+# A top's sign-off run holds up to about 12 GB. Three side by side ran the
+# 47 GB machine out of memory in release 1.5's run, so two tops run at once.
+SIGNOFF_TOP_RUNS ?= 2
 SIGNOFF_LANES = pfx_lane pfx_lane_revb pfx_lane_1ghz
 SIGNOFF_TOPS = pfx_top pfx_top_revb pfx_top_1ghz pfx_top_eco1 pfx_top_revb_eco1
 SIGNOFF_RUNS = $(addprefix signoff-,$(SIGNOFF_LANES) $(SIGNOFF_TOPS))
@@ -76,7 +79,7 @@ signoff: all
 	status=0; \
 	$(MAKE) power-sources || status=1; \
 	$(MAKE) -k -j 3 $(addprefix signoff-,$(SIGNOFF_LANES)) || status=1; \
-	$(MAKE) -k -j 3 $(addprefix signoff-,$(SIGNOFF_TOPS)) || status=1; \
+	$(MAKE) -k -j $(SIGNOFF_TOP_RUNS) $(addprefix signoff-,$(SIGNOFF_TOPS)) || status=1; \
 	$(MAKE) -k signoff-checks || status=1; \
 	exit $$status
 

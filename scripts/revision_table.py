@@ -13,6 +13,7 @@ ROWS = [
     ("placed cells", "placed_cells", "{:,.0f}"),
     ("cells added, removed, resized, moved", ("cells_added", "cells_removed", "cells_resized", "cells_moved"),
      "{:,.0f}, {:,.0f}, {:,.0f}, {:,.0f}"),
+    ("nets rerouted", "nets_rerouted", "{:,.0f}"),
     ("setup slack (SS)", "setup_slack_ns", "{:+.1f} ps", 1000),
     ("hold slack (worst corner)", "hold_slack_ns", "{:+.1f} ps", 1000),
     ("clock skew", "clock_skew_ns", "{:.1f} ps", 1000),
