@@ -267,6 +267,26 @@ One row for each run that decided something. Slack is setup WNS at SS and hold W
      - 0
      - 0 at every top (default draws)
      - top 32,613/32,538/35,336 cells (A/B/grade); skew 30.2/44.1/30.7 ps
+   * - eco1.rst
+     - a192dea to 4f7af46
+     - ECO1 tops, both revisions
+     - routed ECO on the released tops, six trials, full sign-off of trial 5
+     - top +44.5/+50.7 ps (A/B, trial 5, sign-off)
+     - 0
+     - top +13.3/+13.6 ps (A/B, trial 5, sign-off)
+     -
+     - 0 (trial 5, default draws)
+     - 197 new cells; read path +154.9 ps released, +154.6 ps from trial 4
+   * - release_1_5.rst
+     - 58401d1
+     - all eight levels
+     - make signoff from a clean checkout, release 1.5: seven levels PASS in the run, ``pfx_top_revb`` PASS alone after the run's sign-off of it was killed for want of memory; six released GDS as in release 1.4
+     - ECO1 top +44.7/+48.4 ps (A/B)
+     - 0
+     - ECO1 top +13.3/+13.6 ps (A/B)
+     - 0
+     - 0 at every top (default draws)
+     - ECO1 top 32,975/32,777 cells, 362/239 added, 894/615 nets rerouted; skew 30.2/44.1 ps
 
 Each release record holds the release run, its before-and-after table against the release before it, and what stayed open. The trials behind a release have records of their own (top_repairs.rst for release 1.2, clock_trace.rst and top_clock.rst for release 1.3).
 
@@ -292,6 +312,8 @@ The routed layouts in runs/pictures are drawn from a level's final DEF by the ``
      - top of the 1 GHz grade, release 1.4 run (commit 3856384)
    * - pfx_lane_1ghz_routed.png
      - lane of the 1 GHz grade, release 1.4 run (commit 3856384), drawn at 0.133 um a pixel
+   * - pfx_top_eco1_cells.png, pfx_top_revb_eco1_cells.png
+     - the ECO1 tops' added cells in red on their released tops, release 1.5 run (commit 58401d1), drawn by ``make DESIGN=pfx_top ECO=eco1 [REVISION=b] eco-picture``
    * - pfx_lane_pin_edge_1_0.png, pfx_lane_pin_edge_1_1.png
      - the lane's west SRAM pin edge before and after the new lane grid (sram_pin_zone.rst)
 
