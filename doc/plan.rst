@@ -983,4 +983,4 @@ New flops are scan flops. Each is clocked from the nearest leaf of ``clk`` that 
 Layout
 ~~~~~~
 
-The ECO stage (``eco/eco1/eco.tcl``) starts from the revision's released routed database. ``scripts/eco_patch.py`` compares the resynthesized netlist with the released one. The registers that it adds, and ``u_reg_bridge.held_data[1:0]``, whose next state changes, take their fan-in cones from the resynthesized netlist up to registers, blocks and ports of the release, which are found in the routed netlist by name. Every released cell except fill is fixed and untouched during the ECO. The new cells take the room of fill cells near their places, the changed nets are routed incrementally, and setup and hold are repaired on extracted wires by sizing and buffering the new logic alone. Fill, GDS, parasitics and views then follow as for the released top. The released cell left without a load by the change of ``held_data[1:0]`` stays in place, as no released cell may be removed.
+The ECO stage (``eco/eco1/eco.tcl``) starts from the revision's released routed database. ``scripts/eco_patch.py`` compares the resynthesized netlist with the released one. The registers that it adds, and ``u_reg_bridge.held_data[1:0]``, whose next state changes, take their fan-in cones from the resynthesized netlist up to registers, blocks and ports of the release, which are found in the routed netlist by name. Every released cell except fill is fixed and untouched during the ECO. The new cells take the room of fill cells near their places, the changed nets are routed incrementally, and setup and hold are repaired on extracted wires by sizing new cells and adding buffers, also on released nets, while released cells keep their size and place. Fill, GDS, parasitics and views then follow as for the released top. The released cell left without a load by the change of ``held_data[1:0]`` stays in place, as no released cell may be removed.
