@@ -976,7 +976,7 @@ Placement
 
 The new logic stands where its inputs are. The skid's flags and ``doc_start`` stand at the skid at the west end of the spine, ``doc_end`` at the output stage, the decodes at the bridge's address register, and the counter and ``idle`` at the bridge's held data, which reads ``IDLE``. The start stages stand at a third and two thirds of the way from the skid to the counter, about 85 um apart, and the end stages likewise between the output stage and the counter. Each group of registers has its own copy of the gates it needs, so every new net between groups is driven by a register, and no new gate sits between two stages. A register output that several gates of another group read is buffered once in that group, so the register drives a single load across the spine. The core reset reaches each group from the nearest net of the released reset tree, read behind the inverter that ``u_reset.core_reset_n`` drives.
 
-The decodes read ``access_address`` behind its first inverter, on the strongest copy of that net, and their flops take another clock leaf than the address register's. The address register's own output and clock net then gain no load, and the read multiplexer's path keeps its timing to within a picosecond (runs/eco1.rst).
+The decodes read ``access_address`` behind its first inverter, on the strongest copy of that net, and their flops take another clock leaf than the address register's. The address register's own output and clock net then gain no load. The read multiplexer's path lost 0.6 ps at revision A and 5.5 ps at revision B in the release run (runs/release_1_5.rst).
 
 New flops are scan flops. Each is clocked from the nearest leaf of ``clk`` that no clock gate drives and takes its scan enable from the nearest flop, and it is stitched into the chain ahead of the nearest flop on an ungated ``clk`` leaf. Every chain stays within 1,400 flops.
 

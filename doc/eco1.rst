@@ -1,0 +1,105 @@
+PFX ECO1
+========
+
+ECO1 adds the ``STATUS`` register, whose bit 0 ``IDLE`` tells the chip's firmware when no document is in flight, so that it can write the score table without a worst-case wait. ``ID`` becomes 0x50465802. The change is a functional ECO on the released routed top of each revision, ``pfx_top_eco1`` from revision A and ``pfx_top_revb_eco1`` from revision B. The RTL stays frozen at commit 507e202, the released tops, the lanes and the 1 GHz grade stay as release 1.4 has them, and ``make eco1`` builds both ECO1 tops.
+
+What changed
+------------
+
+- ``eco/eco1`` holds patches of the RTL, the testbench and the model, which make applies to a copy in ``build/eco1``. The copy is synthesized to derive the netlist change and to serve sign-off's equivalence checks.
+- The skid counts a document's start, the output stage its end at the port's handshake, and two registered stages carry each event along the spine to a 7-bit counter beside the register bridge. ``IDLE`` lags a first beat by 5 ``clk`` cycles. The block holds at most 96 documents (PFX design specification, ECO1).
+- ``STATUS`` and ``ID``'s two changed bits join the read data at the output register of the read multiplexer, behind registered decodes, so the multiplexer's path keeps its length.
+- The ECO stage copies the new logic's cones from the resynthesized netlist into the released routed database. The new cells take the room of fill cells near their inputs, the changed nets are routed again, and setup and hold are repaired by new buffers and the sizes of new cells. No released cell is moved, removed or resized.
+- New flops are scan flops on ungated ``clk`` leaves, each stitched into the nearest chain.
+- The firmware stops its source at a document boundary, polls ``STATUS`` for at most 1,000 reads, and then writes the table (PFX interface note, ECO1 registers).
+
+Figures
+-------
+
+All figures are from the release run of release 1.5 (``make signoff`` on commit 58401d1, runs/release_1_5.rst), against the released tops of release 1.4 from the same run, whose GDS files are release 1.4's byte for byte.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - target
+     - ``pfx_top``
+     - ``pfx_top_eco1``
+     - ``pfx_top_revb``
+     - ``pfx_top_revb_eco1``
+   * - sign-off
+     - SIGNOFF PASS, no pending row
+     - PASS
+     - PASS (30 checks)
+     - PASS
+     - PASS (30 checks)
+   * - setup, hold at sign-off
+     - not negative
+     - +53.0, +11.2 ps
+     - +44.7, +13.3 ps
+     - +56.3, +13.6 ps
+     - +48.4, +13.6 ps
+   * - flat timing, setup and hold
+     - not negative
+     - +37.5, +10.7 ps
+     - +37.5 ps, +10.7 ps over 232,383 cells
+     - +35.2, +12.0 ps
+     - +35.2 ps, +12.0 ps over 234,889 cells
+   * - read path, ``access_address`` to ``read_data``
+     - reported
+     - +154.9 ps
+     - +154.3 ps
+     - +134.9 ps
+     - +129.4 ps
+   * - clock skew, taps' means
+     - at most 50 ps, within 20 ps
+     - 30.2 ps, 14.1 ps
+     - 30.2 ps, taps 14.1 ps apart
+     - 44.1 ps, 18.1 ps
+     - 44.1 ps, taps 18.2 ps apart
+   * - cells added, removed, resized, moved
+     - none moved or removed
+     -
+     - 362, 0, 0, 0
+     -
+     - 239, 0, 0, 0
+   * - nets rerouted
+     - reported
+     -
+     - 894
+     -
+     - 615
+   * - own cells of the top
+     - reported
+     - 32,613
+     - 32,975
+     - 32,538
+     - 32,777
+   * - scan
+     - every chain shifted, at most 1,400 flops
+     - 35 chains, at most 1,346
+     - 35 chains of at most 1,357 flops, 45,854 flops, each shifted
+     - 35 chains, at most 1,346
+     - 35 chains of at most 1,355 flops, 45,854 flops, each shifted
+   * - power on the workload, static drop
+     - reported, drop at most 2%
+     - 125.46 mW, 0.38%
+     - 125.52 mW, 0.38%
+     - 125.70 mW, 0.38%
+     - 125.76 mW, 0.38%
+   * - throughput, positions per 1,000 cycles
+     - at least 7,800
+     - 7,929
+     - 7,929
+     - 7,929
+     - 7,929
+   * - pins, outline, lanes
+     - the released top's
+     -
+     - 587 pins, outline and lanes kept
+     -
+     - 587 pins, outline and lanes kept
+
+Of the 362 cells added at revision A, 197 are the change itself (26 scan flops and 171 gates, buffers and taps) and 165 are hold buffers. The router moved 894 nets, the changed ones and their neighbours, and the hold repair then padded 164 paths back to the flow's margin of 10 ps, most of them released paths that carry the records of lanes 0 and 1 into the first collector stage. Revision B needed 42 hold buffers. The read path from ``access_address`` loses 0.6 ps at revision A and 5.5 ps at B. The loss at B was not traced. The worst setup path of each ECO1 top is still ``feat_ready`` into the output stage, 8.3 ps (A) and 7.9 ps (B) below the released top, because the end event's gate loads the ``feat_ready`` net behind its input buffer.
+
+runs/pictures/pfx_top_eco1_cells.png and pfx_top_revb_eco1_cells.png show the added cells on the released tops. runs/eco1.rst holds the first layouts and their trials, and runs/release_1_5.rst the release run.

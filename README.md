@@ -1,6 +1,6 @@
 # PFX
 
-PFX is an eight-lane term-proximity feature extractor for a search ranking chip, in ASAP7 at 850 MHz. Hit vectors arrive on a 256-bit AXI4-Stream input, each lane turns its document's hits into token positions and merges the positions of all query terms at one position per cycle, and the block reports per field the minimum covering span, the ordered adjacent-pair hits within a gap limit and the coverage counts, scored by a 32-entry piecewise-linear table. The lane `pfx_lane` is a hardened partition with two 256x64 SRAMs, placed eight times under the top `pfx_top`. The block is delivered in two outlines: revision A, and revision B, 7.02 um lower at the north edge with every pin of the other edges in place (doc/revisions.rst). The 1 GHz grade (`pfx_lane_1ghz` under `pfx_top_1ghz`) is a third build of the same RTL, with a 1.000 ns clock in revision A's outline.
+PFX is an eight-lane term-proximity feature extractor for a search ranking chip, in ASAP7 at 850 MHz. Hit vectors arrive on a 256-bit AXI4-Stream input, each lane turns its document's hits into token positions and merges the positions of all query terms at one position per cycle, and the block reports per field the minimum covering span, the ordered adjacent-pair hits within a gap limit and the coverage counts, scored by a 32-entry piecewise-linear table. The lane `pfx_lane` is a hardened partition with two 256x64 SRAMs, placed eight times under the top `pfx_top`. The block is delivered in two outlines: revision A, and revision B, 7.02 um lower at the north edge with every pin of the other edges in place (doc/revisions.rst). The 1 GHz grade (`pfx_lane_1ghz` under `pfx_top_1ghz`) is a third build of the same RTL, with a 1.000 ns clock in revision A's outline. ECO1 adds an idle status register to the released top of each revision as a functional ECO (`pfx_top_eco1`, `pfx_top_revb_eco1`, doc/eco1.rst), with the RTL frozen and the patch in eco/eco1.
 
 ![Routed top of revision A, release 1.3: two rows of four lanes around the spine](doc/pictures/pfx_top_small.png)
 
@@ -8,7 +8,7 @@ The full-size pictures of both levels and both revisions are in runs/pictures.
 
 ## Targets and results
 
-Every figure comes from the release 1.4 run, `make signoff` on commit 3856384 (2026-12-24, runs/release_1_4.rst), which gave the revision A and B figures of release 1.3 (commit a687a9c) unchanged. Where the grade's specification differs, it is given in the specification column.
+Every figure comes from the release 1.5 run, `make signoff` on commit 58401d1 (2026-12-25, runs/release_1_5.rst), which gave the six levels of release 1.4 (commit 3856384) byte for byte with unchanged figures. Where the grade's specification differs, it is given in the specification column. ECO1's figures follow in a table of their own.
 
 | target | specification | revision A | revision B | 1 GHz grade | from |
 |---|---|---|---|---|---|
@@ -33,13 +33,38 @@ Every figure comes from the release 1.4 run, `make signoff` on commit 3856384 (2
 | equivalence | final netlist equal to the RTL | sign-off equiv and rtl at both levels, synthesis checked by the equivalence job | sign-off equiv and rtl at both levels, the routed lane by the equivalence job | sign-off equiv and rtl at both levels, the routed netlists of both levels by the equivalence job | sign-off, `make equivalence` |
 | DRC, LVS | clean but for stock classes | LVS clean; DRC clean at both levels (default draws) | LVS clean; DRC clean at both levels (default draws) | LVS clean; DRC clean at both levels (default draws) | sign-off drc and lvs |
 
+### ECO1
+
+| target | specification | revision A (`pfx_top_eco1`) | revision B (`pfx_top_revb_eco1`) | from |
+|---|---|---|---|---|
+| sign-off | SIGNOFF PASS, no pending row | PASS, 30 checks | PASS, 30 checks | sign-off |
+| setup, hold | not negative | +44.7 ps, +13.3 ps (released +53.0, +11.2) | +48.4 ps, +13.6 ps (released +56.3, +13.6) | sign-off slack |
+| flat timing | not negative | +37.5 ps, +10.7 ps over 232,383 cells | +35.2 ps, +12.0 ps over 234,889 cells | own flat timing check |
+| read path `access_address` to `read_data` | reported before and after | +154.9 ps before, +154.3 ps after | +134.9 ps before, +129.4 ps after | `make top-read-path` |
+| clock skew, taps | at most 50 ps, taps within 20 ps | 30.2 ps, taps 14.1 ps apart | 44.1 ps, taps 18.2 ps apart | sign-off clocks, own clock report |
+| released cells | none moved or removed | 362 added (197 the change, 165 hold buffers), 0 removed, 0 resized, 0 moved, 894 nets rerouted | 239 added (197, 42), 0, 0, 0, 615 nets rerouted | sign-off frozen |
+| scan | every chain shifted, at most 1,400 flops, every new flop in a chain | 35 chains of at most 1,357 flops, 45,854 flops, each shifted | 35 chains of at most 1,355 flops, 45,854 flops, each shifted | own scan shift check |
+| power, static drop | reported, drop at most 2% | 125.52 mW (released 125.46), 0.38% | 125.76 mW (released 125.70), 0.38% | sign-off power, ir |
+| throughput | at least 7,800 per 1,000 cycles, patched testbench | 7,929 | 7,929 | bench workload run |
+| pins, outline, lanes | the released top's; lane GDS release 1.4's | 587 pins, outline kept, lanes of revision A | 587 pins, outline kept, lanes of revision B | sign-off frozen, own pin comparison, sha256 |
+| equivalence, DRC, LVS | clean, routed netlist equal to the patched RTL | equiv, rtl, DRC, LVS pass; the equivalence job proves the routed netlist | the same | sign-off, `make equivalence` |
+| released levels | GDS as release 1.4's | all six byte for byte | | release run |
+
 ## Status
 
-Release 1.4 is commit 3856384, and it is signed off at all six levels. One run of `make signoff` on a clean checkout of that commit, with an empty build folder and an empty HOME on an otherwise idle machine, on 2026-12-24 from 19:11 to 21:04 UTC (6,788 s, exit status 0), gave SIGNOFF PASS at both lanes and both tops of the 850 MHz release and at `pfx_lane_1ghz` and `pfx_top_1ghz` of the 1 GHz grade, with no pending row, and every own check of the three designs passed. "Sign-off" is the installed `signoff` command. The four 850 MHz GDS files are release 1.3's byte for byte, and their recorded figures in runs/signoff.csv did not change. The run is recorded in runs/release_1_4.rst, release 1.3's in runs/release_1_3.rst, the grade's first layouts in runs/grade_1ghz.rst, and doc/grade.rst and doc/revisions.rst compare the grade and the revisions with revision A.
+Release 1.5 is commit 58401d1. One run of `make signoff` on a clean checkout of that commit, with an empty build folder and an empty HOME, on 2026-12-25 from 00:14 to 04:05 UTC, built all eight levels and gave SIGNOFF PASS at seven of them, with every own check passing: both lanes and both tops of the 850 MHz release, `pfx_lane_1ghz` and `pfx_top_1ghz`, and the ECO1 tops `pfx_top_eco1` and `pfx_top_revb_eco1`. The kernel killed the run's sign-off of `pfx_top_revb` for want of memory, with three tops side by side, so the run ended with exit status 2. Signed off alone on the same build (`make signoff-pfx_top_revb`, 02:06 to 03:10 UTC), `pfx_top_revb` passes with release 1.4's figures, and `make signoff` now runs two tops at a time. "Sign-off" is the installed `signoff` command. The six released GDS files are release 1.4's byte for byte, and runs/signoff.csv gained only the ECO1 rows. runs/release_1_5.rst records the run, runs/eco1.rst the ECO's trials, and doc/eco1.rst compares the ECO1 tops with the released ones.
 
-CI passed its 24 steps on a clean checkout of commit 3856384 on an idle machine, 657 s after the lock step, as scripts/ci.sh prints it, and on commit 19cb59a, which adds the release record, in 619 s. The RTL is frozen at commit 507e202 (doc/plan.rst, RTL freeze), and since then only the assertions changed (commit 58b003e), with the same synthesized netlist.
+A clean checkout of commit e7456fd, with the CI steps of this release, passed CI's 27 steps in 943 s while two sign-off runs took 10 of the 15 cores. The RTL is frozen at commit 507e202 (doc/plan.rst, RTL freeze); ECO1 is a set of patches on a copy of it.
 
 ### Open items
+
+- The release run as one command did not end clean: `pfx_top_revb`'s sign-off was killed for want of memory and was signed off alone on the same build (runs/release_1_5.rst).
+- ECO1 costs the top's worst setup path, `feat_ready` into the output stage, 8.3 ps at revision A and 7.9 ps at B, since the end event's gate loads the `feat_ready` net behind its input buffer. Reading `feat_ready` through a buffer of its own at the pin would spare that net; it was not tried.
+- The register read path loses 5.5 ps at revision B's ECO1 top (0.6 ps at A); the cause at B was not traced.
+- The ECO's routing moved 894 nets at revision A (615 at B), and its hold repair then padded 164 paths (42 at B) back to the flow's 10 ps margin, most of them the records of lanes 0 and 1 into the first collector stage (doc/eco1.rst).
+- The ECO1 testbench reaches 80 of the 96 documents that the block can hold (seed 9 of the status run); the in-flight assertion holds the bound, and the figure of 96 rests on the derivation in doc/plan.rst, ECO1. A fault in `IDLE`'s reset value is not seen at the ports, since no register access runs before the counter's first update.
+- The old read multiplexer's gate in front of `held_data[1:0]` stays in the ECO1 tops without a load, as no released cell may be removed.
+- Sign-off's rtl check rests 143 of 24,781 compare points of the ECO1 tops (the score unit's table index) on random runs, as it rests 144 at the released top; the equivalence job proves both routed ECO1 netlists in full.
 
 - The hit inputs still carry 910 hold cells at revision A, because the 5% derates on clock paths that share only the trunk cost them 31 to 32 ps at FF (runs/clock_trace.rst). Clocking their registers one level early took 200 of these cells away but broke the skew target, so it was taken out (runs/top_clock.rst, trial 6a).
 - The spine's slew buffers stay at about 2,110, and the trace found weak drivers of synthesis behind most of them. A wire model of the long nets' layers cut 690 design repair buffers, but setup repair added more (runs/top_clock.rst, trial 5a).
@@ -60,11 +85,14 @@ The project needs the installed `signoff` command, OpenROAD, Verilator, KLayout 
 | command | what it does |
 |---|---|
 | `make ci` | the test command: function, coverage and mutants at both levels, both levels through placement with their checks and early sign-off, and the project's own checks |
-| `make` | both levels of revision A from RTL to GDS, then revision B as an ECO on them, then the 1 GHz grade, each level with its hand-off set (GDS, LEF, Liberty per corner, pin definition, netlist, SPEF, SDC) |
-| `make signoff` | everything above, the supply sources, the sign-off command at all six levels (lanes, then tops) with `--record`, and every own check of both revisions and the grade |
+| `make` | both levels of revision A from RTL to GDS, then revision B as an ECO on them, then the 1 GHz grade, then both ECO1 tops, each level with its hand-off set (GDS, LEF, Liberty per corner, pin definition, netlist, SPEF, SDC) |
+| `make signoff` | everything above, the supply sources, the sign-off command at all eight levels (lanes, then tops two at a time) with `--record`, and every own check of both revisions, the grade and ECO1 |
 | `make reva`, `make revb` | one revision alone (revision B needs revision A's databases) |
 | `make grade` | both levels of the 1 GHz grade alone (build/pfx_lane_1ghz, build/pfx_top_1ghz) |
 | `make checks-grade` | the grade's own checks: SLVT share, scan, flat timing on its SDC, four-state reset, floorplans, taps, and its pins against revision A's |
+| `make eco1` | both ECO1 tops as ECOs on the released routed tops (build/pfx_top_eco1, build/pfx_top_revb_eco1), from the patched copy of the sources in build/eco1 |
+| `make checks-eco1` | the ECO1 tops' own checks: new flops on ungated leaves (fails on a planted gated leaf), SLVT, scan shift, flat timing, four-state reset, taps, the read path before and after, pins |
+| `make DESIGN=pfx_top ECO=eco1 [REVISION=b] eco-picture` | where the ECO's cells stand, in reports/eco_cells.png |
 | `make sim` | every testbench run in the simulator and in Verilator |
 | `make checks-rtl checks-lane checks-top checks-revb` | the own checks: four-state reset simulation, SLVT share, scan shift and scan rules, flat timing, and on revision B also its floorplan checks |
 | `make check-scan-top-rules`, `make check-scan-rules-fails` | the scan rules alone on a top netlist (`CHECKS_SCAN_TOP=`), and each rule seen to fail on a planted breach |
@@ -85,10 +113,10 @@ The project needs the installed `signoff` command, OpenROAD, Verilator, KLayout 
 | model/ | Python reference model and the score table generator |
 | constraints/ | SDC of both levels and of the 1 GHz grade, modes func and shift |
 | flow/ | make stages and Tcl scripts by stage, per-level settings, the grade's settings |
-| eco/ | revision B: the ECO stages and their settings |
+| eco/ | revision B's ECO stages and settings; eco1/, the ECO1 patches of RTL, testbench and model, and its ECO stage |
 | tools/ | everything specific to the four tools |
 | scripts/ | floorplan, utilization, pins, scan, SLVT, four-state and flat timing checks, supply sources, CI steps |
-| signoff/ | sign-off configurations of both revisions and the grade, locked limits, supply sources |
+| signoff/ | sign-off configurations of both revisions, the grade and ECO1, locked limits, supply sources |
 | doc/ | specification, interface, design review, integration notes, revision note, the README's picture |
 | runs/ | run table, records with release histories and trials, full-size layout pictures |
 | tests/cases/ | inputs that the project writes, such as the planted bad floorplan, release 1.0's lane grid and the moved pin |
