@@ -984,3 +984,62 @@ Layout
 ~~~~~~
 
 The ECO stage (``eco/eco1/eco.tcl``) starts from the revision's released routed database. ``scripts/eco_patch.py`` compares the resynthesized netlist with the released one. The registers that it adds, and ``u_reg_bridge.held_data[1:0]``, whose next state changes, take their fan-in cones from the resynthesized netlist up to registers, blocks and ports of the release, which are found in the routed netlist by name. Every released cell except fill is fixed and untouched during the ECO. The new cells take the room of fill cells near their places, the changed nets are routed incrementally, and setup and hold are repaired on extracted wires by sizing new cells and adding buffers, also on released nets, while released cells keep their size and place. Fill, GDS, parasitics and views then follow as for the released top. The released cell left without a load by the change of ``held_data[1:0]`` stays in place, as no released cell may be removed.
+
+Spare cells
+-----------
+
+The ECO1 tops are the base for later changes, so they carry spare cells, and a late fix can then be made in the metal layers alone. The spares are placed by the ECO1 stage, after ECO1's own cells, in the spine's free room. The released tops, the lanes and the 1 GHz grade carry none, and their floorplans do not count them.
+
+Rule
+~~~~
+
+Within a distance R of any standard-cell site of the spine, the spare cells hold enough to force or compare one 16-bit field, which takes at least 16 two-input AND or OR type gates (NAND2, NOR2, AND2, OR2) and five four-input gates (NAND4, NOR4, AOI22, OAI22), together with two flops and four buffers. The distance runs from the site's centre to the cell's centre.
+
+R follows from the wire that a fix through a spare adds to its path. On M2 to M4 a wire has about 34 ohm/um and 0.18 fF/um at the flow's wire values (the mean of the three layers). Driven by a spare AND2x2 (RVT, SS, about 3.1 kOhm from the slope of its delay tables), a wire of length L adds ``3.1 kOhm x 0.18 fF/um x L + 0.5 x 34 ohm/um x 0.18 fF/um x L^2``, which is 15.5 ps at 25 um. We allow a spare's wire about two thirds of the top's setup margin of 25 ps, since the gate delay is the price of the fix itself. This gives R = 25 um.
+
+Groups
+~~~~~~
+
+Each group holds the rule's whole set, so one group within R of a site is enough.
+
+.. list-table::
+   :header-rows: 1
+
+   * - function
+     - cell
+     - count
+   * - inverter
+     - INVx1, INVx2
+     - 2 each
+   * - buffer
+     - BUFx2, BUFx4
+     - 2 each
+   * - NAND2, NOR2, AND2, OR2
+     - NAND2x1, NOR2x1, AND2x2, OR2x2
+     - 4 each
+   * - NAND3, NOR3
+     - NAND3x1, NOR3x1
+     - 1 each
+   * - NAND4, NOR4
+     - NAND4xp75, NOR4xp75
+     - 2 each
+   * - AOI22, OAI22
+     - AOI22x1, OAI22x1
+     - 1 each
+   * - XOR2, XNOR2
+     - XOR2x2, XNOR2x2 (LVT)
+     - 1 each
+   * - scan flop
+     - SDFHx1
+     - 2
+   * - tie
+     - TIELOx1
+     - 2
+
+The cells are RVT, as most of the top's logic is. The XOR and XNOR gates are LVT, because the FF view of the RVT ones lacks their A to Y arcs. The library has NAND4 and NOR4 only in fractional drives, which synthesis keeps out of the top, so the group takes the strongest of them. A group has 36 spare cells and two ties. Every input is tied low to the nearer tie of its group, and every output is open. Instances are named ``spare_gNN_FUNCTION_K``.
+
+Groups stand along the middle of the spine, at a pitch by which a site at the spine's edge, halfway between two groups, reaches the far side of either within R. With the spine 24.3 um high and a group's cells within 6 um of its centre and three rows of it, the pitch must be at most ``2 x (sqrt(25^2 - (12.2 + 0.8)^2) - 6) = 30.7 um``. The spine's rows run 558.7 um, so 19 groups are placed at a pitch of 29.4 um. The 722 spare cells are about 2.2% of the top's own cells (``scripts/spare_check.py`` counts them). The channels between lane columns and the strips at the die's edges hold only clock tree and repeater cells, and no rule applies there. Their sites lie up to about 87 um from the nearest spare.
+
+Each group's cells take the free room nearest its centre, between cells that stay in place, and the fill of the final stage goes round them. Each spare flop is clocked from the nearest leaf of ``clk`` that no clock gate drives, takes its scan enable from the nearest flop on such a leaf, and is stitched into that flop's chain ahead of it, so no spare flop enters a ``reg_clk`` chain. Its D is tied low. Every chain stays within 1,400 flops.
+
+``make check-spares`` measures the rule on each ECO1 top's final layout: the worst reach over every spine site, the count and share, the channels' distances, and that every spare input is tied in its group and every output open. It fails on a group without its four-input gates and on a group without one of its ties (``tests/cases/spares``).
