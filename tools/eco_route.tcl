@@ -17,3 +17,12 @@ proc finish_layout_edits {route_args setup_margin hold_margin} {
     -extract_args $extract_args -route_args $route_args -skip_design
   return [check_wiring]
 }
+
+# Routes the nets that changed and extracts, with no cell placed, sized or
+# added: the metal-only change.
+proc route_layout_edits {route_args} {
+  set extract_args [list -ext_model_file $::env(RCX_RULES)]
+  set result [follow_edits -detailed -route_args $route_args -extract_args $extract_args]
+  puts "ECO edits: $result"
+  return [check_wiring]
+}
