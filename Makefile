@@ -187,7 +187,8 @@ eco1_checks = CHECKS_DIR=build/checks_eco1$(1) CHECKS_SLVT_TOP=build/pfx_top$(1)
   CHECKS_FLAT_TOP_SPEF=build/pfx_top$(1)_eco1/6_final.spef CHECKS_FLAT_LANE_NETLIST=build/pfx_lane$(1)/6_final.v \
   CHECKS_FLAT_LANE_SPEF=build/pfx_lane$(1)/6_final.spef CHECKS_TOP_NETLIST=build/pfx_top_eco1/synth.v
 eco1_flops = python3 scripts/eco_check.py --netlist build/pfx_top$(1)_eco1/6_final.v \
-  --edits build/pfx_top$(1)_eco1/eco_edits.tcl $(addprefix --lef ,$(SC_LEFS) build/pfx_lane$(1)/pfx_lane.lef)
+  --edits build/pfx_top$(1)_eco1/eco_edits.tcl --spares build/pfx_top$(1)_eco1/spare_edits.tcl \
+  $(addprefix --lef ,$(SC_LEFS) build/pfx_lane$(1)/pfx_lane.lef)
 .PHONY: checks-eco1
 checks-eco1:
 	$(call eco1_flops,)
@@ -205,6 +206,25 @@ checks-eco1:
 	$(MAKE) DESIGN=pfx_top ECO=eco1 REVISION=b top-read-path
 	python3 scripts/compare_pins.py --start build/pfx_top/final.def --revised build/pfx_top_eco1/final.def
 	python3 scripts/compare_pins.py --start build/pfx_top_revb/final.def --revised build/pfx_top_revb_eco1/final.def
+	$(MAKE) check-spares
+
+# SPARE CELLS
+# The spare groups of each ECO1 top against the reach rule, their ties and
+# open outputs. The planted cases drop the four-input gates of a middle group
+# and one of its ties, and must fail with exit 1.
+spare_check = python3 scripts/spare_check.py build/pfx_top$(1)_eco1/final.def \
+  --lef $(SC_LEFS) build/pfx_lane$(1)/pfx_lane.lef
+.PHONY: check-spares
+check-spares:
+	@mkdir -p build/checks_eco1 build/checks_eco1_revb
+	$(call spare_check,) --report build/checks_eco1/spares.rpt
+	$(call spare_check,_revb) --report build/checks_eco1_revb/spares.rpt
+	$(call spare_check,) --drop tests/cases/spares/planted.txt > build/checks_eco1/spares_planted.rpt; test $$? -eq 1
+	grep -E "^FAIL ROW_\S+ site [0-9]+ \(.*\) in the spine reaches .*four-input gates 0 of 5" \
+	  build/checks_eco1/spares_planted.rpt
+	$(call spare_check,) --drop tests/cases/spares/planted_tie.txt > build/checks_eco1/spares_tie.rpt; test $$? -eq 1
+	grep -q "^FAIL input spare_g08_.* not by a tie of its group" build/checks_eco1/spares_tie.rpt
+	@echo "the spare check fails on both planted cases as it must"
 
 else
 

@@ -143,23 +143,39 @@ $(RESULTS_DIR)/5_route.odb: $(RESULTS_DIR)/5_route.inputs
 	@echo "routing of $(DESIGN)"
 	$(call pnr_run,5_route,$(ROUTE_TCL))
 else
-# A functional ECO on a released routed database: the netlist change is
-# derived from the resynthesized netlist and placed, routed and repaired on
-# the start database.
-$(RESULTS_DIR)/eco_edits.tcl: $(SYNTH_NETLIST) $(ECO_START_SYNTH) $(ECO_START_DEF) $(ECO_START_NETLIST) scripts/eco_patch.py $(ECO_SETTINGS_FILE)
+# A functional ECO on a routed database: the netlist change (ECO_EDITS, from
+# its settings' ECO_EDITS_RECIPE) is placed, routed and repaired on the start
+# database. Spare cells, where the ECO's settings name ECO_SPARES_TCL, follow
+# in a stage of their own.
+$(RESULTS_DIR)/eco_edits.tcl: $(ECO_EDITS_INPUTS)
 	@mkdir -p $(RESULTS_DIR) $(REPORTS_DIR)
-	python3 scripts/eco_patch.py --start-synth $(ECO_START_SYNTH) --new-synth $(SYNTH_NETLIST) \
-	  --start-netlist $(ECO_START_NETLIST) --start-def $(ECO_START_DEF) $(foreach c,$(ECO_CHANGED),--changed '$(c)') \
-	  $(addprefix --lef ,$(SC_LEFS) $(MACRO_LEFS)) --clock $(ECO_CLOCK) $(ECO_EDIT_ARGS) --report $(REPORTS_DIR)/eco_edits.rpt -o $@
+	$(ECO_EDITS_RECIPE)
 
-$(RESULTS_DIR)/5_route.inputs: FORCE $(ECO_START_DB) $(RESULTS_DIR)/eco_edits.tcl
-	$(call stage_inputs,5_route,$(ROUTE_SETTINGS) ECO_START_DB,$(ECO_START_DB) $(RESULTS_DIR)/eco_edits.tcl $(COMMON_TCL) $(ECO_ROUTE_HOOK) \
-	  $(ECO_ROUTE_TCL))
+ECO_STAGE = $(if $(ECO_SPARES_TCL),5_1_eco,5_route)
+$(RESULTS_DIR)/$(ECO_STAGE).inputs: FORCE $(ECO_START_DB) $(RESULTS_DIR)/eco_edits.tcl
+	$(call stage_inputs,$(ECO_STAGE),$(ROUTE_SETTINGS) ECO_START_DB,$(ECO_START_DB) $(RESULTS_DIR)/eco_edits.tcl \
+	  $(COMMON_TCL) $(ECO_ROUTE_HOOK) $(ECO_ROUTE_TCL))
 
-$(RESULTS_DIR)/5_route.odb: $(RESULTS_DIR)/5_route.inputs
+$(RESULTS_DIR)/$(ECO_STAGE).odb: $(RESULTS_DIR)/$(ECO_STAGE).inputs
 	@mkdir -p $(LOG_DIR) $(REPORTS_DIR)
 	@echo "ECO of $(DESIGN) on $(ECO_START_DB)"
-	$(call pnr_run,5_route,../$(ECO_ROUTE_TCL))
+	$(call pnr_run,$(ECO_STAGE),../$(ECO_ROUTE_TCL))
+
+ifneq ($(ECO_SPARES_TCL),)
+SPARE_SETTINGS = SPARE_REACH SPARE_SPREAD
+$(RESULTS_DIR)/spare_edits.tcl: $(RESULTS_DIR)/5_1_eco.odb scripts/spare_place.py scripts/eco_patch.py $(ECO_SETTINGS_FILE)
+	python3 scripts/spare_place.py --def $(RESULTS_DIR)/5_1_eco.def --netlist $(RESULTS_DIR)/5_1_eco.v \
+	  $(addprefix --lef ,$(SC_LEFS) $(MACRO_LEFS)) --reach $(SPARE_REACH) --spread $(SPARE_SPREAD) \
+	  --clock $(ECO_CLOCK) --report $(REPORTS_DIR)/spare_place.rpt -o $@
+
+$(RESULTS_DIR)/5_route.inputs: FORCE $(RESULTS_DIR)/5_1_eco.odb $(RESULTS_DIR)/spare_edits.tcl
+	$(call stage_inputs,5_route,$(ROUTE_SETTINGS) $(SPARE_SETTINGS),$(RESULTS_DIR)/5_1_eco.odb \
+	  $(RESULTS_DIR)/spare_edits.tcl $(COMMON_TCL) $(ECO_ROUTE_HOOK) $(ECO_SPARES_TCL))
+
+$(RESULTS_DIR)/5_route.odb: $(RESULTS_DIR)/5_route.inputs
+	@echo "spare cells of $(DESIGN)"
+	$(call pnr_run,5_route,../$(ECO_SPARES_TCL))
+endif
 endif
 
 # FILL, GDS AND FINAL DATABASE

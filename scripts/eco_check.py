@@ -19,6 +19,12 @@ def new_flops(edits):
     return [name.replace('\\[', '[').replace('\\]', ']') for name in names]
 
 
+def spare_flops(edits):
+    text = open(edits).read()
+    cells = re.search(r'set spare_cells \{(.*?)\n\}', text, re.S).group(1)
+    return [m.group(1) for m in re.finditer(r'\{(spare_\S+) SDF\S+', cells)]
+
+
 def trace(conn, routed, net, allow_gate):
     """The port a net comes from through single-input cells, and the gates passed."""
     gates = []
@@ -45,6 +51,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument('--netlist', required=True)
     parser.add_argument('--edits', required=True, help='the ECO stage\'s eco_edits.tcl')
+    parser.add_argument('--spares', help='the spare stage\'s spare_edits.tcl, whose flops are checked too')
     parser.add_argument('--lef', action='append', default=[])
     parser.add_argument('--clock', default='clk')
     parser.add_argument('--scan-enable', default='scan_en')
@@ -57,6 +64,11 @@ def main():
     flops = new_flops(args.edits)
     if not flops:
         sys.exit('FAIL, no new flop in ' + args.edits)
+    if args.spares:
+        spares = spare_flops(args.spares)
+        if not spares:
+            sys.exit('FAIL, no spare flop in ' + args.spares)
+        flops += spares
 
     if args.plant_gated:
         gated = next((net for net, (inst, pin) in conn.driver.items()

@@ -94,8 +94,6 @@ foreach {inst status} $released {
   $inst setDoNotTouch 0
 }
 
-save_stage 5_route
+save_stage 5_1_eco
 extract_for_timing
-report_stage 5_route
-report_checks -path_delay max -from [get_pins u_reg_bridge.access_address*/CLK] -to [get_pins u_config.read_data*/D] \
-  -digits 1 > $reports/eco_read_path_after.rpt
+report_stage 5_1_eco

@@ -36,11 +36,25 @@ ECO_EDIT_ARGS = --near 'u_status.in_flight*=u_reg_bridge.held_data[0]' --near 'u
   --chain 'u_out_stage.doc_end,u_status.end_stage[0],u_status.end_stage[1],u_status.in_flight[0]' \
   --distributed u_reset.core_reset_n --tap-inverted u_reset.core_reset_n --tap-inverted 'u_reg_bridge.access_address*'
 ECO_SETTINGS_FILE = eco/eco1/eco1.mk
+ECO_EDITS_INPUTS = $(SYNTH_NETLIST) $(ECO_START_SYNTH) $(ECO_START_DEF) $(ECO_START_NETLIST) scripts/eco_patch.py \
+  $(ECO_SETTINGS_FILE)
+ECO_EDITS_RECIPE = python3 scripts/eco_patch.py --start-synth $(ECO_START_SYNTH) --new-synth $(SYNTH_NETLIST) \
+  --start-netlist $(ECO_START_NETLIST) --start-def $(ECO_START_DEF) $(foreach c,$(ECO_CHANGED),--changed '$(c)') \
+  $(addprefix --lef ,$(SC_LEFS) $(MACRO_LEFS)) --clock $(ECO_CLOCK) $(ECO_EDIT_ARGS) \
+  --report $(REPORTS_DIR)/eco_edits.rpt -o $@
 
 # STAGES
-# Only the routing stage is the ECO's own; fill, GDS, parasitics and views
-# follow as for the released top.
+# The routing stage is the ECO's own, followed by the spare groups; fill,
+# GDS, parasitics and views follow as for the released top.
 ECO_ROUTE_TCL = eco/eco1/eco.tcl
+ECO_SPARES_TCL = eco/eco1/spares.tcl
+
+# SPARE CELLS
+# Groups along the middle of the spine, each within SPARE_SPREAD of its
+# centre, at the pitch by which every spine site reaches a whole group within
+# SPARE_REACH (doc/plan.rst, Spare cells).
+SPARE_REACH = 25
+SPARE_SPREAD = 6
 ECO_KEEP_LOGIC = 1
 LEVEL_PARTS = final views equivalence
 EQUIV_NETLIST = $(RESULTS_DIR)/5_route.v
