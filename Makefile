@@ -24,7 +24,7 @@ include tools/checks.mk
 ifneq ($(origin DESIGN),command line)
 
 .PHONY: all $(LEVEL_GOALS) $(TOP_GOALS)
-all: revb grade eco1
+all: revb grade eco1 eco2
 
 .PHONY: reva revb
 reva:
@@ -49,6 +49,14 @@ eco1: revb
 	$(MAKE) DESIGN=pfx_top ECO=eco1 level
 	$(MAKE) DESIGN=pfx_top ECO=eco1 REVISION=b level
 
+# ECO2: the scores of missing spans and gaps and identifier 0x50465803 as a
+# metal-only change on each revision's ECO1 top, by its spare cells
+# (eco/eco2).
+.PHONY: eco2
+eco2: eco1
+	$(MAKE) DESIGN=pfx_top ECO=eco2 level
+	$(MAKE) DESIGN=pfx_top ECO=eco2 REVISION=b level
+
 # Without DESIGN, a stage's goal is the lane's.
 $(LEVEL_GOALS):
 	$(MAKE) DESIGN=pfx_lane $@
@@ -72,7 +80,7 @@ SIGNOFF_JOBS ?= 5
 # 47 GB machine out of memory in release 1.5's run, so two tops run at once.
 SIGNOFF_TOP_RUNS ?= 2
 SIGNOFF_LANES = pfx_lane pfx_lane_revb pfx_lane_1ghz
-SIGNOFF_TOPS = pfx_top pfx_top_revb pfx_top_1ghz pfx_top_eco1 pfx_top_revb_eco1
+SIGNOFF_TOPS = pfx_top pfx_top_revb pfx_top_1ghz pfx_top_eco1 pfx_top_revb_eco1 pfx_top_eco2 pfx_top_revb_eco2
 SIGNOFF_RUNS = $(addprefix signoff-,$(SIGNOFF_LANES) $(SIGNOFF_TOPS))
 .PHONY: signoff signoff-checks $(SIGNOFF_RUNS)
 signoff: all
@@ -106,7 +114,7 @@ $(SIGNOFF_RUNS): signoff-%:
 	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) --record > build/signoff_$*.log 2>&1; status=$$?; \
 	  tail -n 3 build/signoff_$*.log; exit $$status
 
-signoff-checks: checks-rtl checks-lane checks-top checks-revb checks-grade checks-eco1 check-pins check-pins-fails check-taps
+signoff-checks: checks-rtl checks-lane checks-top checks-revb checks-grade checks-eco1 checks-eco2 check-pins check-pins-fails check-taps
 
 # The four taps' means on the routed wires of each top at SS, by the clock
 # report (doc/plan.rst, Clock tree).
@@ -129,6 +137,8 @@ power-sources:
 	$(call TOP_BUMPS,build/pfx_top_1ghz/final.def,signoff/pfx_top_1ghz.power.toml)
 	$(call TOP_BUMPS,build/pfx_top_eco1/final.def,signoff/pfx_top_eco1.power.toml)
 	$(call TOP_BUMPS,build/pfx_top_revb_eco1/final.def,signoff/pfx_top_revb_eco1.power.toml)
+	$(call TOP_BUMPS,build/pfx_top_eco2/final.def,signoff/pfx_top_eco2.power.toml)
+	$(call TOP_BUMPS,build/pfx_top_revb_eco2/final.def,signoff/pfx_top_revb_eco2.power.toml)
 
 # REVISION B CHECKS
 # The top's signal pins stand exactly where revision A has them, and the
@@ -225,6 +235,30 @@ check-spares:
 	$(call spare_check,) --drop tests/cases/spares/planted_tie.txt > build/checks_eco1/spares_tie.rpt; test $$? -eq 1
 	grep -q "^FAIL input spare_g08_.* not by a tie of its group" build/checks_eco1/spares_tie.rpt
 	@echo "the spare check fails on both planted cases as it must"
+
+# ECO2 CHECKS
+# The own checks of each ECO2 top: SLVT share, scan shift through the
+# unchanged chains, flat timing with its revision's lanes, four-state reset
+# on the resynthesized netlist, the taps, the read and score paths before and
+# after, every pin as in the released top, and the metal-only change against
+# the ECO1 top.
+eco2_checks = CHECKS_DIR=build/checks_eco2$(1) CHECKS_SLVT_TOP=build/pfx_top$(1)_eco2/final.def \
+  CHECKS_SLVT_LANE=build/pfx_lane$(1)/final.def CHECKS_SCAN_LANE=build/pfx_lane$(1)/6_final.v \
+  CHECKS_SCAN_TOP=build/pfx_top$(1)_eco2/6_final.v CHECKS_FLAT_TOP_NETLIST=build/pfx_top$(1)_eco2/6_final.v \
+  CHECKS_FLAT_TOP_SPEF=build/pfx_top$(1)_eco2/6_final.spef CHECKS_FLAT_LANE_NETLIST=build/pfx_lane$(1)/6_final.v \
+  CHECKS_FLAT_LANE_SPEF=build/pfx_lane$(1)/6_final.spef CHECKS_TOP_NETLIST=build/pfx_top_eco2/synth.v
+.PHONY: checks-eco2
+checks-eco2:
+	$(MAKE) check-slvt check-slvt-top check-scan-top check-flat-timing check-four-state-netlist $(call eco2_checks,)
+	$(MAKE) check-slvt check-slvt-top check-scan-top check-flat-timing $(call eco2_checks,_revb)
+	$(MAKE) DESIGN=pfx_top ECO=eco2 top-clock-report CLOCK_STAGE=6_final TAP_SPREAD_LIMIT=$(TAP_SPREAD_LIMIT)
+	$(MAKE) DESIGN=pfx_top ECO=eco2 REVISION=b top-clock-report CLOCK_STAGE=6_final TAP_SPREAD_LIMIT=$(TAP_SPREAD_LIMIT)
+	$(MAKE) DESIGN=pfx_top ECO=eco2 top-read-path READ_PATH_FROM=build/pfx_top_eco1
+	$(MAKE) DESIGN=pfx_top ECO=eco2 top-read-path
+	$(MAKE) DESIGN=pfx_top ECO=eco2 REVISION=b top-read-path READ_PATH_FROM=build/pfx_top_revb_eco1
+	$(MAKE) DESIGN=pfx_top ECO=eco2 REVISION=b top-read-path
+	python3 scripts/compare_pins.py --start build/pfx_top/final.def --revised build/pfx_top_eco2/final.def
+	python3 scripts/compare_pins.py --start build/pfx_top_revb/final.def --revised build/pfx_top_revb_eco2/final.def
 
 else
 
@@ -393,8 +427,9 @@ eco-picture: $(RESULTS_DIR)/6_final.odb
 	python3 scripts/eco_picture.py --start $(ECO_START_DEF) --final $(RESULTS_DIR)/6_final.def \
 	  $(addprefix --lef ,$(SC_LEFS) $(MACRO_LEFS)) -o $(REPORTS_DIR)/eco_cells.png
 
-# The register read path on a built level's final parasitics, as ECO1's
-# record compares it; READ_PATH_FROM may name another level's build folder.
+# The register read path and the score path on a built level's final
+# parasitics, as the ECO records compare them; READ_PATH_FROM may name
+# another level's build folder.
 READ_PATH_FROM ?= $(RESULTS_DIR)
 READ_PATH_REPORT = $(REPORTS_DIR)/read_path_$(notdir $(READ_PATH_FROM)).rpt
 top-read-path:

@@ -1043,3 +1043,52 @@ Groups stand along the middle of the spine, at a pitch by which a site at the sp
 Each group's cells take the free room nearest its centre, between cells that stay in place, and the fill of the final stage goes round them. Each spare flop is clocked from the nearest leaf of ``clk`` that no clock gate drives, takes its scan enable from the nearest flop on such a leaf, and is stitched into that flop's chain ahead of it, so no spare flop enters a ``reg_clk`` chain. Its D is tied low. Every chain stays within 1,400 flops.
 
 ``make check-spares`` measures the rule on each ECO1 top's final layout: the worst reach over every spine site, the count and share, the channels' distances, and that every spare input is tied in its group and every output open. It fails on a group without its four-input gates and on a group without one of its ties (``tests/cases/spares``).
+
+ECO2
+----
+
+ECO2 scores a field with no covering span, or with no pair hit, as 0 instead of reading the table at distance 65535, so that firmware needs no table segment for those fields (PFX interface note, Records). ``ID`` reads 0x50465803. It is a metal-only change on the routed ECO1 top of each revision, made with that top's spare cells. The RTL stays frozen at commit 507e202, and the patches in ``eco/eco2`` apply after ECO1's to a copy in ``build/eco2``, which is synthesized only to serve sign-off as the resynthesized netlist. The levels are ``pfx_top_eco2`` and ``pfx_top_revb_eco2``.
+
+Function
+~~~~~~~~
+
+``span_score`` is 0 when the record's ``span`` is all ones, which it is both when an enabled slot had no position and for a covering span of exactly 65535. ``gap_score`` is 0 when ``pair_hits`` is 0. ``min_gap`` does not decide, because a real gap of 65535 can occur with ``GAP_LIMIT`` at 65535. Every other field of the record, ``STATUS`` and the lag of ``IDLE`` are ECO1's. In the score unit the two conditions are read from the stage-4 record register, beside the clamp of each multiply-add pipeline, and force the clamp's result to 0. The bridge takes bit 0 of the held data as ``read_data[0] | access_status & idle``, so the released identifier's bit 0 stays set for ``ID``.
+
+Logic patch
+~~~~~~~~~~~
+
+The change is written against the ECO1 netlist (``eco/eco2/logic.txt``) and reuses its nets. The stage-4 span and pair-hit registers hold each bit inverted on QN. Each pipeline's clamp gates every score bit with one net that is high for a sum that is not negative, read directly and through one inverter, so a single gate behind that net's driver forces all 16 bits to 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - spare gates
+     - inputs
+   * - span not all ones
+     - four NOR4, one NAND4
+     - QN of ``u_score.features[344]`` to ``[359]``
+   * - pair hits not zero
+     - two NAND4, one NAND2, one NOR3, one INV
+     - QN of ``u_score.features[318]`` to ``[327]``
+   * - span clamp select
+     - one AND2 behind ``_31853_/Y``
+     - the select and the span's condition
+   * - gap clamp select
+     - one AND2 behind ``_31445_/Y``
+     - the select and the gap's condition
+   * - identifier bit 0
+     - none
+     - pin B3 of ``eco1_25875`` (the held data's next state) moves from the ``access_identifier`` term to the ``read_data[0]`` net on pin B2
+
+``scripts/spare_map.py`` gives each gate the nearest free spare of its function, the selects' gates first, nearest their drivers and loads, and then each gate nearest its inputs and the gate it feeds. The 12 gates come from the two groups nearest the score unit's east end at both revisions. The select gates stand about 17 um from the select's driver and 12 to 16 um from its loads, within the rule's R.
+
+Layout
+~~~~~~
+
+The ECO stage (``eco/eco2/eco.tcl``) starts from the ECO1 top's final database, fill included. It moves the pins to their new nets, takes up the wires of every existing net that loses or gains a pin (34 nets, ties included) and routes those and the 12 new nets on M2 to M7, with every cell fixed and untouched. No cell is placed, sized or added, and no repair runs. The connections reach the cells' M1 pins through new V1 cuts, and M1's wires, the M8 and M9 grid and the fill stay as they are. The final stage then finds no room to fill.
+
+Timing
+~~~~~~
+
+The select's gate and its wires cost the score path about 55 ps at SS: at revision A the worst path through a select went from +157.1 to +101.3 ps, and at revision B from +107.6 to +52.4 ps. The compare gates read registers of the stage before and are far off the critical path. Timing is met with no spare buffer. A fix that needed one would take it from the same groups and route it like any other gate.

@@ -15,3 +15,11 @@ set report $::env(READ_PATH_REPORT)
 report_checks -path_delay max -from [get_pins u_reg_bridge.access_address*/CLK] \
   -to [get_pins u_config.read_data*/D] -fields {capacitance slew} -digits 1 > $report
 report_checks -path_delay max -through [get_pins u_reg_bridge.held_data*/D] -digits 1 >> $report
+
+# SCORE PATH
+# From the score pipelines' stage-4 registers through the 50-bit adder and
+# its clamp to the output stage, the worst path and the worst through each
+# clamp's select, the net that ECO2 forces.
+report_checks -path_delay max -from [get_pins u_score.pipeline*/CLK] -to [get_pins u_out_stage.*/D] \
+  -digits 1 >> $report
+report_checks -path_delay max -through [get_pins {_31853_/Y _31445_/Y}] -digits 1 >> $report
