@@ -1,7 +1,7 @@
 PFX design review
 =================
 
-The block architecture was reviewed before any design work, by working concrete cases through it and recomputing its budgets. Each fault below came with a failing case. The specification has been changed for each, and each is covered by a testbench run or a layout check. R1 to R10 keep the numbering of "Design review of the block architecture". L1 to L4 were found later, when the specification was written, and had the same review. E1 to E5 are the faults that a review of the release 1.3 plan found in it, and K1 to K3 the clock faults that the trace of release 1.2 found (runs/clock_trace.rst). G1 to G5 are the faults that a review of the 1 GHz grade's limits and budgets found, and S1 to S5 those that a review of the ECO1 plan found.
+The block architecture was reviewed before any design work, by working concrete cases through it and recomputing its budgets. Each fault below came with a failing case. The specification has been changed for each, and each is covered by a testbench run or a layout check. R1 to R10 keep the numbering of "Design review of the block architecture". L1 to L4 were found later, when the specification was written, and had the same review. E1 to E5 are the faults that a review of the release 1.3 plan found in it, and K1 to K3 the clock faults that the trace of release 1.2 found (runs/clock_trace.rst). G1 to G5 are the faults that a review of the 1 GHz grade's limits and budgets found, S1 to S5 those that a review of the ECO1 plan found, and T1 to T7 those that a review of the plan for spare cells and ECO2 found.
 
 The testbench's runs are ``workload``, ``mixed``, ``ignore_ready``, ``directed``, ``backpressure``, ``resets``, ``random_start`` and ``registers``. The layout checks are ``scripts/check_floorplan.py`` (lane), ``scripts/top_check_floorplan.py`` (top), and ``scripts/utilization.py``.
 
@@ -259,5 +259,40 @@ The testbench's runs are ``workload``, ``mixed``, ``ignore_ready``, ``directed``
      - medium
      - The firmware stops the source at a document boundary and closes every open document before it polls, with a poll limit of 1,000 reads (PFX interface note, ECO1 registers).
      - ``status`` run, table-write part: stop at a random cycle, close the open documents, poll, write, COMMIT, restart, with every scored record checked against the model
+   * - T1
+     - Spare groups of two-input gates alone cannot hold a 16-bit fix within reach of the score unit: comparing a 16-bit field takes five four-input gates, or a tree far longer than R.
+     - high
+     - Every group holds NAND4, NOR4, AOI22 and OAI22 besides 16 two-input gates, and the rule asks for five four-input gates within R of every spine site (doc/plan.rst, Spare cells). ECO2 compares the span with four NOR4 and one NAND4, and forces each field at its clamp's select with one gate.
+     - ``make check-spares`` at both ECO1 tops, which fails on the planted group without its four-input gates, and the ECO2 mapping report with each spare's distance to its loads
+   * - T2
+     - Spare groups placed in the main flow would change all four released 850 MHz levels and their views.
+     - high
+     - Spares are placed only by the ECO1 stage, on the ECO1 tops. The released levels' scripts, settings and stage inputs are unchanged.
+     - the release run, which compares the six released GDS files' sha256 with release 1.4's
+   * - T3
+     - A reach rule over the channels cannot hold: their sites lie up to about 87 um from the spine's free room, and the channels hold only tree and repeater cells.
+     - medium
+     - The rule covers the spine's sites. The channels' and edge strips' distances to the nearest spare are reported.
+     - ``make check-spares``, channel and strip lines
+   * - T4
+     - A spare flop could join a ``reg_clk`` chain, which would mix clocks in the chain.
+     - medium
+     - Each spare flop is clocked from the nearest ungated ``clk`` leaf, traced back to the port, and stitched ahead of the nearest flop on such a leaf.
+     - ``scripts/eco_check.py`` with the spare flops in ``make checks-eco1`` (fails on a flop planted on a gated leaf), and the scan check of both ECO1 tops, whose rules fail on a chain that mixes clocks
+   * - T5
+     - A floorplan that counts spares would grow the outline past the locked area.
+     - medium
+     - The spares take free room of the routed ECO1 top, whose outline, rows and pins are the released top's.
+     - sign-off's frozen outline, pins and pin order at both ECO1 tops, and ``scripts/compare_pins.py`` in ``make checks-eco1``
+   * - T6
+     - A test of ``min_gap`` would score a real gap of 65535 as missing.
+     - high
+     - The gap is judged by ``pair_hits`` (PFX interface note, ECO2 registers and scores).
+     - ECO2 testbench: a real gap of 65535 with ``GAP_LIMIT`` at 65535 keeps the table's score
+   * - T7
+     - ECO1 would go unchecked if its tops with spares were only start databases for ECO2.
+     - medium
+     - The ECO1 tops with spares are levels of their own, with full sign-off and own checks, and ``make signoff`` runs all ten levels.
+     - sign-off of ``pfx_top_eco1`` and ``pfx_top_revb_eco1`` with ``make checks-eco1``
 
 The ``random_start`` run applies both resets together from a random state. The ``registers`` run covers the register map and the reset values.

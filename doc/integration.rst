@@ -59,6 +59,34 @@ ECO1 adds the ``STATUS`` register with its ``IDLE`` bit and changes ``ID`` to 0x
 
 A chip that takes an ECO1 top programs the score table by the firmware sequence of the interface note, and can read ``ID`` to tell which top it has.
 
+ECO1 tops carry 19 groups of spare cells in the spine (PFX design specification, Spare cells), so that a later fix can be made in the metal layers alone. The spares' inputs are tied low and their outputs are open, and their two flops a group sit in ``clk`` scan chains, which are therefore longer than the released top's by those flops. The released tops, the 1 GHz grade and the lanes carry no spares.
+
+ECO2
+----
+
+ECO2 scores a field with no covering span or with no pair hit as 0 and changes ``ID`` to 0x50465803 (PFX interface note, ECO2 registers and scores). It is a metal-only change on each ECO1 top, made with that top's spare cells, and is delivered as ``build/pfx_top_eco2/`` and ``build/pfx_top_revb_eco2/`` with the same file names, outline, ports, pins and pin order as the ECO1 top of its revision. Every cell, fill included, stands as in the ECO1 top, so a chip built on an ECO1 top takes ECO2 with new masks for the routing layers M2 to M7, their vias and the V1 cuts down to the cells' M1 pins. M1's wires, the front-end layers and the M8 and M9 grid are the ECO1 top's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - deliverable
+     - spare cells
+     - ECO2
+   * - ``pfx_top_eco2``, ``pfx_top_revb_eco2``
+     - carried, 12 of them used by ECO2
+     - carried
+   * - ``pfx_top_eco1``, ``pfx_top_revb_eco1``
+     - carried, all free
+     - not carried: ``ID`` reads 0x50465802
+   * - ``pfx_top``, ``pfx_top_revb``, ``pfx_top_1ghz``
+     - none
+     - not carried
+   * - ``pfx_lane``, ``pfx_lane_revb``, ``pfx_lane_1ghz``
+     - none
+     - unchanged; ECO2 touches no lane
+
+With ECO2 the table's last segment need not serve fields without a covering span or a pair hit, and firmware may give that segment to the approximation.
+
 The 1 GHz grade
 ---------------
 

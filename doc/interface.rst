@@ -378,6 +378,29 @@ The table is written while no document is in flight. Firmware does it in this or
 
 The poll limit follows from the longest drain. With the source stopped and ``feat_ready`` high, each lane holds at most two documents with positions still to merge, one in each position buffer, of at most 768 positions each, so it ends within about 1,600 cycles, and the port then sends at most 1,536 records (96 documents of at most 16 fields) at one per cycle. That is about 3,200 ``clk`` cycles, or 3.8 us. A register read takes at least four ``reg_clk`` cycles (20 ns), so 1,000 reads last at least 20 us.
 
+ECO2 registers and scores
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO2 levels, ``pfx_top_eco2`` and ``pfx_top_revb_eco2``, keep ECO1's registers, its ``STATUS`` and its firmware sequence, and differ from ECO1 as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - ECO1
+     - ECO2
+   * - ``ID`` (0x000)
+     - 0x50465802
+     - 0x50465803
+   * - ``span_score``
+     - score of the excess span
+     - 0 when ``span`` is all ones, else as ECO1
+   * - ``gap_score``
+     - score of the smallest gap
+     - 0 when ``pair_hits`` is 0, else as ECO1
+
+``span`` is all ones both when an enabled slot had no position in the field and for a covering span of exactly 65535 (positions 0 and 65535 of one field), so both score 0. The empty document's record scores 0 in both fields. The gap is judged by ``pair_hits``, not by ``min_gap``, because a real smallest gap of 65535 can occur with ``GAP_LIMIT`` at 65535, and it keeps the table's score. Every other distance is scored as before, so the table's last segment no longer has to give these fields their score.
+
 Register port handshake
 -----------------------
 
