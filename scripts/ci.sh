@@ -33,6 +33,10 @@ function_steps() {
 
   # The patched testbench of ECO1, with its status run, on the patched RTL.
   step eco1-function signoff run signoff/pfx_top_eco1.toml --only lock,design,bench -j "$JOBS" --out "$OUT/eco1_function"
+
+  # The testbench patched by ECO1 and ECO2, with its score runs, on the
+  # patched RTL.
+  step eco2-function signoff run signoff/pfx_top_eco2.toml --only lock,design,bench -j "$JOBS" --out "$OUT/eco2_function"
 }
 
 layout_steps() {
@@ -76,11 +80,13 @@ layout_steps() {
 step lock signoff lock
 start=$SECONDS
 
-# ECO1 SOURCES
+# ECO SOURCES
 # The patches applied to a copy of the sources, which the function and
 # synthesis steps read, and a stale patch refused.
 step eco1-sources make DESIGN=pfx_top ECO=eco1 eco1-sources
 step eco1-sources-fails make DESIGN=pfx_top ECO=eco1 eco1-sources-fails
+step eco2-sources make DESIGN=pfx_top ECO=eco2 eco2-sources
+step eco2-sources-fails make DESIGN=pfx_top ECO=eco2 eco2-sources-fails
 
 function_steps > "$OUT/function_steps.out" &
 layout_steps

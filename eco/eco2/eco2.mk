@@ -53,3 +53,13 @@ EQUIV_NETLIST = $(RESULTS_DIR)/5_route.v
 ECO_SETTINGS = ECO_START_DB ECO_START_DEF ECO_KEEP_LOGIC ECO_CLOCK
 LEVEL_SETTINGS += $(ECO_SETTINGS)
 export ECO_START_DB ECO_START_DEF ECO_KEEP_LOGIC
+
+# A patch whose context no longer matches the sources must stop the build.
+.PHONY: eco2-sources-fails
+eco2-sources-fails:
+	@mkdir -p build
+	! $(MAKE) --no-print-directory DESIGN=$(DESIGN) ECO=eco2 ECO2_SOURCES=build/eco2_stale \
+	  ECO2_PATCHES="$(filter-out eco/eco2/rtl.patch,$(ECO2_PATCHES)) tests/cases/eco2/stale.patch" \
+	  eco2-sources > build/eco2_stale.log 2>&1
+	grep -q "FAILED" build/eco2_stale.log
+	@echo "the stale patch stops the build, as it must"
