@@ -259,6 +259,34 @@ checks-eco2:
 	$(MAKE) DESIGN=pfx_top ECO=eco2 REVISION=b top-read-path
 	python3 scripts/compare_pins.py --start build/pfx_top/final.def --revised build/pfx_top_eco2/final.def
 	python3 scripts/compare_pins.py --start build/pfx_top_revb/final.def --revised build/pfx_top_revb_eco2/final.def
+	$(MAKE) check-eco2-wires
+
+# ECO2 WIRES
+# The routing of each ECO2 top against its ECO1 top: no cell changed, moved
+# pins only on spare cells and on cells that the edits disconnect, extra
+# rerouted nets close to the new wires, and M1, M8, M9 and the supply wires
+# as they were. The planted cases move a spare, strap two pins on M1, add a
+# via to M8, move a pin of a cell outside the edits and drop a rail, and each
+# must fail with exit 1.
+eco_wires = python3 scripts/eco_wires.py --before build/pfx_top$(1)_eco1/final.def \
+  --after build/pfx_top$(1)_eco2/final.def --edits build/pfx_top$(1)_eco2/eco_edits.tcl --lef $(TECH_LEF)
+.PHONY: check-eco2-wires
+check-eco2-wires:
+	@mkdir -p build/checks_eco2 build/checks_eco2_revb
+	$(call eco_wires,) --report build/checks_eco2/eco_wires.rpt
+	$(call eco_wires,_revb) --report build/checks_eco2_revb/eco_wires.rpt
+	$(call eco_wires,) --plant tests/cases/eco2/moved_spare.txt > build/checks_eco2/wires_moved_spare.rpt; test $$? -eq 1
+	grep -q "^FAIL cell spare_g17_nor4_0 moved from" build/checks_eco2/wires_moved_spare.rpt
+	$(call eco_wires,) --plant tests/cases/eco2/m1_wire.txt > build/checks_eco2/wires_m1.rpt; test $$? -eq 1
+	grep -q "^FAIL net _05483_ changed M1, which must stay as routed" build/checks_eco2/wires_m1.rpt
+	$(call eco_wires,) --plant tests/cases/eco2/m8_via.txt > build/checks_eco2/wires_m8_via.rpt; test $$? -eq 1
+	grep -q "^FAIL net _05483_ changed V7, which must stay as routed" build/checks_eco2/wires_m8_via.rpt
+	$(call eco_wires,) --plant tests/cases/eco2/pin_moved.txt > build/checks_eco2/wires_pin.rpt; test $$? -eq 1
+	grep -q "^FAIL pin _34880_/A moved from _05483_ to eco2_gap_none, but _34880_ is neither" \
+	  build/checks_eco2/wires_pin.rpt
+	$(call eco_wires,) --plant tests/cases/eco2/rail.txt > build/checks_eco2/wires_rail.rpt; test $$? -eq 1
+	grep -q "^FAIL special net VDD changed: 0 shapes added, 1 removed on M1" build/checks_eco2/wires_rail.rpt
+	@echo "the wire check fails on every planted case as it must"
 
 else
 

@@ -52,7 +52,9 @@ foreach net $eco_touched {
   }
 }
 puts "nets routed again: $rerouted, new nets: [llength $eco_nets]"
+set held {}
 foreach inst [$block getInsts] {
+  lappend held $inst [$inst getPlacementStatus]
   $inst setPlacementStatus FIRM
   $inst setDoNotTouch 1
 }
@@ -61,6 +63,11 @@ set route_args [list -bottom_routing_layer M2 -top_routing_layer $::env(TOP_LAYE
 set faults [route_layout_edits $route_args]
 if {$faults > 0} {
   error "wiring faults after the ECO: $faults"
+}
+
+foreach {inst status} $held {
+  $inst setPlacementStatus $status
+  $inst setDoNotTouch 0
 }
 
 save_stage 5_route
