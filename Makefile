@@ -453,7 +453,8 @@ top-picture: picture
 # Where an ECO's cells stand on its start layout.
 eco-picture: $(RESULTS_DIR)/6_final.odb
 	python3 scripts/eco_picture.py --start $(ECO_START_DEF) --final $(RESULTS_DIR)/6_final.def \
-	  $(addprefix --lef ,$(SC_LEFS) $(MACRO_LEFS)) -o $(REPORTS_DIR)/eco_cells.png
+	  $(addprefix --lef ,$(SC_LEFS) $(MACRO_LEFS)) $(if $(ECO_USED_REPORT),--used $(ECO_USED_REPORT)) \
+	  -o $(REPORTS_DIR)/eco_cells.png
 
 # The register read path and the score path on a built level's final
 # parasitics, as the ECO records compare them; READ_PATH_FROM may name

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
-"""Draw where an ECO's cells stand: blocks grey, released cells pale blue and
-the cells that the ECO added red, from the start and final DEF files."""
+"""Draw where an ECO's cells stand: blocks grey, released cells pale blue, free
+spare cells orange, and the cells that the ECO added or the spares that it
+used red, from the start and final DEF files."""
 
 import argparse
 import re
@@ -63,6 +64,7 @@ def main():
     parser.add_argument('--final', required=True)
     parser.add_argument('--lef', action='append', default=[])
     parser.add_argument('--pixel', type=float, default=0.4, help='um per pixel')
+    parser.add_argument('--used', help='the spare mapping report, whose spares are drawn as used')
     parser.add_argument('-o', '--output', required=True)
     args = parser.parse_args()
 
@@ -71,14 +73,21 @@ def main():
     final, die = read_def(args.final)
     width, height = int(die[0] / args.pixel) + 1, int(die[1] / args.pixel) + 1
     image = numpy.full((height, width, 3), 255, dtype=numpy.uint8)
+    used = set()
+    if args.used:
+        for line in open(args.used):
+            words = line.split()
+            if len(words) >= 3 and words[2].startswith('spare_'):
+                used.add(words[2])
     added = 0
-    for layer in ('block', 'released', 'added'):
+    for layer in ('block', 'released', 'spare', 'added'):
         for name, (master, x, y, orient) in final.items():
             if master.startswith(('FILLER', 'TAPCELL', 'DECAP')) or master not in sizes:
                 continue
             is_block = 'ASAP7' not in master
-            is_added = name not in start
-            kind = 'block' if is_block else 'added' if is_added else 'released'
+            is_added = name not in start or name in used
+            is_spare = name.startswith('spare_') and name not in used
+            kind = 'block' if is_block else 'spare' if is_spare else 'added' if is_added else 'released'
             if kind != layer:
                 continue
             w, h = sizes[master]
@@ -86,13 +95,14 @@ def main():
                 w, h = h, w
             x0, x1 = int(x / args.pixel), max(int((x + w) / args.pixel), int(x / args.pixel) + 1)
             y0, y1 = int(y / args.pixel), max(int((y + h) / args.pixel), int(y / args.pixel) + 1)
-            colour = {'block': (200, 200, 200), 'released': (150, 180, 225), 'added': (220, 20, 20)}[kind]
-            if kind == 'added':
-                added += 1
+            colour = {'block': (200, 200, 200), 'released': (150, 180, 225), 'spare': (240, 150, 0),
+                      'added': (220, 20, 20)}[kind]
+            if kind in ('added', 'spare'):
+                added += kind == 'added'
                 x0, x1, y0, y1 = x0 - 2, x1 + 2, y0 - 2, y1 + 2
             image[max(height - y1, 0):height - y0, max(x0, 0):x1] = colour
     write_png(args.output, image)
-    print(f'{added} added cells drawn in {args.output} ({width} x {height} px)')
+    print(f'{added} added or used cells drawn in {args.output} ({width} x {height} px)')
 
 
 if __name__ == '__main__':

@@ -46,6 +46,7 @@ ECO_EDITS_RECIPE = python3 scripts/spare_map.py --patch eco/eco2/logic.txt --net
 # Only the routing stage is the ECO's own; the final stage finds no room to
 # fill and writes the GDS, parasitics and views as for the ECO1 top.
 ECO_ROUTE_TCL = eco/eco2/eco.tcl
+ECO_USED_REPORT = $(REPORTS_DIR)/eco_edits.rpt
 ECO_KEEP_LOGIC = 1
 LEVEL_PARTS = final views equivalence
 EQUIV_NETLIST = $(RESULTS_DIR)/5_route.v
