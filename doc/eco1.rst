@@ -103,3 +103,44 @@ All figures are from the release run of release 1.5 (``make signoff`` on commit 
 Of the 362 cells added at revision A, 197 are the change itself (26 scan flops and 171 gates, buffers and taps) and 165 are hold buffers. The router moved 894 nets, the changed ones and their neighbours, and the hold repair then padded 164 paths back to the flow's margin of 10 ps, most of them released paths that carry the records of lanes 0 and 1 into the first collector stage. Revision B needed 42 hold buffers. The read path from ``access_address`` loses 0.6 ps at revision A and 5.5 ps at B. The loss at B was not traced. The worst setup path of each ECO1 top is still ``feat_ready`` into the output stage, 8.3 ps (A) and 7.9 ps (B) below the released top, because the end event's gate loads the ``feat_ready`` net behind its input buffer.
 
 runs/pictures/pfx_top_eco1_cells.png and pfx_top_revb_eco1_cells.png show the added cells on the released tops. runs/eco1.rst holds the first layouts and their trials, and runs/release_1_5.rst the release run.
+
+With spare cells
+----------------
+
+Since commit cf0ca8d the ECO1 stage places 19 spare groups in the spine after ECO1's own cells (PFX design specification, Spare cells), and the ECO1 tops are the base of ECO2. ECO1's own change and its routing stage are release 1.5's. The figures below come from full sign-off runs of the working build's layouts of commit cf0ca8d (runs/eco2.rst), which passed every check but ``record``, whose figures release 1.6's run records anew.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``pfx_top_eco1``
+     - ``pfx_top_revb_eco1``
+   * - setup, hold at sign-off
+     - +45.2, +13.3 ps
+     - +47.6, +12.4 ps
+   * - clock skew, taps' means
+     - 30.1 ps, taps 14.1 ps apart
+     - 44.1 ps, taps 18.2 ps apart
+   * - cells added, removed, resized, moved
+     - 1,114 (722 spares, 197 the change, 195 hold buffers), 0, 0, 0
+     - 961 (722, 197, 42), 0, 0, 0
+   * - nets rerouted (release 1.5: 894 and 615)
+     - 1,654
+     - 1,043
+   * - spare reach, worst over the spine's sites (``make check-spares``)
+     - 20.9 um, within R = 25 um
+     - 24.5 um
+   * - spare cells, share of the top's own cells
+     - 722, 2.19%
+     - 722, 2.20%
+   * - scan
+     - 35 chains of at most 1,361 flops, 45,892 flops, each shifted
+     - 35 chains of at most 1,357 flops, 45,892 flops, each shifted
+   * - power on the workload, static drop
+     - 125.58 mW, 0.38%
+     - 125.81 mW, 0.38%
+   * - flat timing, read path
+     - +37.5, +10.7 ps, +152.7 ps
+     - +35.2, +12.0 ps, +129.2 ps
+
+The spares' leakage is about 0.18 uW at TT with their inputs low (library values), far below the power figures' last digit. At revision A the spare stage's routing of the clock leaves that gained a spare flop took hold down to +2.6 ps in the flow, and 30 further hold buffers brought it back to the 10 ps margin, so 195 hold buffers stand on released paths against release 1.5's 165. Revision B needed no more than its 42. runs/pictures/pfx_top_eco1_cells.png and pfx_top_revb_eco1_cells.png show the ECO's cells in red and the spare groups in orange.

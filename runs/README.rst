@@ -313,7 +313,9 @@ The routed layouts in runs/pictures are drawn from a level's final DEF by the ``
    * - pfx_lane_1ghz_routed.png
      - lane of the 1 GHz grade, release 1.4 run (commit 3856384), drawn at 0.133 um a pixel
    * - pfx_top_eco1_cells.png, pfx_top_revb_eco1_cells.png
-     - the ECO1 tops' added cells in red on their released tops, release 1.5 run (commit 58401d1), drawn by ``make DESIGN=pfx_top ECO=eco1 [REVISION=b] eco-picture``
+     - the ECO1 tops' added cells in red and their spare groups in orange on the released tops, working build of commit cf0ca8d (eco2.rst), drawn by ``make DESIGN=pfx_top ECO=eco1 [REVISION=b] eco-picture``
+   * - pfx_top_eco2_spares.png, pfx_top_revb_eco2_spares.png
+     - the spares that ECO2 uses in red and the free ones in orange, working build of commit 5a54d87 (eco2.rst), drawn by ``make DESIGN=pfx_top ECO=eco2 [REVISION=b] eco-picture``
    * - pfx_lane_pin_edge_1_0.png, pfx_lane_pin_edge_1_1.png
      - the lane's west SRAM pin edge before and after the new lane grid (sram_pin_zone.rst)
 
