@@ -77,8 +77,10 @@ ci:
 # fails if any part did.
 SIGNOFF_JOBS ?= 5
 # A top's sign-off run holds up to about 12 GB. Three side by side ran the
-# 47 GB machine out of memory in release 1.5's run, so two tops run at once.
+# 47 GB machine out of memory in release 1.5's run, so two tops run at once,
+# at 7 cores each.
 SIGNOFF_TOP_RUNS ?= 2
+SIGNOFF_TOP_JOBS ?= 7
 SIGNOFF_LANES = pfx_lane pfx_lane_revb pfx_lane_1ghz
 SIGNOFF_TOPS = pfx_top pfx_top_revb pfx_top_1ghz pfx_top_eco1 pfx_top_revb_eco1 pfx_top_eco2 pfx_top_revb_eco2
 SIGNOFF_RUNS = $(addprefix signoff-,$(SIGNOFF_LANES) $(SIGNOFF_TOPS))
@@ -111,7 +113,8 @@ $(DRC_DRAW_RUNS): drc-draw-%:
 # Each run records its figures in runs/signoff.csv, which is committed.
 $(SIGNOFF_RUNS): signoff-%:
 	@mkdir -p build
-	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) --record > build/signoff_$*.log 2>&1; status=$$?; \
+	signoff run signoff/$*.toml -j $(if $(filter $*,$(SIGNOFF_TOPS)),$(SIGNOFF_TOP_JOBS),$(SIGNOFF_JOBS)) --record \
+	  > build/signoff_$*.log 2>&1; status=$$?; \
 	  tail -n 3 build/signoff_$*.log; exit $$status
 
 signoff-checks: checks-rtl checks-lane checks-top checks-revb checks-grade checks-eco1 checks-eco2 check-pins check-pins-fails check-taps
