@@ -287,6 +287,16 @@ One row for each run that decided something. Slack is setup WNS at SS and hold W
      - 0
      - 0 at every top (default draws)
      - ECO1 top 32,975/32,777 cells, 362/239 added, 894/615 nets rerouted; skew 30.2/44.1 ps
+   * - eco2.rst
+     - cf0ca8d to 5a54d87
+     - ECO1 tops with spares and ECO2 tops, both revisions
+     - spare groups in two trials, ECO2 as metal-only routing, full sign-off of all four (record aside)
+     - ECO1 +45.2/+47.6 ps, ECO2 +44.5/+48.1 ps (A/B, sign-off)
+     - 0
+     - ECO1 +13.3/+12.4 ps, ECO2 +13.3/+12.4 ps (sign-off)
+     - 0
+     - 0 (default draws)
+     - 722 spares, 2.2% of own cells; ECO2 0 cells added, 49/48 nets rerouted
 
 Each release record holds the release run, its before-and-after table against the release before it, and what stayed open. The trials behind a release have records of their own (top_repairs.rst for release 1.2, clock_trace.rst and top_clock.rst for release 1.3).
 

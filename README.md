@@ -1,6 +1,6 @@
 # PFX
 
-PFX is an eight-lane term-proximity feature extractor for a search ranking chip, in ASAP7 at 850 MHz. Hit vectors arrive on a 256-bit AXI4-Stream input, each lane turns its document's hits into token positions and merges the positions of all query terms at one position per cycle, and the block reports per field the minimum covering span, the ordered adjacent-pair hits within a gap limit and the coverage counts, scored by a 32-entry piecewise-linear table. The lane `pfx_lane` is a hardened partition with two 256x64 SRAMs, placed eight times under the top `pfx_top`. The block is delivered in two outlines: revision A, and revision B, 7.02 um lower at the north edge with every pin of the other edges in place (doc/revisions.rst). The 1 GHz grade (`pfx_lane_1ghz` under `pfx_top_1ghz`) is a third build of the same RTL, with a 1.000 ns clock in revision A's outline. ECO1 adds an idle status register to the released top of each revision as a functional ECO (`pfx_top_eco1`, `pfx_top_revb_eco1`, doc/eco1.rst), with the RTL frozen and the patch in eco/eco1.
+PFX is an eight-lane term-proximity feature extractor for a search ranking chip, in ASAP7 at 850 MHz. Hit vectors arrive on a 256-bit AXI4-Stream input, each lane turns its document's hits into token positions and merges the positions of all query terms at one position per cycle, and the block reports per field the minimum covering span, the ordered adjacent-pair hits within a gap limit and the coverage counts, scored by a 32-entry piecewise-linear table. The lane `pfx_lane` is a hardened partition with two 256x64 SRAMs, placed eight times under the top `pfx_top`. The block is delivered in two outlines: revision A, and revision B, 7.02 um lower at the north edge with every pin of the other edges in place (doc/revisions.rst). The 1 GHz grade (`pfx_lane_1ghz` under `pfx_top_1ghz`) is a third build of the same RTL, with a 1.000 ns clock in revision A's outline. ECO1 adds an idle status register to the released top of each revision as a functional ECO (`pfx_top_eco1`, `pfx_top_revb_eco1`, doc/eco1.rst), with the RTL frozen and the patch in eco/eco1. The ECO1 tops carry 19 groups of spare cells, and ECO2 (`pfx_top_eco2`, `pfx_top_revb_eco2`, doc/eco2.rst) uses them for a metal-only change that scores missing spans and gaps as 0.
 
 ![Routed top of revision A, release 1.3: two rows of four lanes around the spine](doc/pictures/pfx_top_small.png)
 
@@ -50,21 +50,42 @@ Every figure comes from the release 1.5 run, `make signoff` on commit 58401d1 (2
 | equivalence, DRC, LVS | clean, routed netlist equal to the patched RTL | equiv, rtl, DRC, LVS pass; the equivalence job proves the routed netlist | the same | sign-off, `make equivalence` |
 | released levels | GDS as release 1.4's | all six byte for byte | | release run |
 
+### Spare cells and ECO2
+
+These figures come from sign-off runs of the working build's layouts (ECO1 tops with spares of commit cf0ca8d, ECO2 tops of commit 5a54d87), not yet from a release run (runs/eco2.rst). Each of the four runs passed 30 checks and failed only `record`, whose rows release 1.6's run writes.
+
+| target | specification | revision A | revision B | from |
+|---|---|---|---|---|
+| ECO1 tops with spares | SIGNOFF PASS; released cells not moved, removed or resized | 30 checks pass, `record` to be written; setup +45.2 ps, hold +13.3 ps; 1,114 cells added (722 spares, 197 the change, 195 hold buffers), 0 removed, resized or moved, 1,654 nets rerouted | the same; +47.6 ps, +12.4 ps; 961 added (722, 197, 42), 1,043 nets rerouted | sign-off |
+| spare rule | every spine site within R of 16 two-input and 5 four-input gates, 2 flops, 4 buffers | R = 25 um, worst reach 20.9 um; 19 groups, 722 spares, 2.19% of own cells; channels up to 87.3 um from a spare | worst reach 24.5 um; 2.20%; channels up to 83.8 um | `make check-spares` |
+| ECO2 sign-off | SIGNOFF PASS, no pending row | 30 checks pass, `record` to be written | the same | sign-off |
+| ECO2 frozen | base layers, pins, pin order, outline unchanged; no cell added, removed, resized or moved | 0 changes; V7, M8, V8, M9 unchanged; 0, 0, 0, 0 | the same | sign-off frozen |
+| ECO2 setup, hold | not negative | +44.5 ps, +13.3 ps | +48.1 ps, +12.4 ps | sign-off slack |
+| score path, read path | before and after | +157.1 to +101.3 ps; +152.7 to +152.7 ps | +107.6 to +52.4 ps; +129.2 to +129.2 ps | `make top-read-path` |
+| skew, taps | at most 50 ps, within 20 ps | 29.9 ps, 14.1 ps | 44.2 ps, 18.2 ps | sign-off, own clock report |
+| spares used, routing | reported | 12 gates of groups 17 and 18, 710 spares left; 46 nets touched, 49 rerouted; layers V1 to M7 changed | 12, 710; 46, 48 | `make check-eco2-wires` |
+| power, drop | drop at most 2% | 125.58 mW, 0.38% | 125.81 mW, 0.38% | sign-off |
+| throughput | at least 7,800, ECO2 testbench | 7,929 | 7,929 | bench workload run |
+| equivalence, DRC, LVS | clean; routed netlist proved | pass; the equivalence job proves the routed ECO2 netlist | the same | sign-off, `make equivalence` |
+
 ## Status
 
-Release 1.5 is commit 58401d1. One run of `make signoff` on a clean checkout of that commit, with an empty build folder and an empty HOME, on 2026-12-25 from 00:14 to 04:05 UTC, built all eight levels and gave SIGNOFF PASS at seven of them, with every own check passing: both lanes and both tops of the 850 MHz release, `pfx_lane_1ghz` and `pfx_top_1ghz`, and the ECO1 tops `pfx_top_eco1` and `pfx_top_revb_eco1`. The kernel killed the run's sign-off of `pfx_top_revb` for want of memory, with three tops side by side, so the run ended with exit status 2. Signed off alone on the same build (`make signoff-pfx_top_revb`, 02:06 to 03:10 UTC), `pfx_top_revb` passes with release 1.4's figures, and `make signoff` now runs two tops at a time. "Sign-off" is the installed `signoff` command. The six released GDS files are release 1.4's byte for byte, and runs/signoff.csv gained only the ECO1 rows. runs/release_1_5.rst records the run, runs/eco1.rst the ECO's trials, and doc/eco1.rst compares the ECO1 tops with the released ones.
+Release 1.5 is commit 58401d1, and its figures stand above (runs/release_1_5.rst). Release 1.6, with the ECO1 tops' spare cells and ECO2, has not been run: its `make signoff` builds and signs off all ten levels, which takes about five hours. Until it has run, spare cells and ECO2 are not signed off, and their figures above come from the working build. "Sign-off" is the installed `signoff` command. runs/eco2.rst records the spare and ECO2 layouts and their sign-off runs, doc/eco1.rst and doc/eco2.rst compare the tops.
 
-A clean checkout of commit e7456fd, with the CI steps of this release, passed CI's 27 steps in 943 s while two sign-off runs took 10 of the 15 cores. The RTL is frozen at commit 507e202 (doc/plan.rst, RTL freeze); ECO1 is a set of patches on a copy of it.
+A clean checkout of commit 0958da2 passed CI's 30 steps in 1,055 s while two sign-off runs took 9 of the 15 cores. The RTL is frozen at commit 507e202 (doc/plan.rst, RTL freeze); ECO1 and ECO2 are sets of patches on a copy of it.
 
 ### Open items
 
-- The release run as one command did not end clean: `pfx_top_revb`'s sign-off was killed for want of memory and was signed off alone on the same build (runs/release_1_5.rst).
-- ECO1 costs the top's worst setup path, `feat_ready` into the output stage, 8.3 ps at revision A and 7.9 ps at B, since the end event's gate loads the `feat_ready` net behind its input buffer. Reading `feat_ready` through a buffer of its own at the pin would spare that net; it was not tried.
+- Release 1.6's run, `make signoff` on a clean checkout for all ten levels, has not been made. The ECO1 tops with spares and the ECO2 tops fail only sign-off's `record` until it writes their rows.
+- Release 1.5's run as one command did not end clean: `pfx_top_revb`'s sign-off was killed for want of memory and was signed off alone on the same build (runs/release_1_5.rst).
+- ECO2 adds V1 cuts with their landings on the cells' M1 pins, which sign-off counts as M1 changes, so its frozen layers are V7, M8, V8 and M9. M1 carries no wire in either top, and none is added.
+- At revision A the spare stage's routing of the clock leaves took hold to +2.6 ps in the flow, and 30 more hold buffers stand on released paths (195 against release 1.5's 165); the ECO1 tops' nets rerouted grow from 894 and 615 to 1,654 and 1,043. Routing the spares as ECO2 routes its nets, without repair, was not tried, since the ECO1 stage must add hold cells.
+- ECO2's select gate, on a spare 17 um from the select's driver, costs the score path 55 ps at revision B, half of its slack (+107.6 to +52.4 ps).
+- ECO1 costs the top's worst setup path, `feat_ready` into the output stage, 8.3 ps at revision A and 7.9 ps at B, since the end event's gate loads the `feat_ready` net behind its input buffer. Reading `feat_ready` through a buffer of its own at the pin would spare that net; it was not tried with the spares either.
 - The register read path loses 5.5 ps at revision B's ECO1 top (0.6 ps at A); the cause at B was not traced.
-- The ECO's routing moved 894 nets at revision A (615 at B), and its hold repair then padded 164 paths (42 at B) back to the flow's 10 ps margin, most of them the records of lanes 0 and 1 into the first collector stage (doc/eco1.rst).
 - The ECO1 testbench reaches 80 of the 96 documents that the block can hold (seed 9 of the status run); the in-flight assertion holds the bound, and the figure of 96 rests on the derivation in doc/plan.rst, ECO1. A fault in `IDLE`'s reset value is not seen at the ports, since no register access runs before the counter's first update.
 - The old read multiplexer's gate in front of `held_data[1:0]` stays in the ECO1 tops without a load, as no released cell may be removed.
-- Sign-off's rtl check rests 143 of 24,781 compare points of the ECO1 tops (the score unit's table index) on random runs, as it rests 144 at the released top; the equivalence job proves both routed ECO1 netlists in full.
+- Sign-off's rtl check rests 144 of about 24,800 compare points of the ECO1 tops with spares and of the ECO2 tops (the score unit's table index) on random runs, as at the released top; the equivalence job proves the routed ECO1 and ECO2 netlists in full.
 
 - The hit inputs still carry 910 hold cells at revision A, because the 5% derates on clock paths that share only the trunk cost them 31 to 32 ps at FF (runs/clock_trace.rst). Clocking their registers one level early took 200 of these cells away but broke the skew target, so it was taken out (runs/top_clock.rst, trial 6a).
 - The spine's slew buffers stay at about 2,110, and the trace found weak drivers of synthesis behind most of them. A wire model of the long nets' layers cut 690 design repair buffers, but setup repair added more (runs/top_clock.rst, trial 5a).
@@ -85,14 +106,17 @@ The project needs the installed `signoff` command, OpenROAD, Verilator, KLayout 
 | command | what it does |
 |---|---|
 | `make ci` | the test command: function, coverage and mutants at both levels, both levels through placement with their checks and early sign-off, and the project's own checks |
-| `make` | both levels of revision A from RTL to GDS, then revision B as an ECO on them, then the 1 GHz grade, then both ECO1 tops, each level with its hand-off set (GDS, LEF, Liberty per corner, pin definition, netlist, SPEF, SDC) |
-| `make signoff` | everything above, the supply sources, the sign-off command at all eight levels (lanes, then tops two at a time) with `--record`, and every own check of both revisions, the grade and ECO1 |
+| `make` | both levels of revision A from RTL to GDS, then revision B as an ECO on them, then the 1 GHz grade, then both ECO1 tops with their spare cells and both ECO2 tops, each level with its hand-off set (GDS, LEF, Liberty per corner, pin definition, netlist, SPEF, SDC) |
+| `make signoff` | everything above, the supply sources, the sign-off command at all ten levels (lanes, then tops two at a time) with `--record`, and every own check of both revisions, the grade, ECO1 and ECO2 |
 | `make reva`, `make revb` | one revision alone (revision B needs revision A's databases) |
 | `make grade` | both levels of the 1 GHz grade alone (build/pfx_lane_1ghz, build/pfx_top_1ghz) |
 | `make checks-grade` | the grade's own checks: SLVT share, scan, flat timing on its SDC, four-state reset, floorplans, taps, and its pins against revision A's |
 | `make eco1` | both ECO1 tops as ECOs on the released routed tops (build/pfx_top_eco1, build/pfx_top_revb_eco1), from the patched copy of the sources in build/eco1 |
-| `make checks-eco1` | the ECO1 tops' own checks: new flops on ungated leaves (fails on a planted gated leaf), SLVT, scan shift, flat timing, four-state reset, taps, the read path before and after, pins |
-| `make DESIGN=pfx_top ECO=eco1 [REVISION=b] eco-picture` | where the ECO's cells stand, in reports/eco_cells.png |
+| `make checks-eco1` | the ECO1 tops' own checks: new and spare flops on ungated leaves (fails on a planted gated leaf), SLVT, scan shift, flat timing, four-state reset, taps, the read path before and after, pins, and `check-spares` |
+| `make check-spares` | the spare rule on both ECO1 tops (worst reach over the spine's sites, count and share, channel distances, ties and open outputs), and two planted cases that must fail |
+| `make eco2` | both ECO2 tops as metal-only ECOs on the ECO1 tops (build/pfx_top_eco2, build/pfx_top_revb_eco2), from the copy patched by ECO1 and ECO2 in build/eco2 |
+| `make checks-eco2` | the ECO2 tops' own checks: SLVT, scan shift, flat timing, four-state reset, taps, the read and score paths before and after, pins, and `check-eco2-wires` (cells, pins, nets touched and rerouted, layers changed against the ECO1 top, with five planted cases) |
+| `make DESIGN=pfx_top ECO=eco1\|eco2 [REVISION=b] eco-picture` | where the ECO's cells and the spares stand, in reports/eco_cells.png |
 | `make sim` | every testbench run in the simulator and in Verilator |
 | `make checks-rtl checks-lane checks-top checks-revb` | the own checks: four-state reset simulation, SLVT share, scan shift and scan rules, flat timing, and on revision B also its floorplan checks |
 | `make check-scan-top-rules`, `make check-scan-rules-fails` | the scan rules alone on a top netlist (`CHECKS_SCAN_TOP=`), and each rule seen to fail on a planted breach |
@@ -113,10 +137,10 @@ The project needs the installed `signoff` command, OpenROAD, Verilator, KLayout 
 | model/ | Python reference model and the score table generator |
 | constraints/ | SDC of both levels and of the 1 GHz grade, modes func and shift |
 | flow/ | make stages and Tcl scripts by stage, per-level settings, the grade's settings |
-| eco/ | revision B's ECO stages and settings; eco1/, the ECO1 patches of RTL, testbench and model, and its ECO stage |
+| eco/ | revision B's ECO stages and settings; eco1/ and eco2/, each ECO's patches of RTL, testbench and model and its stages, ECO1's spare stage, and ECO2's logic patch |
 | tools/ | everything specific to the four tools |
 | scripts/ | floorplan, utilization, pins, scan, SLVT, four-state and flat timing checks, supply sources, CI steps |
-| signoff/ | sign-off configurations of both revisions, the grade and ECO1, locked limits, supply sources |
+| signoff/ | sign-off configurations of both revisions, the grade, ECO1 and ECO2, locked limits, supply sources |
 | doc/ | specification, interface, design review, integration notes, revision note, the README's picture |
 | runs/ | run table, records with release histories and trials, full-size layout pictures |
 | tests/cases/ | inputs that the project writes, such as the planted bad floorplan, release 1.0's lane grid and the moved pin |
