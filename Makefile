@@ -85,12 +85,17 @@ SIGNOFF_LANES = pfx_lane pfx_lane_revb pfx_lane_1ghz
 SIGNOFF_TOPS = pfx_top pfx_top_revb pfx_top_1ghz pfx_top_eco1 pfx_top_revb_eco1 pfx_top_eco2 pfx_top_revb_eco2
 SIGNOFF_RUNS = $(addprefix signoff-,$(SIGNOFF_LANES) $(SIGNOFF_TOPS))
 .PHONY: signoff signoff-checks $(SIGNOFF_RUNS)
+# The own checks read only the built levels, so they run beside the tops'
+# sign-off at one core, and their log follows at the end.
 signoff: all
 	status=0; \
 	$(MAKE) power-sources || status=1; \
 	$(MAKE) -k -j 3 $(addprefix signoff-,$(SIGNOFF_LANES)) || status=1; \
+	{ $(MAKE) -k signoff-checks THREADS=1 > build/signoff_checks.log 2>&1; echo $$? > build/signoff_checks.status; } & \
 	$(MAKE) -k -j $(SIGNOFF_TOP_RUNS) $(addprefix signoff-,$(SIGNOFF_TOPS)) || status=1; \
-	$(MAKE) -k signoff-checks || status=1; \
+	wait; \
+	tail -n 40 build/signoff_checks.log; \
+	[ "$$(cat build/signoff_checks.status)" = 0 ] || { echo "own checks failed, build/signoff_checks.log"; status=1; }; \
 	exit $$status
 
 # Further window draws of the tops' DRC, each in a folder of its own under
