@@ -25,6 +25,7 @@ $(ECO2_APPLIED): $(ECO2_PATCHES) $(shell find rtl tb model -type f)
 	touch $@
 
 build/$(DESIGN)$(REVISION_SUFFIX)$(ECO_SUFFIX)/synth.inputs: $(ECO2_APPLIED)
+build/$(DESIGN)$(REVISION_SUFFIX)$(ECO_SUFFIX)/equivalence.ok: $(ECO2_APPLIED)
 
 # START
 # The routed ECO1 top of the revision, with its spare groups.
@@ -44,11 +45,13 @@ ECO_EDITS_RECIPE = python3 scripts/spare_map.py --patch eco/eco2/logic.txt --net
 
 # STAGES
 # Only the routing stage is the ECO's own; the final stage finds no room to
-# fill and writes the GDS, parasitics and views as for the ECO1 top.
+# fill and writes the GDS, parasitics and views as for the ECO1 top. The
+# layout does not read the resynthesized netlist, which sign-off compares, so
+# the level makes it, and the routed netlist's proof reads the patched copy.
 ECO_ROUTE_TCL = eco/eco2/eco.tcl
 ECO_USED_REPORT = $(REPORTS_DIR)/eco_edits.rpt
 ECO_KEEP_LOGIC = 1
-LEVEL_PARTS = final views equivalence
+LEVEL_PARTS = synth final views equivalence
 EQUIV_NETLIST = $(RESULTS_DIR)/5_route.v
 
 ECO_SETTINGS = ECO_START_DB ECO_START_DEF ECO_KEEP_LOGIC ECO_CLOCK
