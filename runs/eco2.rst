@@ -153,6 +153,17 @@ The mutant that survives is the released top's number 96, which we hold equivale
 
 A clean checkout of commit 0958da2 passed CI's 30 steps, the ECO2 sources, the stale ECO2 patch and the ECO2 testbench among them, in 1,055 s, with CI at 4 and 3 cores while two sign-off runs took 9 of the 15.
 
+Clean build
+-----------
+
+A clean checkout with an empty build folder and an empty HOME ran ``make all THREADS=8``, ``make power-sources`` and ``make signoff-checks`` without the sign-off command, from 07:13 to 08:54 UTC. The first build, of commit f0dc25e, stopped at ECO2's equivalence job:
+
+::
+
+    ERROR: [SV-001] cannot read build/eco2/rtl/pfx_pkg.sv
+
+ECO2's layout reads the ECO1 netlist and not the resynthesized one, so nothing had made the patched copy. Commit 4cb0f91 makes the ECO2 level synthesize the copy, which sign-off compares anyway, and gives the proof the copy as an input. From there the same folder built the rest, regenerated the supply sources unchanged and passed every own check (exit 0). Its GDS files equal the working build's at all four ECO tops, so the sign-off figures above hold for a clean build, and the six released levels' GDS equal release 1.4's (846f6481..., 758c2e62..., 3b17ddbf..., 3aedb90d..., f92c538b..., 58c3fbf1...). The spare check read the same worst reach, 20.943 um and 24.464 um.
+
 Not run
 -------
 
