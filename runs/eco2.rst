@@ -156,7 +156,7 @@ A clean checkout of commit 0958da2 passed CI's 30 steps, the ECO2 sources, the s
 Clean build
 -----------
 
-A clean checkout with an empty build folder and an empty HOME ran ``make all THREADS=8``, ``make power-sources`` and ``make signoff-checks`` without the sign-off command, from 07:13 to 08:54 UTC. The first build, of commit f0dc25e, stopped at ECO2's equivalence job:
+A clean checkout with an empty build folder and an empty HOME ran ``make all THREADS=8``, ``make power-sources`` and ``make signoff-checks`` without the sign-off command, from 07:15 to 08:54 UTC. The first build, of commit f0dc25e, stopped at ECO2's equivalence job:
 
 ::
 
