@@ -151,7 +151,7 @@ With ``layers = ["V7", "M8", "V8", "M9"]`` the full runs on commit 5a54d87's ECO
 
 The mutant that survives is the released top's number 96, which we hold equivalent (runs/sram_word_check.rst), and the ECO1 runs keep it too. The own checks (``make checks-eco1 checks-eco2``) pass at both revisions: scan shift through 35 chains and 45,892 flops, flat timing as the ECO1 tops, taps 14.1 and 18.2 ps apart, 587 pins as in the released tops, and the wire check with its five planted cases.
 
-A clean checkout of commit 0958da2 passed CI's 30 steps, the ECO2 sources, the stale ECO2 patch and the ECO2 testbench among them, in 1,055 s, with CI at 4 and 3 cores while two sign-off runs took 9 of the 15.
+A clean checkout of commit 0958da2 passed CI's 30 steps, the ECO2 sources, the stale ECO2 patch and the ECO2 testbench among them, in 1,055 s, with CI at 4 and 3 cores while two sign-off runs took 9 of the 15, and a clean checkout of commit fea0789 passed the same 30 steps in 662 s on an otherwise idle machine.
 
 Clean build
 -----------

@@ -72,7 +72,7 @@ These figures come from sign-off runs of the working build's layouts (ECO1 tops 
 
 Release 1.5 is commit 58401d1, and its figures stand above (runs/release_1_5.rst). Release 1.6, with the ECO1 tops' spare cells and ECO2, has not been run: its `make signoff` builds and signs off all ten levels, which takes about five hours. Until it has run, spare cells and ECO2 are not signed off, and their figures above come from the working build. "Sign-off" is the installed `signoff` command. runs/eco2.rst records the spare and ECO2 layouts and their sign-off runs, doc/eco1.rst and doc/eco2.rst compare the tops.
 
-A clean checkout of commit 4cb0f91 built all ten levels and passed every own check without the sign-off command, with the four ECO tops' GDS equal to those signed off and the six released GDS equal to release 1.4's (runs/eco2.rst, Clean build). A clean checkout of commit 0958da2 passed CI's 30 steps in 1,055 s while two sign-off runs took 9 of the 15 cores. The RTL is frozen at commit 507e202 (doc/plan.rst, RTL freeze); ECO1 and ECO2 are sets of patches on a copy of it.
+A clean checkout of commit 4cb0f91 built all ten levels and passed every own check without the sign-off command, with the four ECO tops' GDS equal to those signed off and the six released GDS equal to release 1.4's (runs/eco2.rst, Clean build). A clean checkout of commit fea0789 passed CI's 30 steps in 662 s on an otherwise idle machine. The RTL is frozen at commit 507e202 (doc/plan.rst, RTL freeze); ECO1 and ECO2 are sets of patches on a copy of it.
 
 ### Open items
 
