@@ -160,7 +160,7 @@ Within a document the beats must come in ascending ``{slot, field, chunk}`` orde
 Feature records
 ---------------
 
-Every document is answered. The records of one lane leave in the order in which the lane produced them, one per field in ascending field order, the last with the ``last`` flag. The order between lanes is free, so the ranking core matches records by ``lane`` and ``doc_id``. While all lanes have records waiting, each gets at least an eighth of the output. Holding ``feat_ready`` low stops the lanes' merges once their queues fill, and loses nothing.
+Every document is answered. The records of one lane leave in the order in which the lane produced them, one per field in ascending field order, the last with the ``last`` flag. The order between lanes is free, so the ranking core matches records by ``lane`` and ``doc_id``. While all lanes have records waiting, of any ``n`` records in a row, each lane gets at least ``n/8 - 3``. Holding ``feat_ready`` low stops the lanes' merges once their queues fill, and loses nothing.
 
 Scan
 ----

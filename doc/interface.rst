@@ -98,7 +98,7 @@ Ports of ``pfx_top``
      - out
      - 1
      - ``clk``
-     - record valid; a register
+     - record valid; a register, held high until the record is taken, except in a core reset
    * - ``feat_ready``
      - in
      - 1
@@ -211,7 +211,7 @@ Each lane answers every document with one record for each field that had merged 
      - enabled slots that had a position in the field
    * - 47:40
      - ``drops``
-     - positions dropped in the document, saturating at 255; zero unless ``last``
+     - positions beyond a slot's 96 dropped in the document, saturating at 255; an order error's bits are not counted; zero unless ``last``
    * - 39:32
      - ``order_errors``
      - order-error beats in the document, saturating at 255; zero unless ``last``
@@ -222,7 +222,7 @@ Each lane answers every document with one record for each field that had merged 
      - ``gap_score``
      - score of the smallest gap
 
-The records of one lane leave in the order in which the lane produced them. The order between lanes is free. When every lane has records waiting, each lane gets at least an eighth of the output's records.
+The records of one lane leave in the order in which the lane produced them. The order between lanes is free. When every lane has records waiting, of any ``n`` records in a row, each lane gets at least ``n/8 - 3``.
 
 Merge and features
 ------------------
@@ -240,7 +240,7 @@ The stream is taken field by field. For each position ``p`` of slot ``s`` in fie
 Scores
 ------
 
-The score table has 32 entries, each a breakpoint ``b`` (16 bits), a slope ``c1`` (32 bits, signed, 16 fraction bits) and an offset ``c0`` (16 bits). For a distance ``d`` (16 bits), the entry ``k`` is the number of breakpoints ``b[1]`` to ``b[31]`` that are at most ``d``, and
+The score table has 32 entries, each a breakpoint ``b`` (16 bits), a slope ``c1`` (32 bits, signed, 16 fraction bits) and an offset ``c0`` (16 bits, unsigned). For a distance ``d`` (16 bits), the entry ``k`` is the number of breakpoints ``b[1]`` to ``b[31]`` that are at most ``d``, and
 
 ``score(d) = min(65535, max(0, c0[k] + floor(c1[k] * (d - b[k]) / 65536)))``
 
@@ -318,12 +318,12 @@ Addresses are byte addresses of 32-bit registers. An address that is not listed 
      - ``LANE_DROPS[L]``
      - RW
      - 0
-     - positions dropped by lane ``L``, saturating at 0xFFFFFFFF
+     - sum of the ``drops`` of lane ``L``'s last records (each at most 255), saturating at 0xFFFFFFFF
    * - 0x104 + 8L
      - ``LANE_ORDER_ERRORS[L]``
      - RW
      - 0
-     - order-error beats of lane ``L``, saturating
+     - sum of the ``order_errors`` of lane ``L``'s last records (each at most 255), saturating at 0xFFFFFFFF
    * - 0x400 + 16k
      - ``SEG_BREAK[k]``
      - RW
@@ -338,7 +338,7 @@ Addresses are byte addresses of 32-bit registers. An address that is not listed 
      - ``SEG_OFFSET[k]``
      - RW
      - 0
-     - offset ``c0[k]``, bits 15:0
+     - offset ``c0[k]``, bits 15:0, unsigned
 
 The lane counters add a document's ``drops`` and ``order_errors`` when its last record is taken from the lane. A write to a counter in the same cycle as such an addition leaves the written value plus the addition. A new active set reaches a lane within 8 cycles of COMMIT and is taken by the next document that starts to merge there. A record that is scored in the cycle in which a table entry is written uses the old or the new entry, so the table is written while no document is in flight.
 
@@ -366,7 +366,7 @@ The ECO1 levels, ``pfx_top_eco1`` and ``pfx_top_revb_eco1``, differ from the tab
      - 0x00000001
      - bit 0 ``IDLE``: no document is in flight; bits 31:1 read 0
 
-A document is in flight from the cycle its first beat is taken at the hit input until the cycle its last record is taken at the feature output. ``IDLE`` is a register and lags by 5 ``clk`` cycles: it reads low from the fifth cycle after the cycle in which a first beat is taken, at the latest, and it never reads high while a document is in flight, except within those 5 cycles after a first beat. It rises at least 4 cycles after the last record is taken. A core reset (``rst_n``, alone or with ``reg_rst_n``) clears every document with the lanes, so ``IDLE`` reads high from the first cycle after it. ``reg_rst_n`` alone leaves ``IDLE`` as it is. The block holds at most 96 documents at once (PFX design specification, ECO1).
+A document is in flight from the cycle its first beat is taken at the hit input until the cycle its last record is taken at the feature output. ``IDLE`` is a register and lags by 5 ``clk`` cycles: it reads low from the fifth cycle after the cycle in which a first beat is taken, at the latest, and it never reads high while a document is in flight, except within those 5 cycles after a first beat. It rises at least 4 cycles after the last record is taken, and exactly 4 cycles after it when no other document is in flight. A core reset (``rst_n``, alone or with ``reg_rst_n``) clears every document with the lanes, so ``IDLE`` reads high from the first cycle after it. ``reg_rst_n`` alone leaves ``IDLE`` as it is. The block holds at most 96 documents at once (PFX design specification, ECO1).
 
 The table is written while no document is in flight. Firmware does it in this order:
 
@@ -430,7 +430,7 @@ Let edge 0 be the first rising edge of ``reg_clk`` at which ``reg_rst_n`` is low
 
 While ``rst_n`` alone is low, a register request waits and completes after the core leaves reset. An access that the core had acknowledged before the reset completes with its data. While ``reg_rst_n`` alone is low, ``reg_ack`` and ``reg_rdata`` are low, the lanes keep working and an access in flight is abandoned. A write that had reached the core stays done.
 
-From an unknown state both resets are asserted, and ``rst_n`` is released no earlier than ``reg_rst_n``. A reset of one domain alone assumes that the other domain holds a state reached in operation.
+From an unknown state both resets are asserted, and ``rst_n`` is released no earlier than ``reg_rst_n``. A reset of one domain alone assumes that the other domain holds a state reached in operation. In operation both resets may also be applied together and released in either order.
 
 Ports of ``pfx_lane``
 ---------------------

@@ -144,7 +144,7 @@ where ``credits[i]`` is the lane's credit counter, ``returning[i]`` the credit a
 
 With this rule every beat that an obeying source sends leaves the skid in the cycle after it is taken. If that holds for the earlier beats, the skid holds before edge ``f`` at most the beat taken at ``f-1``, which the rule subtracts and which leaves at edge ``f``. The beats taken at ``f`` and ``f+1`` spend at most two of the three credits at edges ``f+1`` and ``f+2``, so the beat taken at ``f+2`` finds a credit at edge ``f+3``. The skid never holds two beats, and ``hit_tready`` never falls.
 
-Three credits are held for the source's reaction and the fourth covers one beat in the credit loop, so ``LANE_BEATS`` is 4 and the flag is high while at most one of the lane's beats is outstanding. A beat is outstanding from the edge at which it leaves the skid until its credit is seen at column 0, which is ``2j + 3 + w`` edges and 9 edges for the far column with ``w = 0``. At the interleaved rate of one beat in eight cycles, the flag that allows a lane's next beat is computed six edges after the previous beat was taken, when at most that beat is outstanding. A lane of the far column can be fed one beat every six cycles with the flag high (seven with ``w = 2``), and a lane of column 0 one beat every three cycles. With the two beats of the PFX block architecture (section Lane) the flag would fall after every beat, and a source that obeys it could not keep the stream full (PFX design review, L4).
+Three credits are held for the source's reaction and the fourth covers one beat in the credit loop, so ``LANE_BEATS`` is 4 and the flag is high while at most one of the lane's beats is outstanding. A beat is outstanding from the edge at which it leaves the skid until its credit is seen at column 0, which is ``2j + 3 + w`` edges and 9 edges for the far column with ``w = 0``. At the interleaved rate of one beat in eight cycles, the flag that allows a lane's next beat is computed six edges after the previous beat was taken, when at most that beat is outstanding. A lane of column ``j`` can be fed one beat every ``j + 4`` cycles with the flag high, and the far column every eight with ``w = 2``. With the two beats of the PFX block architecture (section Lane) the flag would fall after every beat, and a source that obeys it could not keep the stream full (PFX design review, L4).
 
 Register bridge and configuration
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -192,7 +192,7 @@ The collector registers the counts of a last record in the cycle in which it tak
 Collector
 ~~~~~~~~~
 
-One stage per column forms a chain toward the east edge. The stage of column ``j`` serves a cycle of ``2j + 2`` grants, ``2j`` for the records arriving from the west and one for each of its two lanes, so the weights are ``2j : 1 : 1`` and every lane gets an eighth of the records when all are backlogged. When the source due for a grant has nothing waiting, the grant falls back to the next source in the order west, south, north, and the cycle still advances.
+One stage per column forms a chain toward the east edge. The stage of column ``j`` serves a cycle of ``2j + 2`` grants, ``2j`` for the records arriving from the west and one for each of its two lanes, so the weights are ``2j : 1 : 1``. When all lanes are backlogged each gets an eighth of the records in the long run, and of any ``n`` records in a row at least ``n/8 - 3``. When the source due for a grant has nothing waiting, the grant falls back to the next source in the order west, south, north, and the cycle still advances.
 
 Grants are registered and serve as the readies of the west and of the lanes. A source is granted only when it will still hold a record in the next cycle, so no grant is wasted. A lane therefore gets at most every second grant of its stage, and the west, which signals whether it holds a second record, can be granted in every cycle. Each stage holds two records and grants only while one will be free. A lane's records stay in order along the chain.
 
