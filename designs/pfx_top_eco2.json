@@ -73,7 +73,7 @@
       "+test=registers +seed=8",
       "+test=merge +seed=21",
       "+test=status +seed=9 +verilator+rand+reset+2 +verilator+seed+9",
-      "+test=missing_scores +seed=10"
+      "+test=backpressure +seed=15 +then=missing_scores +then_seed=10"
     ]
   },
   "spec": "doc/plan.rst",

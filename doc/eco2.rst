@@ -10,7 +10,7 @@ What changed
 - ``span_score`` is 0 when ``span`` is all ones, and ``gap_score`` is 0 when ``pair_hits`` is 0. The score unit forces each pipeline's clamp select low for such a record, which gives 0 in all 16 bits (PFX design specification, ECO2).
 - The logic patch (``eco/eco2/logic.txt``) is written against the ECO1 netlist. It takes 12 spare gates, four NOR4, three NAND4, one NAND2, one NOR3, one inverter and two AND2, and moves one pin of the held data's next-state gate for ``ID``.
 - The ECO stage moves the pins and routes the nets that lost or gained a pin on M2 to M7, with every cell fixed and untouched. No repair runs.
-- The testbench gains the ``missing_scores`` run, and its reference and the model score the new way in every run.
+- The testbench gains the ``missing_scores`` test, and its reference and the model score the new way in every run. The test runs after ``backpressure`` of seed 15 in one run (``+then=missing_scores +then_seed=10``), so the level's twelve runs hold every run of the ECO1 level, both ``backpressure`` seeds included.
 
 Figures
 -------
@@ -99,7 +99,7 @@ All figures come from full sign-off runs and the own checks of the working build
      - clean
      - the same
 
-The select's gate, with its wires to a spare about 17 um away and back, costs the score path 56 ps at revision A and 55 ps at B. The worst setup path of each top is elsewhere and moves by under 1 ps. The testbench's ``missing_scores`` run and its reference's new scoring in every run pass on both routed ECO2 netlists in sign-off's gate-level runs (24 of 24).
+The select's gate, with its wires to a spare about 17 um away and back, costs the score path 56 ps at revision A and 55 ps at B. The worst setup path of each top is elsewhere and moves by under 1 ps. The testbench's ``missing_scores`` test and its reference's new scoring in every run pass on both routed ECO2 netlists in sign-off's gate-level runs (24 of 24).
 
 Spares used
 -----------

@@ -64,7 +64,7 @@ diff -ruN a/tb/pfx_tb.sv b/tb/pfx_tb.sv
        settings = '{slot_enable: 8'h7E, pair_enable: 7'h33, gap_limit: 16'h1234};
        commit_settings(settings);
        write_register(ADDRESS_COUNTERS + 12'h014, 32'hCAFE_0001);
-@@ -2740,6 +2775,256 @@
+@@ -2740,23 +2775,269 @@
        $display("documents in flight at the ports: at most %0d", in_flight_peak);
      endtask
  
@@ -321,14 +321,56 @@ diff -ruN a/tb/pfx_tb.sv b/tb/pfx_tb.sv
    endclass
  
    // RUN
-@@ -2767,6 +3052,7 @@
++  // +then=NAME runs a second test after the first, from +then_seed's seed:
++  // the bench's twelve runs then hold every run of the other levels as well.
+   string test_name = "workload";
++  string then_name = "";
+   int    seed = 0;
+   int    watchdog_cycles = 100000;
+   bench  sequences;
+ 
+-  initial begin
+-    if ($value$plusargs("seed=%d", seed))
+-      void'($urandom(seed));
+-    void'($value$plusargs("test=%s", test_name));
+-    void'($value$plusargs("max_errors=%d", max_errors));
+-    void'($value$plusargs("watchdog=%d", watchdog_cycles));
+-    sequences = new;
+-    sequences.start_block();
+-    case (test_name)
++  task automatic run_test(string name);
++    case (name)
+       "workload":     sequences.test_workload();
+       "mixed":        sequences.test_mixed();
+       "ignore_ready": sequences.test_ignore_ready();
+@@ -2767,8 +3048,26 @@
        "registers":    sequences.test_registers();
        "merge":        sequences.test_merge();
        "status":       sequences.test_status();
+-      default:        fail($sformatf("unknown test %s", test_name));
 +      "missing_scores": sequences.test_missing_scores();
-       default:        fail($sformatf("unknown test %s", test_name));
++      default:        fail($sformatf("unknown test %s", name));
      endcase
++  endtask
++
++  initial begin
++    if ($value$plusargs("seed=%d", seed))
++      void'($urandom(seed));
++    void'($value$plusargs("test=%s", test_name));
++    void'($value$plusargs("max_errors=%d", max_errors));
++    void'($value$plusargs("watchdog=%d", watchdog_cycles));
++    sequences = new;
++    sequences.start_block();
++    run_test(test_name);
++    if ($value$plusargs("then=%s", then_name)) begin
++      sequences.wait_quiet(20000);
++      if ($value$plusargs("then_seed=%d", seed))
++        void'($urandom(seed));
++      run_test(then_name);
++    end
      sequences.wait_quiet(20000);
+     pfx_sram_check_pkg::drained = 1'b1;
+     sequences.check_idle();
 diff -ruN a/tb/pfx_tb_pkg.sv b/tb/pfx_tb_pkg.sv
 --- a/tb/pfx_tb_pkg.sv
 +++ b/tb/pfx_tb_pkg.sv
