@@ -122,7 +122,8 @@ $(SIGNOFF_RUNS): signoff-%:
 	  > build/signoff_$*.log 2>&1; status=$$?; \
 	  tail -n 3 build/signoff_$*.log; exit $$status
 
-signoff-checks: checks-rtl checks-lane checks-top checks-revb checks-grade checks-eco1 checks-eco2 check-pins check-pins-fails check-taps
+signoff-checks: checks-rtl checks-lane checks-top checks-revb checks-grade checks-eco1 checks-eco2 check-pins check-pins-fails check-taps \
+  check-handoff-sdc check-handoff-sdc-fails
 
 # The four taps' means on the routed wires of each top at SS, by the clock
 # report (doc/plan.rst, Clock tree).
@@ -157,6 +158,25 @@ check-pins:
 	python3 scripts/compare_pins.py --start build/pfx_top/final.def --revised build/pfx_top_revb/final.def
 	python3 scripts/compare_pins.py --start build/pfx_lane/final.def --revised build/pfx_lane_revb/final.def \
 	  --shift-y -$(ECO_LANE_CUT)
+
+# HAND-OFF CONSTRAINTS
+# Each level's SDC of each mode reads on its own: plain commands, the mode's
+# case analysis, and a timing session with only the kit's cells, the level's
+# netlist and its blocks' Liberty, an empty environment and no source.
+HANDOFF_LEVELS = "DESIGN=pfx_lane" "DESIGN=pfx_lane REVISION=b" "DESIGN=pfx_lane GRADE=1ghz" "DESIGN=pfx_top" \
+  "DESIGN=pfx_top REVISION=b" "DESIGN=pfx_top GRADE=1ghz" "DESIGN=pfx_top ECO=eco1" "DESIGN=pfx_top ECO=eco1 REVISION=b" \
+  "DESIGN=pfx_top ECO=eco2" "DESIGN=pfx_top ECO=eco2 REVISION=b"
+.PHONY: check-handoff-sdc check-handoff-sdc-fails
+check-handoff-sdc:
+	$(foreach level,$(HANDOFF_LEVELS),$(MAKE) --no-print-directory $(level) handoff-sdc &&) true
+
+# The flow's constraints, which source the budget helper and take the mode
+# from the environment, must fail as a hand-off file.
+check-handoff-sdc-fails:
+	! $(MAKE) --no-print-directory DESIGN=pfx_lane handoff-sdc HANDOFF_SDC_REPORT=build/checks/handoff_sdc_fails.rpt \
+	  HANDOFF_SDC_ARGS="--sdc func=constraints/pfx_lane.sdc --sdc shift=constraints/pfx_lane.sdc"
+	grep -q "^FAIL func: line .* sources a file" build/checks/handoff_sdc_fails.rpt
+	grep -q "^FAIL shift: the read did not finish: .*source refused" build/checks/handoff_sdc_fails.rpt
 
 check-pins-fails:
 	! python3 scripts/compare_pins.py --start tests/cases/pins/start.def --revised tests/cases/pins/moved.def
@@ -313,6 +333,14 @@ include flow/stages.mk
 
 .PHONY: all level synth floorplan place cts route final views equivalence utilization
 all: level
+
+# The level's hand-off SDC of each mode, read on its own.
+HANDOFF_SDC_REPORT ?= $(REPORTS_DIR)/handoff_sdc.rpt
+.PHONY: handoff-sdc
+handoff-sdc:
+	@mkdir -p $(dir $(HANDOFF_SDC_REPORT))
+	@python3 scripts/handoff_sdc_check.py --level $(RESULTS_DIR) --design $(DESIGN) \
+	  $(addprefix --lib ,$(SLOW_LIBS) $(or $(MACRO_LIBS_SLOW),$(MACRO_LIBS))) $(HANDOFF_SDC_ARGS) --report $(HANDOFF_SDC_REPORT)
 
 # A level's parts; a level that no parent reads may leave out its views.
 LEVEL_PARTS ?= final views equivalence utilization

@@ -32,9 +32,14 @@ Both revisions are delivered with the same ports, netlist and pin order. Revisio
    * - parasitics (SPEF)
      - ``build/pfx_top/pfx_top.spef``
      - ``build/pfx_top_revb/pfx_top.spef``
-   * - constraints (SDC, modes func and shift)
-     - ``build/pfx_top/pfx_top.sdc``
-     - ``build/pfx_top_revb/pfx_top.sdc``
+   * - constraints (SDC, mode func)
+     - ``build/pfx_top/pfx_top_func.sdc``
+     - ``build/pfx_top_revb/pfx_top_func.sdc``
+   * - constraints (SDC, mode shift)
+     - ``build/pfx_top/pfx_top_shift.sdc``
+     - ``build/pfx_top_revb/pfx_top_shift.sdc``
+
+Each SDC holds one mode and reads on its own: plain SDC commands with numbers, no file sourced and no environment variable read. Mode func times the functional clocks with ``test_mode`` held at 0. Mode shift times the scan chains at 100 MHz with ``scan_en`` and ``test_mode`` held at 1. The port delays are the budgets of the PFX interface note against the clock's edge at the block's pin, with the mean clock arrival of the block's registers in the routed layout added to an input's budget and taken from an output's. Setup is ruled by the SS corner and hold by the FF corner, so ``-max`` delays hold the SS arrival and ``-min`` delays the FF arrival. Each file lists the arrivals of all three corners in its header; a timing run at TT, or setup at FF, sees the SS values. ``scripts/handoff_sdc.tcl`` writes both files from the level's constraints in the views stage, and ``make check-handoff-sdc`` reads every level's in a timing session with nothing else.
 
 A flat netlist or flat timing also needs the lane's files of the same revision, ``build/pfx_lane/`` or ``build/pfx_lane_revb/``, which hold the same set for ``pfx_lane``. The block's GDS already contains the lanes' layout. The SRAM cell ``fakeram_256x64`` is empty in both, since the kit has only its abstract, and the chip merges the memory's own layout into it. The PFX revision note lists what changed between the revisions and the figures of each.
 

@@ -195,16 +195,17 @@ $(RESULTS_DIR)/6_final.odb: $(RESULTS_DIR)/6_final.inputs
 # from constraints without the driving cells, which would be counted into
 # every arc of the view.
 VIEW_CORNERS = slow typical fast
+VIEW_MODES = func shift
 VIEW_FILES = $(RESULTS_DIR)/$(DESIGN).lef $(foreach c,$(VIEW_CORNERS),$(RESULTS_DIR)/$(DESIGN)_$(c).lib) \
-  $(RESULTS_DIR)/$(DESIGN).v $(RESULTS_DIR)/$(DESIGN).spef $(RESULTS_DIR)/$(DESIGN).gds $(RESULTS_DIR)/$(DESIGN).sdc \
-  $(RESULTS_DIR)/$(DESIGN).pins.def
+  $(RESULTS_DIR)/$(DESIGN).v $(RESULTS_DIR)/$(DESIGN).spef $(RESULTS_DIR)/$(DESIGN).gds \
+  $(foreach m,$(VIEW_MODES),$(RESULTS_DIR)/$(DESIGN)_$(m).sdc) $(RESULTS_DIR)/$(DESIGN).pins.def
 
 $(RESULTS_DIR)/views.sdc: $(SDC_FILE)
 	grep -v set_driving_cell $< > $@
 
 $(RESULTS_DIR)/views.inputs: FORCE $(RESULTS_DIR)/6_final.odb $(RESULTS_DIR)/views.sdc
 	$(call stage_inputs,views,$(VIEW_SETTINGS) TYPICAL_LIBS VIEW_CORNERS,$(RESULTS_DIR)/6_final.odb \
-	  $(RESULTS_DIR)/6_final.spef $(RESULTS_DIR)/views.sdc $(COMMON_TCL) $(FLOW_DIR)/$(VIEWS_TCL))
+	  $(RESULTS_DIR)/6_final.spef $(RESULTS_DIR)/views.sdc $(COMMON_TCL) $(FLOW_DIR)/$(VIEWS_TCL) scripts/handoff_sdc.tcl)
 
 $(RESULTS_DIR)/views.done: $(RESULTS_DIR)/views.inputs
 	@echo "views of $(DESIGN)"
@@ -212,7 +213,9 @@ $(RESULTS_DIR)/views.done: $(RESULTS_DIR)/views.inputs
 	cp $(RESULTS_DIR)/6_final.v $(RESULTS_DIR)/$(DESIGN).v
 	cp $(RESULTS_DIR)/6_final.spef $(RESULTS_DIR)/$(DESIGN).spef
 	cp $(RESULTS_DIR)/6_final.gds $(RESULTS_DIR)/$(DESIGN).gds
-	cp $(SDC_FILE) $(RESULTS_DIR)/$(DESIGN).sdc
+	$(foreach m,$(VIEW_MODES),tclsh scripts/handoff_sdc.tcl $(DESIGN) $(m) $(SDC_FILE) \
+	  $(foreach c,$(VIEW_CORNERS),$(RESULTS_DIR)/views_$(c).arrival) > $(RESULTS_DIR)/$(DESIGN)_$(m).sdc && ) true
+	rm -f $(RESULTS_DIR)/$(DESIGN).sdc
 	python3 scripts/pin_def.py $(RESULTS_DIR)/6_final.def $(RESULTS_DIR)/$(DESIGN).pins.def
 	@touch $@
 
