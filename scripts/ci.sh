@@ -48,6 +48,8 @@ layout_steps() {
   # TOP THROUGH PLACEMENT
   # The top reads the lane's views, so the lane is built to its views first.
   step lane-views make DESIGN=pfx_lane views
+  step lane-handoff-sdc make DESIGN=pfx_lane handoff-sdc
+  step handoff-sdc-fails make check-handoff-sdc-fails
   step top-place make DESIGN=pfx_top place
   step top-floorplan make DESIGN=pfx_top top-check
   step eco1-synth make DESIGN=pfx_top ECO=eco1 synth
