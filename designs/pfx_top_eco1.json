@@ -71,7 +71,7 @@
       "+test=backpressure +seed=15",
       "+test=resets +seed=6",
       "+test=random_start +seed=7 +verilator+rand+reset+2 +verilator+seed+7",
-      "+test=registers +seed=8",
+      "+test=registers +seed=8 +then=table_write +then_seed=11",
       "+test=merge +seed=21",
       "+test=status +seed=9 +verilator+rand+reset+2 +verilator+seed+9"
     ]

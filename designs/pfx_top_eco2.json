@@ -70,7 +70,7 @@
       "+test=backpressure +seed=5",
       "+test=resets +seed=6",
       "+test=random_start +seed=7 +verilator+rand+reset+2 +verilator+seed+7",
-      "+test=registers +seed=8",
+      "+test=registers +seed=8 +then=table_write +then_seed=11",
       "+test=merge +seed=21",
       "+test=status +seed=9 +verilator+rand+reset+2 +verilator+seed+9",
       "+test=backpressure +seed=15 +then=missing_scores +then_seed=10"

@@ -86,6 +86,7 @@ module pfx_score
     logic [15:0]        distance_index;   // stage 1
     logic [4:0]         index;            // stage 2
     logic [15:0]        distance_table;
+    logic [15:0]        breakpoint_read;
     logic signed [16:0] delta;            // stage 3
     logic signed [31:0] slope_read;
     logic [15:0]        offset_read;
@@ -111,13 +112,16 @@ module pfx_score
         count = count + 5'(at_or_above[bit_index]);
     end
 
+    // b[k] is read in the cycle of the comparisons that choose k, so a
+    // breakpoint write between stages 2 and 3 can't mix two tables.
     always_ff @(posedge clk) begin
-      index          <= count;
-      distance_table <= distance_index;
+      index           <= count;
+      distance_table  <= distance_index;
+      breakpoint_read <= breakpoint[count];
     end
 
     always_ff @(posedge clk) begin
-      delta       <= signed'({1'b0, distance_table}) - signed'({1'b0, breakpoint[index]});
+      delta       <= signed'({1'b0, distance_table}) - signed'({1'b0, breakpoint_read});
       slope_read  <= signed'(slope[index]);
       offset_read <= offset[index];
     end

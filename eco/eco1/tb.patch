@@ -9,7 +9,7 @@ diff -ruN a/tb/pfx_tb.sv b/tb/pfx_tb.sv
    localparam logic [11:0] ADDRESS_SLOT_ENABLE = 12'h010;
    localparam logic [11:0] ADDRESS_PAIR_ENABLE = 12'h014;
    localparam logic [11:0] ADDRESS_GAP_LIMIT   = 12'h018;
-@@ -210,6 +211,12 @@
+@@ -212,6 +213,12 @@
    int     last_reset_edges = 0;
    bit     checks_on = 0;
  
@@ -22,7 +22,7 @@ diff -ruN a/tb/pfx_tb.sv b/tb/pfx_tb.sv
    always @(posedge clk) begin
      cycle++;
      if (!rst_n) begin
-@@ -222,6 +229,16 @@
+@@ -224,6 +231,16 @@
        low_edges = 0;
        high_edges++;
      end
@@ -39,7 +39,7 @@ diff -ruN a/tb/pfx_tb.sv b/tb/pfx_tb.sv
    end
  
    // Source and sink settings
-@@ -280,6 +297,31 @@
+@@ -293,6 +310,31 @@
    longint source_blocked = 0;
    longint output_cycles = 0;
  
@@ -71,22 +71,18 @@ diff -ruN a/tb/pfx_tb.sv b/tb/pfx_tb.sv
    function automatic bit lane_busy(input int lane);
      return building[lane] != null || expected_docs[lane].size() > 0;
    endfunction
-@@ -391,8 +433,13 @@
-     int lane;
-     lane = int'(beat.dest);
-     beats_taken++;
--    if (building[lane] == null)
-+    if (building[lane] == null) begin
+@@ -408,6 +450,10 @@
        building[lane] = new(lane, beat.user[31:16]);
+       building[lane].first_time = $realtime - period_ns / 2.0;
+       first_beat_cycle[lane] = cycle;
 +      building[lane].first_cycle = cycle;
 +      docs_in_flight++;
 +      if (docs_in_flight > in_flight_peak)
 +        in_flight_peak = docs_in_flight;
-+    end
+     end
      building[lane].add_beat(beat);
      if (beat.last) begin
-       building[lane].last_cycle = cycle;
-@@ -499,6 +546,10 @@
+@@ -591,6 +637,10 @@
  
      // Document answered
      void'(expected_docs[lane].pop_front());
@@ -97,7 +93,7 @@ diff -ruN a/tb/pfx_tb.sv b/tb/pfx_tb.sv
      drop_counter[lane] += longint'(got.drops);
      if (drop_counter[lane] > 64'hFFFF_FFFF)
        drop_counter[lane] = 64'hFFFF_FFFF;
-@@ -533,9 +584,30 @@
+@@ -625,9 +675,30 @@
        last_record_valid[lane] = 0;
      end
      presenting = 0;
@@ -128,7 +124,7 @@ diff -ruN a/tb/pfx_tb.sv b/tb/pfx_tb.sv
    function automatic beat_t idle_beat();
      beat_t beat;
      beat.data = {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
-@@ -592,6 +664,16 @@
+@@ -684,6 +755,16 @@
      if (edge_in_reset)
        ready_check = 0;
  
@@ -145,7 +141,7 @@ diff -ruN a/tb/pfx_tb.sv b/tb/pfx_tb.sv
      // Obeying source keeps the skid empty
      if (checks_on && ready_check && source_obeys && !edge_in_reset && hit_tready !== 1'b1)
        fail("hit_tready low while the source obeys hit_lane_ready");
-@@ -714,6 +796,7 @@
+@@ -806,6 +887,7 @@
    int          accesses_done = 0;
    logic [31:0] access_result [int];
    bit          access_abandoned [int];
@@ -153,7 +149,7 @@ diff -ruN a/tb/pfx_tb.sv b/tb/pfx_tb.sv
  
    int      reg_low_edges = 0;
    int      reg_high_edges = 0;
-@@ -744,8 +827,41 @@
+@@ -836,8 +918,41 @@
        reg_low_edges = 0;
        reg_high_edges++;
      end
@@ -195,7 +191,7 @@ diff -ruN a/tb/pfx_tb.sv b/tb/pfx_tb.sv
    always @(negedge rst_n)
      core_reset_time = $realtime;
  
-@@ -784,6 +900,9 @@
+@@ -876,6 +991,9 @@
            reg_wdata = reg_current.data;
            reg_request_time = $realtime;
            access_start_cycle = cycle;
@@ -205,10 +201,10 @@ diff -ruN a/tb/pfx_tb.sv b/tb/pfx_tb.sv
            reg_wait = 0;
            reg_state = REG_REQUEST;
            if (reg_current.write && {reg_current.address[11:2], 2'b00} == ADDRESS_COMMIT) begin
-@@ -811,6 +930,10 @@
-           access_result[ticket] = reg_rdata;
-           access_abandoned[ticket] = 0;
+@@ -917,6 +1035,10 @@
            access_cycles = cycle - access_start_cycle;
+           if (reg_current.write && table_word(reg_current.address) && table_changes.size() > 0)
+             table_changes[table_changes.size() - 1].end_time = $realtime;
 +          if (!reg_current.write && {reg_current.address[11:2], 2'b00} == ADDRESS_STATUS) begin
 +            access_sample[ticket] = sample_cycle;
 +            judge_status(reg_rdata);
@@ -216,7 +212,7 @@ diff -ruN a/tb/pfx_tb.sv b/tb/pfx_tb.sv
            if (reg_current.write) begin
              if (reg_rdata !== 32'd0)
                fail($sformatf("reg_rdata %08h after a write to %03h", reg_rdata, reg_current.address));
-@@ -888,6 +1011,30 @@
+@@ -994,6 +1116,30 @@
        access(1'b0, address, 32'd0, result, abandoned);
      endtask
  
@@ -247,7 +243,7 @@ diff -ruN a/tb/pfx_tb.sv b/tb/pfx_tb.sv
      task automatic check_register(input logic [11:0] address);
        logic [31:0] result;
        logic [31:0] expected;
-@@ -930,6 +1077,7 @@
+@@ -1036,6 +1182,7 @@
      task automatic check_settings_registers();
        check_register(ADDRESS_ID);
        check_register(ADDRESS_PARAMS);
@@ -255,7 +251,7 @@ diff -ruN a/tb/pfx_tb.sv b/tb/pfx_tb.sv
        check_register(ADDRESS_SLOT_ENABLE);
        check_register(ADDRESS_PAIR_ENABLE);
        check_register(ADDRESS_GAP_LIMIT);
-@@ -1060,6 +1208,14 @@
+@@ -1166,6 +1313,14 @@
        reg_low_edges = 0;
        reg_high_edges = 0;
        reg_checks_on = 0;
@@ -270,7 +266,7 @@ diff -ruN a/tb/pfx_tb.sv b/tb/pfx_tb.sv
        wait_cycles(12);
        @(negedge reg_clk);
        #(reg_period_ns * 0.3);
-@@ -2182,6 +2338,7 @@
+@@ -2288,6 +2443,7 @@
        write_register(jitter(ADDRESS_GAP_LIMIT), $urandom);
        write_register(jitter(ADDRESS_ID), $urandom);
        write_register(jitter(ADDRESS_PARAMS), $urandom);
@@ -278,7 +274,7 @@ diff -ruN a/tb/pfx_tb.sv b/tb/pfx_tb.sv
        write_register(jitter(ADDRESS_EPOCH), $urandom);
        write_register(jitter(ADDRESS_ACTIVE_SLOT), $urandom);
        write_register(jitter(ADDRESS_ACTIVE_PAIR), $urandom);
-@@ -2201,7 +2358,7 @@
+@@ -2307,7 +2463,7 @@
        check_table();
  
        // Unlisted addresses read zero and ignore writes
@@ -287,8 +283,8 @@ diff -ruN a/tb/pfx_tb.sv b/tb/pfx_tb.sv
                     12'h180, 12'h200, 12'h3FC, 12'h600, 12'h604, 12'h700, 12'h800, 12'hA00, 12'hC10, 12'hFFC};
        for (int index = 0; index < 6; index++)
          unlisted.push_back(12'h140 + 12'($urandom_range(12'h2BF, 0)) & 12'hFFC);
-@@ -2242,6 +2399,347 @@
-       read_register(ADDRESS_ID, result);
+@@ -2617,6 +2773,347 @@
+                table_old_records, table_new_records);
      endtask
  
 +    // STATUS
@@ -635,14 +631,14 @@ diff -ruN a/tb/pfx_tb.sv b/tb/pfx_tb.sv
    endclass
  
    // RUN
-@@ -2268,6 +2766,7 @@
-       "random_start": sequences.test_random_start();
+@@ -2640,6 +3137,7 @@
        "registers":    sequences.test_registers();
        "merge":        sequences.test_merge();
+       "table_write":  sequences.test_table_write();
 +      "status":       sequences.test_status();
-       default:        fail($sformatf("unknown test %s", test_name));
+       default:        fail($sformatf("unknown test %s", name));
      endcase
-     sequences.wait_quiet(20000);
+   endtask
 diff -ruN a/tb/pfx_tb_pkg.sv b/tb/pfx_tb_pkg.sv
 --- a/tb/pfx_tb_pkg.sv
 +++ b/tb/pfx_tb_pkg.sv
@@ -655,22 +651,23 @@ diff -ruN a/tb/pfx_tb_pkg.sv b/tb/pfx_tb_pkg.sv
    localparam logic [31:0] PARAMS_VALUE = 32'h0000_0808;
  
    // TYPES
-@@ -144,12 +144,14 @@
+@@ -144,6 +144,7 @@
      int          beats;
      bit          have_key;
      logic [15:0] last_key;
 +    longint      first_cycle;
      longint      last_cycle;
      realtime     last_time;
- 
+     realtime     first_time;
+@@ -151,6 +152,7 @@
      // Matching against the output
      bit          started;
      int          matched;
 +    bit          answered;
      realtime     first_record_time;
      feature_t    candidates [$];
-     int          candidate_lengths [$];
-@@ -165,6 +167,8 @@
+     lane_record_t candidate_records [$];
+@@ -167,6 +169,8 @@
        beats = 0;
        have_key = 0;
        last_key = '0;

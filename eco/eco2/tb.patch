@@ -1,7 +1,7 @@
 diff -ruN a/tb/pfx_tb.sv b/tb/pfx_tb.sv
 --- a/tb/pfx_tb.sv
 +++ b/tb/pfx_tb.sv
-@@ -297,6 +297,36 @@
+@@ -310,6 +310,36 @@
    longint source_blocked = 0;
    longint output_cycles = 0;
  
@@ -38,16 +38,16 @@ diff -ruN a/tb/pfx_tb.sv b/tb/pfx_tb.sv
    // Documents in flight at the ports
    // A document is in flight from its first beat to its last record. IDLE must
    // read low from the IDLE_LAG-th cycle after the oldest one began and in the
-@@ -539,6 +569,8 @@
-       fail($sformatf("record %0d of document %04h (%0d settings):\n  expected %s\n  got      %s",
-                      doc.matched, doc.doc_id, doc.candidate_lengths.size(), show(expected), show(got)));
+@@ -630,6 +660,8 @@
+       fail($sformatf("record %0d of document %04h (%0d settings):\n  expected %s\n  got      %s%s",
+                      doc.matched, doc.doc_id, doc.candidate_lengths.size(), show(expected), show(got), tables));
      end
 +    else
 +      tally_missing(got);
      doc.matched++;
      doc.merged_total += int'(got.merged);
      if (!got.last)
-@@ -2129,6 +2161,7 @@
+@@ -2234,6 +2266,7 @@
      endtask
  
      task automatic test_resets();
@@ -55,7 +55,7 @@ diff -ruN a/tb/pfx_tb.sv b/tb/pfx_tb.sv
        logic [31:0] result;
        bit abandoned;
        shape_t shape;
-@@ -2138,6 +2171,8 @@
+@@ -2243,6 +2276,8 @@
        feat_ready_percent = 80;
  
        // Known non-reset state
@@ -64,7 +64,7 @@ diff -ruN a/tb/pfx_tb.sv b/tb/pfx_tb.sv
        settings = '{slot_enable: 8'h7E, pair_enable: 7'h33, gap_limit: 16'h1234};
        commit_settings(settings);
        write_register(ADDRESS_COUNTERS + 12'h014, 32'hCAFE_0001);
-@@ -2740,23 +2775,269 @@
+@@ -3114,6 +3149,256 @@
        $display("documents in flight at the ports: at most %0d", in_flight_peak);
      endtask
  
@@ -321,56 +321,14 @@ diff -ruN a/tb/pfx_tb.sv b/tb/pfx_tb.sv
    endclass
  
    // RUN
-+  // +then=NAME runs a second test after the first, from +then_seed's seed:
-+  // the bench's twelve runs then hold every run of the other levels as well.
-   string test_name = "workload";
-+  string then_name = "";
-   int    seed = 0;
-   int    watchdog_cycles = 100000;
-   bench  sequences;
- 
--  initial begin
--    if ($value$plusargs("seed=%d", seed))
--      void'($urandom(seed));
--    void'($value$plusargs("test=%s", test_name));
--    void'($value$plusargs("max_errors=%d", max_errors));
--    void'($value$plusargs("watchdog=%d", watchdog_cycles));
--    sequences = new;
--    sequences.start_block();
--    case (test_name)
-+  task automatic run_test(string name);
-+    case (name)
-       "workload":     sequences.test_workload();
-       "mixed":        sequences.test_mixed();
-       "ignore_ready": sequences.test_ignore_ready();
-@@ -2767,8 +3048,26 @@
-       "registers":    sequences.test_registers();
+@@ -3138,6 +3423,7 @@
        "merge":        sequences.test_merge();
+       "table_write":  sequences.test_table_write();
        "status":       sequences.test_status();
--      default:        fail($sformatf("unknown test %s", test_name));
 +      "missing_scores": sequences.test_missing_scores();
-+      default:        fail($sformatf("unknown test %s", name));
+       default:        fail($sformatf("unknown test %s", name));
      endcase
-+  endtask
-+
-+  initial begin
-+    if ($value$plusargs("seed=%d", seed))
-+      void'($urandom(seed));
-+    void'($value$plusargs("test=%s", test_name));
-+    void'($value$plusargs("max_errors=%d", max_errors));
-+    void'($value$plusargs("watchdog=%d", watchdog_cycles));
-+    sequences = new;
-+    sequences.start_block();
-+    run_test(test_name);
-+    if ($value$plusargs("then=%s", then_name)) begin
-+      sequences.wait_quiet(20000);
-+      if ($value$plusargs("then_seed=%d", seed))
-+        void'($urandom(seed));
-+      run_test(then_name);
-+    end
-     sequences.wait_quiet(20000);
-     pfx_sram_check_pkg::drained = 1'b1;
-     sequences.check_idle();
+   endtask
 diff -ruN a/tb/pfx_tb_pkg.sv b/tb/pfx_tb_pkg.sv
 --- a/tb/pfx_tb_pkg.sv
 +++ b/tb/pfx_tb_pkg.sv
@@ -394,7 +352,7 @@ diff -ruN a/tb/pfx_tb_pkg.sv b/tb/pfx_tb_pkg.sv
      return feature;
    endfunction
  
-@@ -592,6 +592,13 @@
+@@ -620,6 +620,13 @@
          table_entries[k].slope = 32'($signed(16'($urandom)));
        table_entries[k].offset = 16'($urandom);
      end
