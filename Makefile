@@ -21,6 +21,11 @@ TOP_GOALS = top-check top-bumps top-ir top-power-sources top-clock-report top-cl
 include flow/platform.mk
 include tools/checks.mk
 
+# The score pipelines' clamp selects, which ECO2's logic patch gates; the
+# score path is reported through them.
+SCORE_SELECT_PINS := $(shell sed -n 's/^insert [^ ]* [^ ]* \([^ ]*\) .*/\1/p' eco/eco2/logic.txt)
+export SCORE_SELECT_PINS
+
 ifneq ($(origin DESIGN),command line)
 
 .PHONY: all $(LEVEL_GOALS) $(TOP_GOALS)
@@ -123,7 +128,7 @@ $(SIGNOFF_RUNS): signoff-%:
 	  tail -n 3 build/signoff_$*.log; exit $$status
 
 signoff-checks: checks-rtl checks-lane checks-top checks-revb checks-grade checks-eco1 checks-eco2 check-pins check-pins-fails check-taps \
-  check-handoff-sdc check-handoff-sdc-fails
+  check-handoff-sdc check-handoff-sdc-fails check-table-write
 
 # The four taps' means on the routed wires of each top at SS, by the clock
 # report (doc/plan.rst, Clock tree).
@@ -158,6 +163,29 @@ check-pins:
 	python3 scripts/compare_pins.py --start build/pfx_top/final.def --revised build/pfx_top_revb/final.def
 	python3 scripts/compare_pins.py --start build/pfx_lane/final.def --revised build/pfx_lane_revb/final.def \
 	  --shift-y -$(ECO_LANE_CUT)
+
+# SCORE TABLE WRITES
+# The block testbench with its table_write run (tests/table_write/tb.patch)
+# on the RTL of the released tops and the grade, in both simulators and at
+# both clocks. On the earlier score unit, which took b[k] one edge after the
+# comparisons that chose k, the run must fail on a record of neither table.
+TABLE_WRITE_DIR = build/table_write
+TABLE_WRITE_RUNS = "+test=table_write +seed=11" "+test=table_write +seed=12"
+.PHONY: check-table-write
+check-table-write:
+	rm -rf $(TABLE_WRITE_DIR) && mkdir -p $(TABLE_WRITE_DIR)/fixed $(TABLE_WRITE_DIR)/split
+	cp -r rtl tb $(TABLE_WRITE_DIR)/fixed/
+	patch --fuzz=0 --no-backup-if-mismatch --quiet -p1 -d $(TABLE_WRITE_DIR)/fixed < tests/table_write/tb.patch
+	cp -r $(TABLE_WRITE_DIR)/fixed/rtl $(TABLE_WRITE_DIR)/fixed/tb $(TABLE_WRITE_DIR)/split/
+	cp tests/table_write/pfx_score_split.sv $(TABLE_WRITE_DIR)/split/rtl/pfx_score.sv
+	python3 scripts/bench_copy.py designs/pfx_top.json $(TABLE_WRITE_DIR)/fixed $(TABLE_WRITE_RUNS) > $(TABLE_WRITE_DIR)/fixed.json
+	python3 scripts/bench_copy.py designs/pfx_top.json $(TABLE_WRITE_DIR)/split $(TABLE_WRITE_RUNS) > $(TABLE_WRITE_DIR)/split.json
+	$(MAKE) --no-print-directory sim SIM_DESIGN=$(TABLE_WRITE_DIR)/fixed.json SIM_BUILD=$(TABLE_WRITE_DIR)/fixed_850
+	$(MAKE) --no-print-directory sim-verilator SIM_DESIGN=$(TABLE_WRITE_DIR)/fixed.json \
+	  SIM_BUILD=$(TABLE_WRITE_DIR)/fixed_1000 SIM_PERIOD=1.0
+	! $(MAKE) --no-print-directory sim-verilator SIM_DESIGN=$(TABLE_WRITE_DIR)/split.json SIM_BUILD=$(TABLE_WRITE_DIR)/split_850
+	grep -q "table written in flight" $(TABLE_WRITE_DIR)/split_850/verilator/test=table_write,seed=11.log
+	@echo "table_write passes on the score unit and fails on the earlier one, as it must"
 
 # HAND-OFF CONSTRAINTS
 # Each level's SDC of each mode reads on its own: plain commands, the mode's

@@ -71,8 +71,7 @@
       "+test=resets +seed=6",
       "+test=random_start +seed=7 +verilator+rand+reset+2 +verilator+seed+7",
       "+test=registers +seed=8",
-      "+test=merge +seed=21",
-      "+test=table_write +seed=11"
+      "+test=merge +seed=21"
     ]
   },
   "spec": "doc/plan.rst",

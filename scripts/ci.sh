@@ -37,6 +37,10 @@ function_steps() {
   # The testbench patched by ECO1 and ECO2, with its score runs, on the
   # patched RTL.
   step eco2-function signoff run signoff/pfx_top_eco2.toml --only lock,design,bench -j "$JOBS" --out "$OUT/eco2_function"
+
+  # The block testbench with its table_write run on the released RTL, and
+  # seen to fail on the earlier score unit.
+  step table-write make check-table-write THREADS=2
 }
 
 layout_steps() {

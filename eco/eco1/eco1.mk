@@ -6,9 +6,9 @@ ECO_SUFFIX = _eco1
 
 # SOURCES
 # The patches apply to a copy of rtl/, tb/ and model/; the released sources
-# stay as they are.
+# stay as they are. The block testbench gains the table_write run first.
 ECO1_SOURCES = build/eco1
-ECO1_PATCHES = eco/eco1/rtl.patch eco/eco1/tb.patch eco/eco1/model.patch
+ECO1_PATCHES = tests/table_write/tb.patch eco/eco1/rtl.patch eco/eco1/tb.patch eco/eco1/model.patch
 RTL_FILES := $(addprefix $(ECO1_SOURCES)/,$(patsubst rtl/pfx_top.sv,rtl/pfx_status.sv rtl/pfx_top.sv,$(RTL_FILES)))
 
 # START

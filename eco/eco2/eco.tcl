@@ -14,7 +14,7 @@ set block [ord::get_db_block]
 read_spef [file rootname $::env(ECO_START_DB)].spef
 report_checks -path_delay max -from [get_pins u_reg_bridge.access_address*/CLK] -to [get_pins u_config.read_data*/D] \
   -digits 1 > $reports/eco_read_path_before.rpt
-report_checks -path_delay max -through [get_pins {_31853_/Y _31445_/Y}] -digits 1 > $reports/eco_score_path_before.rpt
+report_checks -path_delay max -through [get_pins $::env(SCORE_SELECT_PINS)] -digits 1 > $reports/eco_score_path_before.rpt
 
 # METAL-ONLY CHANGE
 # Every cell, fillers included, keeps its master and place: only pins of
@@ -75,4 +75,4 @@ extract_for_timing
 report_stage 5_route
 report_checks -path_delay max -from [get_pins u_reg_bridge.access_address*/CLK] -to [get_pins u_config.read_data*/D] \
   -digits 1 > $reports/eco_read_path_after.rpt
-report_checks -path_delay max -through [get_pins {_31853_/Y _31445_/Y}] -digits 1 > $reports/eco_score_path_after.rpt
+report_checks -path_delay max -through [get_pins $::env(SCORE_SELECT_PINS)] -digits 1 > $reports/eco_score_path_after.rpt

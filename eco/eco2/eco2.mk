@@ -5,9 +5,10 @@
 ECO_SUFFIX = _eco2
 
 # SOURCES
-# ECO1's patches and then ECO2's apply to a copy of rtl/, tb/ and model/.
+# The testbench's table_write run, ECO1's patches and then ECO2's apply to a
+# copy of rtl/, tb/ and model/.
 ECO2_SOURCES = build/eco2
-ECO2_PATCHES = eco/eco1/rtl.patch eco/eco1/tb.patch eco/eco1/model.patch \
+ECO2_PATCHES = tests/table_write/tb.patch eco/eco1/rtl.patch eco/eco1/tb.patch eco/eco1/model.patch \
   eco/eco2/rtl.patch eco/eco2/tb.patch eco/eco2/model.patch
 RTL_FILES := $(addprefix $(ECO2_SOURCES)/,$(patsubst rtl/pfx_top.sv,rtl/pfx_status.sv rtl/pfx_top.sv,$(RTL_FILES)))
 

@@ -22,4 +22,4 @@ report_checks -path_delay max -through [get_pins u_reg_bridge.held_data*/D] -dig
 # clamp's select, the net that ECO2 forces.
 report_checks -path_delay max -from [get_pins u_score.pipeline*/CLK] -to [get_pins u_out_stage.*/D] \
   -digits 1 >> $report
-report_checks -path_delay max -through [get_pins {_31853_/Y _31445_/Y}] -digits 1 >> $report
+report_checks -path_delay max -through [get_pins $::env(SCORE_SELECT_PINS)] -digits 1 >> $report
