@@ -1049,7 +1049,7 @@ Each group's cells take the free room nearest its centre, between cells that sta
 ECO2
 ----
 
-ECO2 scores a field with no covering span, or with no pair hit, as 0 instead of reading the table at distance 65535, so that firmware needs no table segment for those fields (PFX interface note, Records). ``ID`` reads 0x50465803. It is a metal-only change on the routed ECO1 top of each revision, made with that top's spare cells. The RTL stays frozen at commit 507e202, and the patches in ``eco/eco2`` apply after ECO1's to a copy in ``build/eco2``, which is synthesized only to serve sign-off as the resynthesized netlist. The levels are ``pfx_top_eco2`` and ``pfx_top_revb_eco2``.
+ECO2 scores a field with no covering span, or with no pair hit, as 0 instead of reading the table at distance 65535, so that firmware needs no table segment for those fields (PFX interface note, Records). ``ID`` reads 0x50465803. It is a metal-only change on the routed ECO1 top of each revision, made with that top's spare cells. The patches in ``eco/eco2`` apply after ECO1's to a copy of the released sources in ``build/eco2``, which is synthesized only to serve sign-off as the resynthesized netlist. The levels are ``pfx_top_eco2`` and ``pfx_top_revb_eco2``.
 
 Function
 ~~~~~~~~
@@ -1059,7 +1059,7 @@ Function
 Logic patch
 ~~~~~~~~~~~
 
-The change is written against the ECO1 netlist (``eco/eco2/logic.txt``) and reuses its nets. The stage-4 span and pair-hit registers hold each bit inverted on QN. Each pipeline's clamp gates every score bit with one net that is high for a sum that is not negative, read directly and through one inverter, so a single gate behind that net's driver forces all 16 bits to 0.
+The change is written against the ECO1 netlist (``eco/eco2/logic.txt``) and reuses its nets. The stage-4 span and pair-hit registers hold each bit inverted on QN. Each pipeline's clamp ends in one gate per score bit, which gives the bit inverted as the OR of a pass term and a zero net, and the output stage turns it back. A single OR gate behind the zero net's driver, high for a missing span or gap, forces all 16 bits to 0.
 
 .. list-table::
    :header-rows: 1
@@ -1067,23 +1067,23 @@ The change is written against the ECO1 netlist (``eco/eco2/logic.txt``) and reus
    * - signal
      - spare gates
      - inputs
-   * - span not all ones
-     - four NOR4, one NAND4
+   * - span all ones
+     - four NOR4, one NAND4, one INV
      - QN of ``u_score.features[344]`` to ``[359]``
-   * - pair hits not zero
-     - two NAND4, one NAND2, one NOR3, one INV
+   * - pair hits zero
+     - two NAND4, one NAND2, one NOR3
      - QN of ``u_score.features[318]`` to ``[327]``
-   * - span clamp select
-     - one AND2 behind ``_31853_/Y``
-     - the select and the span's condition
-   * - gap clamp select
-     - one AND2 behind ``_31445_/Y``
-     - the select and the gap's condition
+   * - span clamp's zero net
+     - one OR2 behind ``_34163_/Y``
+     - the zero net and the span's condition
+   * - gap clamp's zero net
+     - one OR2 behind ``_33872_/Y``
+     - the zero net and the gap's condition
    * - identifier bit 0
      - none
-     - pin B3 of ``eco1_25875`` (the held data's next state) moves from the ``access_identifier`` term to the ``read_data[0]`` net on pin B2
+     - pin B3 of ``eco1_26896`` (the held data's next state) moves from the ``access_identifier`` term to the ``read_data[0]`` net on pin B2
 
-``scripts/spare_map.py`` gives each gate the nearest free spare of its function, the selects' gates first, nearest their drivers and loads, and then each gate nearest its inputs and the gate it feeds. The 12 gates come from the two groups nearest the score unit's east end at both revisions. The select gates stand about 17 um from the select's driver and 12 to 16 um from its loads, within the rule's R.
+``scripts/spare_map.py`` gives each gate the nearest free spare of its function, the inserted gates first, nearest their drivers and loads, and then each gate nearest its inputs and the gate it feeds. The 12 gates come from the two groups nearest the score unit's east end. At revision A the OR gates stand 9 and 12 um from the zero nets' drivers and 7 and 8 um from their loads, within the rule's R.
 
 Layout
 ~~~~~~
@@ -1093,4 +1093,4 @@ The ECO stage (``eco/eco2/eco.tcl``) starts from the ECO1 top's final database, 
 Timing
 ~~~~~~
 
-The select's gate and its wires cost the score path about 55 ps at SS: at revision A the worst path through a select went from +157.1 to +101.3 ps, and at revision B from +107.6 to +52.4 ps. The compare gates read registers of the stage before and are far off the critical path. Timing is met with no spare buffer. A fix that needed one would take it from the same groups and route it like any other gate.
+The OR gate and its wires cost the score path about 51 ps at SS: at revision A the worst path through a zero net went from +121.9 to +70.7 ps in the flow's timing (runs/score_table.rst). The compare gates read registers of the stage before and are far off the critical path. Timing is met with no spare buffer. A fix that needed one would take it from the same groups and route it like any other gate.

@@ -297,6 +297,16 @@ One row for each run that decided something. Slack is setup WNS at SS and hold W
      - 0
      - 0 (default draws)
      - 722 spares, 2.2% of own cells; ECO2 0 cells added, 49/48 nets rerouted
+   * - score_table.rst
+     - 6de4a2e to 7932811
+     - new score unit: released top, grade, ECO1 and ECO2 tops at revision A, revision B's top
+     - final stage in the working build, not signed off
+     - +28.7 ps (top), +26.2 ps (grade), +26.1 ps (ECO1, ECO2), +33.5 ps (revision B)
+     - 0
+     - +12.5, +11.5, +12.5, +10.4 ps
+     - 0
+     -
+     - ECO2 0 cells added, 51 nets rerouted
 
 Each release record holds the release run, its before-and-after table against the release before it, and what stayed open. The trials behind a release have records of their own (top_repairs.rst for release 1.2, clock_trace.rst and top_clock.rst for release 1.3).
 

@@ -20,16 +20,16 @@ gate gap_hits0 NAND4 u_score.features[318]$_DFF_P_/QN u_score.features[319]$_DFF
 gate gap_hits1 NAND4 u_score.features[322]$_DFF_P_/QN u_score.features[323]$_DFF_P_/QN u_score.features[324]$_DFF_P_/QN u_score.features[325]$_DFF_P_/QN
 gate gap_hits2 NAND2 u_score.features[326]$_DFF_P_/QN u_score.features[327]$_DFF_P_/QN
 gate gap_none NOR3 gap_hits0 gap_hits1 gap_hits2
-gate gap_kept INV gap_none
 
 # CLAMP SELECTS
-# Each pipeline's clamp gates every score bit with one net that is high for
-# a sum that is not negative, read by the bits' gates directly and through
-# one inverter. Forced low, the clamp gives 0.
-insert span_select AND2 _31853_/Y span_kept
-insert gap_select AND2 _31445_/Y gap_kept
+# Each pipeline's clamp ends in one gate per score bit that gives the bit
+# inverted, as (pass AND sum bit) OR zero, and the output stage turns it
+# back. Held high, the zero net gives 0 in all 16 bits.
+gate span_missing INV span_kept
+insert span_zero OR2 _34163_/Y span_missing
+insert gap_zero OR2 _33872_/Y gap_none
 
 # IDENTIFIER
 # held_data[0] takes read_data[0] only without access_identifier; read for
 # the identifier too, bit 0 of 32'h5046_5801 makes 32'h5046_5803.
-rewire eco1_25875/B3 eco1_25875/B2
+rewire eco1_26896/B3 eco1_26896/B2

@@ -1,0 +1,93 @@
+Score table writes and hand-off constraints
+===========================================
+
+The score unit took the segment index ``k`` from the breakpoints at the edge of its stage 2 and read ``b[k]`` one edge later, so a ``SEG_BREAK`` write that landed between the two edges gave a record a score of neither table. In the case that showed it, with ``b[1]`` written from 900 to 1700 at the 26th edge after a record's first beat, both scores came out 29484 where 28861 (old table) or 29940 (new table) was due. Commit 6de4a2e reads ``b[k]`` at the edge of the comparisons (doc/plan.rst, Score unit). The hand-off SDC of each level was a copy of the flow's constraints, which source the sign-off installation's budget helper and take their mode from the environment; since commit 059feec the views stage writes one plain SDC per mode.
+
+The layouts below were made in the working build from the sources of commit 7932811 with the ECO2 logic patch of this record's last section, one level after another beside the release 1.6 run (runs/release_1_6.rst). They are not signed off.
+
+Test
+----
+
+The block testbench is locked, so the ``table_write`` run and the ``+then`` plusarg, which lets one run take a second test, are a patch (``tests/table_write/tb.patch``). The ECO1 and ECO2 sources apply it first, and ``make check-table-write`` applies it to a copy for the released RTL. The run loads the table of the case above, sends one two-beat document per cycle offset and writes one word at a fixed edge. It sweeps ``SEG_BREAK[1]`` from 900 to 1700 and back over offsets 14 to 37, and ``SEG_SLOPE[1]`` and ``SEG_OFFSET[1]`` over 19 to 34, then three random tables, distances and writes. Each record that was in flight while a write was in progress may take the old or the new table's score, and every other record is compared as before. Each sweep fails unless it saw both old and new scores.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - score unit
+     - result
+   * - ``table_write`` seeds 11 and 12, Verilator and the simulator, 1.176 ns; Verilator, 1.000 ns
+     - commit 6de4a2e
+     - pass; seed 11: 59 records of the old table and 69 of the new, none of neither
+   * - the same runs, Verilator, 1.176 ns
+     - before (``tests/table_write/pfx_score_split.sv``)
+     - fail: ``span_score 29484 gap_score 29484`` at offset 26, old table 28861, new table 29940
+   * - ECO2 sources, ``+test=registers +seed=8 +then=table_write +then_seed=11``
+     - before, with ECO2's patch
+     - fail, 3 records of neither table
+   * - all twelve runs of ``designs/pfx_top_eco1.json`` and ``designs/pfx_top_eco2.json``, Verilator and the simulator
+     - commit 6de4a2e
+     - pass; 20.3 s and 28.0 s of Verilator time for the twelve runs
+
+The eleven runs of the released levels are the locked testbench's and are unchanged.
+
+Timing of the new stage 2
+-------------------------
+
+Setup slack at SS in the flow's timing, on the final database and parasitics (``make top-read-path`` with other report lines).
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - ``pfx_top``, release layout
+     - ``pfx_top``, new layout
+     - ``pfx_top_1ghz``, new layout
+   * - ``distance_index`` to ``breakpoint_read`` (stage 2, now with ``b[k]``)
+     - 
+     - +28.7 ps
+     - +41.3 ps
+   * - to ``index`` (stage 2)
+     - +44.8 ps
+     - +172.4 ps
+     - +220.1 ps
+   * - to ``delta`` (stage 3)
+     - +108.6 ps
+     - +190.3 ps
+     - +113.1 ps
+   * - whole top, final stage
+     - 
+     - +28.7 ps, hold +12.5 ps
+     - +26.2 ps, hold +11.5 ps
+
+The release layout is the release 1.6 run's ``pfx_top`` of commit cb03403. At 850 MHz the new stage-2 path is the top's worst in the flow, and the grade meets it with its SLVT cells. Revision B's new top ended at +33.5 ps and hold +10.4 ps. The equivalence job proves the synthesized netlists of ``pfx_top`` and ``pfx_top_1ghz`` and the routed netlists of ``pfx_top_eco1`` and ``pfx_top_eco2``.
+
+ECO1 and ECO2 on the new tops
+-----------------------------
+
+ECO1's stage derives its edits from the two synthesized netlists, so it ran unchanged on the new ``pfx_top`` and ended at +26.1 ps and hold +12.5 ps. ECO2's logic patch names cells of the ECO1 netlist, and the new synthesis named and built the clamps differently. Three patches were tried at revision A:
+
+.. list-table::
+   :header-rows: 1
+
+   * - patch
+     - result
+   * - an AND2 on each of the two nets that feed every score bit's gate, four AND2 in all
+     - score path through them +74.3 to +5.3 ps; dropped for the next
+   * - one AND2 on the sum's net that both of those nets AND in, as release 1.6's patch gates the select
+     - the equivalence job: NOT-EQUIVALENT at ``feat_data[0]``. A gate-level run of the ECO2 testbench's ``directed`` test scored the missing span and gap 65535 where 0 was due: the clamp's last gates give each bit inverted, so both nets low saturate the score
+   * - one OR2 on the zero net of each pipeline, which holds every bit's gate high, and one INV for the span's condition
+     - EQUIVALENT; ``directed`` passes at gate level; score path +121.9 to +70.7 ps; whole top +26.1 ps, hold +12.5 ps
+
+The patch that stands (``eco/eco2/logic.txt``) takes 12 spares of groups 17 and 18, as before: four NOR4, three NAND4, one NAND2, one NOR3, one INV and two OR2. ``scripts/eco_wires.py`` finds no cell changed, 46 nets touched (12 new), 51 rerouted (5 more than the edits, each beside a touched net), and V1 to M7 changed, with M1, V7, M8, V8 and M9 as in the ECO1 top. Its five planted cases fail as they must, the moved pin now on ``_36950_``.
+
+Hand-off constraints
+--------------------
+
+``make DESIGN=... handoff-sdc`` read the func and shift SDC of each built level on its own: pass at ``pfx_lane``, ``pfx_top``, ``pfx_top_1ghz``, ``pfx_top_eco1`` and ``pfx_top_eco2``. On the flow's constraint file, in place of both, it fails: ``line 44 sources a file``, and the read stops at ``source refused: /opt/signoff/sdc.tcl``. The top's mean clock arrival of ``clk`` is 543.9 ps at SS, 399.3 ps at TT and 314.3 ps at FF, so its hit input delays are 1,073.9 ps (``-max``) and 314.3 ps (``-min``).
+
+Not done
+--------
+
+- No level with the new score unit or the new hand-off SDC has been signed off. Release 1.6 is the signed-off state.
+- Revision B's ECO1 and ECO2 tops on the new top were not built when this record was written; the ECO2 patch names cells that revision B's repair may have named otherwise.
