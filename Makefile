@@ -191,12 +191,13 @@ check-table-write:
 # Each level's SDC of each mode reads on its own: plain commands, the mode's
 # case analysis, and a timing session with only the kit's cells, the level's
 # netlist and its blocks' Liberty, an empty environment and no source.
-HANDOFF_LEVELS = "DESIGN=pfx_lane" "DESIGN=pfx_lane REVISION=b" "DESIGN=pfx_lane GRADE=1ghz" "DESIGN=pfx_top" \
-  "DESIGN=pfx_top REVISION=b" "DESIGN=pfx_top GRADE=1ghz" "DESIGN=pfx_top ECO=eco1" "DESIGN=pfx_top ECO=eco1 REVISION=b" \
-  "DESIGN=pfx_top ECO=eco2" "DESIGN=pfx_top ECO=eco2 REVISION=b"
+comma := ,
+HANDOFF_LEVELS = DESIGN=pfx_lane DESIGN=pfx_lane,REVISION=b DESIGN=pfx_lane,GRADE=1ghz DESIGN=pfx_top \
+  DESIGN=pfx_top,REVISION=b DESIGN=pfx_top,GRADE=1ghz DESIGN=pfx_top,ECO=eco1 DESIGN=pfx_top,ECO=eco1,REVISION=b \
+  DESIGN=pfx_top,ECO=eco2 DESIGN=pfx_top,ECO=eco2,REVISION=b
 .PHONY: check-handoff-sdc check-handoff-sdc-fails
 check-handoff-sdc:
-	$(foreach level,$(HANDOFF_LEVELS),$(MAKE) --no-print-directory $(level) handoff-sdc &&) true
+	$(foreach level,$(HANDOFF_LEVELS),$(MAKE) --no-print-directory $(subst $(comma), ,$(level)) handoff-sdc &&) true
 
 # The flow's constraints, which source the budget helper and take the mode
 # from the environment, must fail as a hand-off file.

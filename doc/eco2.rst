@@ -1,16 +1,16 @@
 PFX ECO2
 ========
 
-ECO2 scores a field with no covering span, or with no pair hit, as 0, so that firmware no longer spends a segment of the score table on distance 65535. ``ID`` becomes 0x50465803. The change is metal-only: it rewires spare cells of the ECO1 top of each revision, ``pfx_top_eco2`` from ``pfx_top_eco1`` and ``pfx_top_revb_eco2`` from ``pfx_top_revb_eco1``, and every cell, fill included, keeps its master, place and orientation. The RTL stays frozen at commit 507e202, and ``make eco2`` builds both ECO2 tops.
+ECO2 scores a field with no covering span, or with no pair hit, as 0, so that firmware no longer spends a segment of the score table on distance 65535. ``ID`` becomes 0x50465803. The change is metal-only: it rewires spare cells of the ECO1 top of each revision, ``pfx_top_eco2`` from ``pfx_top_eco1`` and ``pfx_top_revb_eco2`` from ``pfx_top_revb_eco1``, and every cell, fill included, keeps its master, place and orientation. ``make eco2`` builds both ECO2 tops.
 
 What changed
 ------------
 
 - ``eco/eco2`` holds patches of the RTL, the testbench and the model, which make applies after ECO1's to a copy in ``build/eco2``. The copy is synthesized only to serve sign-off's equivalence checks.
-- ``span_score`` is 0 when ``span`` is all ones, and ``gap_score`` is 0 when ``pair_hits`` is 0. The score unit forces each pipeline's clamp select low for such a record, which gives 0 in all 16 bits (PFX design specification, ECO2).
-- The logic patch (``eco/eco2/logic.txt``) is written against the ECO1 netlist. It takes 12 spare gates, four NOR4, three NAND4, one NAND2, one NOR3, one inverter and two AND2, and moves one pin of the held data's next-state gate for ``ID``.
+- ``span_score`` is 0 when ``span`` is all ones, and ``gap_score`` is 0 when ``pair_hits`` is 0. The patch holds each pipeline's clamp zero net high for such a record, which gives 0 in all 16 bits (PFX design specification, ECO2).
+- The logic patch (``eco/eco2/logic.txt``) is written against the ECO1 netlist. It takes 12 spare gates, four NOR4, three NAND4, one NAND2, one NOR3, one inverter and two OR2, and moves one pin of the held data's next-state gate for ``ID``.
 - The ECO stage moves the pins and routes the nets that lost or gained a pin on M2 to M7, with every cell fixed and untouched. No repair runs.
-- The testbench gains the ``missing_scores`` test, and its reference and the model score the new way in every run. The test runs after ``backpressure`` of seed 15 in one run (``+then=missing_scores +then_seed=10``), so the level's twelve runs hold every run of the ECO1 level, both ``backpressure`` seeds included.
+- The testbench gains the ``missing_scores`` test, and its reference and the model score the new way in every run. The test runs after ``backpressure`` of seed 15 in one run (``+then=missing_scores +then_seed=10``), so the level's twelve runs hold every run of the ECO1 level, both ``backpressure`` seeds included. The ``registers`` run takes ``table_write`` after it in the same way at both ECO levels.
 
 Figures
 -------

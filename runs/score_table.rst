@@ -79,15 +79,49 @@ ECO1's stage derives its edits from the two synthesized netlists, so it ran unch
    * - one OR2 on the zero net of each pipeline, which holds every bit's gate high, and one INV for the span's condition
      - EQUIVALENT; ``directed`` passes at gate level; score path +121.9 to +70.7 ps; whole top +26.1 ps, hold +12.5 ps
 
-The patch that stands (``eco/eco2/logic.txt``) takes 12 spares of groups 17 and 18, as before: four NOR4, three NAND4, one NAND2, one NOR3, one INV and two OR2. ``scripts/eco_wires.py`` finds no cell changed, 46 nets touched (12 new), 51 rerouted (5 more than the edits, each beside a touched net), and V1 to M7 changed, with M1, V7, M8, V8 and M9 as in the ECO1 top. Its five planted cases fail as they must, the moved pin now on ``_36950_``.
+The patch that stands (``eco/eco2/logic.txt``) takes 12 spares of groups 17 and 18, as before: four NOR4, three NAND4, one NAND2, one NOR3, one INV and two OR2. The cells it names are the same at revision B, where it applied unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - revision A
+     - revision B
+   * - ECO1 top, final stage
+     - +26.1 ps, hold +12.5 ps
+     - +32.6 ps, hold +10.4 ps
+   * - spare rule, worst reach (``make check-spares``)
+     - 20.979 um, two-input gates
+     - 24.183 um, flops
+   * - ECO2 top, final stage
+     - +26.1 ps, hold +12.5 ps
+     - +32.6 ps, hold +10.4 ps
+   * - score path through the zero nets, before and after
+     - +121.9, +70.7 ps
+     - +180.7, +125.4 ps
+   * - read path, before and after
+     - +31.3, +31.3 ps
+     - +115.6, +115.6 ps
+   * - cells changed, nets touched (new), rerouted
+     - 0, 46 (12), 51
+     - 0, 46 (12), 52
+   * - layers changed
+     - V1 to M7
+     - V1 to M7
+   * - equivalence job, routed netlist
+     - EQUIVALENT
+     - EQUIVALENT
+
+``make check-eco2-wires`` passes at both revisions, each extra rerouted net beside a touched one, and its five planted cases fail as they must, the moved pin now on ``_36950_``. The read path of the new revision A top is +31.3 ps against release 1.6's +152.7 ps at the ECO2 top; the new top's layout is a fresh run, and that path was not traced.
 
 Hand-off constraints
 --------------------
 
-``make DESIGN=... handoff-sdc`` read the func and shift SDC of each built level on its own: pass at ``pfx_lane``, ``pfx_top``, ``pfx_top_1ghz``, ``pfx_top_eco1`` and ``pfx_top_eco2``. On the flow's constraint file, in place of both, it fails: ``line 44 sources a file``, and the read stops at ``source refused: /opt/signoff/sdc.tcl``. The top's mean clock arrival of ``clk`` is 543.9 ps at SS, 399.3 ps at TT and 314.3 ps at FF, so its hit input delays are 1,073.9 ps (``-max``) and 314.3 ps (``-min``).
+``make check-handoff-sdc`` read the func and shift SDC of all ten levels on their own: 20 of 20 pass. On the flow's constraint file, in place of both, it fails: ``line 44 sources a file``, and the read stops at ``source refused: /opt/signoff/sdc.tcl``. The top's mean clock arrival of ``clk`` is 543.9 ps at SS, 399.3 ps at TT and 314.3 ps at FF, so its hit input delays are 1,073.9 ps (``-max``) and 314.3 ps (``-min``).
 
 Not done
 --------
 
 - No level with the new score unit or the new hand-off SDC has been signed off. Release 1.6 is the signed-off state.
-- Revision B's ECO1 and ECO2 tops on the new top were not built when this record was written; the ECO2 patch names cells that revision B's repair may have named otherwise.
+- The lanes' layouts are release 1.6's: the lane RTL did not change, and only their views stage ran again for the new SDC.
+- ``make signoff-checks`` was not run on these layouts; ``check-spares``, ``check-eco2-wires`` and ``check-handoff-sdc`` were.

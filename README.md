@@ -106,7 +106,7 @@ The project needs the installed `signoff` command, OpenROAD, Verilator, KLayout 
 | command | what it does |
 |---|---|
 | `make ci` | the test command: function, coverage and mutants at both levels, both levels through placement with their checks and early sign-off, and the project's own checks |
-| `make` | both levels of revision A from RTL to GDS, then revision B as an ECO on them, then the 1 GHz grade, then both ECO1 tops with their spare cells and both ECO2 tops, each level with its hand-off set (GDS, LEF, Liberty per corner, pin definition, netlist, SPEF, SDC) |
+| `make` | both levels of revision A from RTL to GDS, then revision B as an ECO on them, then the 1 GHz grade, then both ECO1 tops with their spare cells and both ECO2 tops, each level with its hand-off set (GDS, LEF, Liberty per corner, pin definition, netlist, SPEF, one plain SDC per mode) |
 | `make signoff` | everything above, the supply sources, the sign-off command at all ten levels (lanes, then tops two at a time) with `--record`, and every own check of both revisions, the grade, ECO1 and ECO2 |
 | `make reva`, `make revb` | one revision alone (revision B needs revision A's databases) |
 | `make grade` | both levels of the 1 GHz grade alone (build/pfx_lane_1ghz, build/pfx_top_1ghz) |
@@ -118,6 +118,8 @@ The project needs the installed `signoff` command, OpenROAD, Verilator, KLayout 
 | `make checks-eco2` | the ECO2 tops' own checks: SLVT, scan shift, flat timing, four-state reset, taps, the read and score paths before and after, pins, and `check-eco2-wires` (cells, pins, nets touched and rerouted, layers changed against the ECO1 top, with five planted cases) |
 | `make DESIGN=pfx_top ECO=eco1\|eco2 [REVISION=b] eco-picture` | where the ECO's cells and the spares stand, in reports/eco_cells.png |
 | `make sim` | every testbench run in the simulator and in Verilator |
+| `make check-table-write` | the testbench's `table_write` run (tests/table_write/tb.patch on a copy of the locked testbench) on the RTL in both simulators at 1.176 and 1.000 ns, and seen to fail on the earlier score unit |
+| `make check-handoff-sdc` | each level's hand-off SDC of both modes read on its own in a timing session with nothing else, no environment and no `source`; `check-handoff-sdc-fails` shows it failing on the flow's constraints |
 | `make checks-rtl checks-lane checks-top checks-revb` | the own checks: four-state reset simulation, SLVT share, scan shift and scan rules, flat timing, and on revision B also its floorplan checks |
 | `make check-scan-top-rules`, `make check-scan-rules-fails` | the scan rules alone on a top netlist (`CHECKS_SCAN_TOP=`), and each rule seen to fail on a planted breach |
 | `make DESIGN=pfx_top [REVISION=b] top-clock-report` | the top's clock arrivals by tap, with the lanes' registers, at SS and FF, and the trunk cells (`CLOCK_STAGE=4_cts`, `5_1_grt` or `6_final`) |
@@ -144,3 +146,4 @@ The project needs the installed `signoff` command, OpenROAD, Verilator, KLayout 
 | doc/ | specification, interface, design review, integration notes, revision note, the README's picture |
 | runs/ | run table, records with release histories and trials, full-size layout pictures |
 | tests/cases/ | inputs that the project writes, such as the planted bad floorplan, release 1.0's lane grid and the moved pin |
+| tests/table_write/ | the testbench patch with the `table_write` run and `+then`, and the earlier score unit that the run must fail on |
