@@ -107,7 +107,7 @@ runs/pictures/pfx_top_eco1_cells.png and pfx_top_revb_eco1_cells.png show the ad
 With spare cells
 ----------------
 
-Since commit cf0ca8d the ECO1 stage places 19 spare groups in the spine after ECO1's own cells (PFX design specification, Spare cells), and the ECO1 tops are the base of ECO2. ECO1's own change and its routing stage are release 1.5's. The figures below come from full sign-off runs of the working build's layouts of commit cf0ca8d (runs/eco2.rst), which passed every check but ``record``, whose figures release 1.6's run records anew.
+Since commit cf0ca8d the ECO1 stage places 19 spare groups in the spine after ECO1's own cells (PFX design specification, Spare cells), and the ECO1 tops are the base of ECO2. ECO1's own change and its routing stage are release 1.5's. The figures below are release 1.6's (commit cb03403, runs/release_1_6.rst), and equal those of the working build's sign-off runs of commit cf0ca8d (runs/eco2.rst).
 
 .. list-table::
    :header-rows: 1

@@ -15,7 +15,7 @@ What changed
 Figures
 -------
 
-All figures come from full sign-off runs and the own checks of the working build's layouts (ECO1 tops of commit cf0ca8d, ECO2 tops of commit 5a54d87, runs/eco2.rst), against the ECO1 tops with spares of the same build. Each run passed 30 checks and failed only ``record``, since runs/signoff.csv has no row for the ECO2 levels yet and the ECO1 tops' rows are release 1.5's, without spares. Release 1.6's run records them.
+The figures below are release 1.6's (commit cb03403, runs/release_1_6.rst), against the ECO1 tops with spares of the same run, and equal those of the working build's sign-off runs (runs/eco2.rst). Release 1.6's patch forced each pipeline's clamp select low with an AND2 on that netlist's select; the OR2 patch above, written for the new score unit's netlist, is recorded with its flow figures in runs/score_table.rst and is not signed off.
 
 .. list-table::
    :header-rows: 1

@@ -297,6 +297,16 @@ One row for each run that decided something. Slack is setup WNS at SS and hold W
      - 0
      - 0 (default draws)
      - 722 spares, 2.2% of own cells; ECO2 0 cells added, 49/48 nets rerouted
+   * - release_1_6.rst
+     - cb03403
+     - all ten levels
+     - make signoff from a clean checkout, release 1.6: all ten levels PASS, own checks pass, exit 0; six released GDS as in release 1.4
+     - ECO1 +45.2/+47.6 ps, ECO2 +44.5/+48.1 ps (A/B)
+     - 0
+     - ECO1 +13.3/+12.4 ps, ECO2 +13.3/+12.4 ps (A/B)
+     - 0
+     - 0 at every level (default draws)
+     - ECO1 1,114/961 cells added with 722 spares each; ECO2 0 added, 49/48 nets rerouted
    * - score_table.rst
      - 6de4a2e to 7932811
      - new score unit: released top, grade, ECO1 and ECO2 tops at revision A, revision B's top

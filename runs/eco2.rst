@@ -167,4 +167,4 @@ ECO2's layout reads the ECO1 netlist and not the resynthesized one, so nothing h
 Not run
 -------
 
-The lanes, the released tops and the grade were not signed off again in this work, since none of their inputs changed. Release 1.6's run signs off all ten levels from a clean checkout.
+The lanes, the released tops and the grade were not signed off again in this work, since none of their inputs changed. Release 1.6's run signed off all ten levels from a clean checkout (runs/release_1_6.rst).

@@ -79,19 +79,35 @@ pfx_top_1ghz,wire_length_um,650509
 pfx_top_eco1,bench_cycles,18578
 pfx_top_eco1,bench_merged_per_kcycle,7929
 pfx_top_eco1,bench_mixed_merged_per_kcycle,7562
-pfx_top_eco1,cell_area_um2,5598.95
+pfx_top_eco1,cell_area_um2,5687.37
 pfx_top_eco1,core_area_um2,97445.7
 pfx_top_eco1,die_area_um2,98238.6
-pfx_top_eco1,excepted_endpoints,17397
+pfx_top_eco1,excepted_endpoints,17473
 pfx_top_eco1,exceptions,17
 pfx_top_eco1,hold_slack_ns,0.013254
 pfx_top_eco1,max_delays_ns,11.176
 pfx_top_eco1,period_ns,1.176
-pfx_top_eco1,power_mw,125.524
-pfx_top_eco1,setup_slack_ns,0.044655
+pfx_top_eco1,power_mw,125.576
+pfx_top_eco1,setup_slack_ns,0.045229
 pfx_top_eco1,synth_cells,22857
-pfx_top_eco1,timed_endpoints,42609
-pfx_top_eco1,wire_length_um,609548
+pfx_top_eco1,timed_endpoints,42723
+pfx_top_eco1,wire_length_um,610430
+pfx_top_eco2,bench_cycles,18578
+pfx_top_eco2,bench_merged_per_kcycle,7929
+pfx_top_eco2,bench_mixed_merged_per_kcycle,7562
+pfx_top_eco2,cell_area_um2,5687.37
+pfx_top_eco2,core_area_um2,97445.7
+pfx_top_eco2,die_area_um2,98238.6
+pfx_top_eco2,excepted_endpoints,17473
+pfx_top_eco2,exceptions,17
+pfx_top_eco2,hold_slack_ns,0.013254
+pfx_top_eco2,max_delays_ns,11.176
+pfx_top_eco2,period_ns,1.176
+pfx_top_eco2,power_mw,125.577
+pfx_top_eco2,setup_slack_ns,0.044522
+pfx_top_eco2,synth_cells,22904
+pfx_top_eco2,timed_endpoints,42723
+pfx_top_eco2,wire_length_um,611108
 pfx_top_revb,bench_cycles,18578
 pfx_top_revb,bench_merged_per_kcycle,7929
 pfx_top_revb,bench_mixed_merged_per_kcycle,7562
@@ -111,16 +127,32 @@ pfx_top_revb,wire_length_um,619203
 pfx_top_revb_eco1,bench_cycles,18578
 pfx_top_revb_eco1,bench_merged_per_kcycle,7929
 pfx_top_revb_eco1,bench_mixed_merged_per_kcycle,7562
-pfx_top_revb_eco1,cell_area_um2,5636.53
+pfx_top_revb_eco1,cell_area_um2,5722.4
 pfx_top_revb_eco1,core_area_um2,93523.7
 pfx_top_revb_eco1,die_area_um2,94309
-pfx_top_revb_eco1,excepted_endpoints,17397
+pfx_top_revb_eco1,excepted_endpoints,17473
 pfx_top_revb_eco1,exceptions,17
-pfx_top_revb_eco1,hold_slack_ns,0.013609
+pfx_top_revb_eco1,hold_slack_ns,0.012365
 pfx_top_revb_eco1,max_delays_ns,11.176
 pfx_top_revb_eco1,period_ns,1.176
-pfx_top_revb_eco1,power_mw,125.756
-pfx_top_revb_eco1,setup_slack_ns,0.04838
+pfx_top_revb_eco1,power_mw,125.81
+pfx_top_revb_eco1,setup_slack_ns,0.047572
 pfx_top_revb_eco1,synth_cells,22857
-pfx_top_revb_eco1,timed_endpoints,42609
-pfx_top_revb_eco1,wire_length_um,621258
+pfx_top_revb_eco1,timed_endpoints,42723
+pfx_top_revb_eco1,wire_length_um,622085
+pfx_top_revb_eco2,bench_cycles,18578
+pfx_top_revb_eco2,bench_merged_per_kcycle,7929
+pfx_top_revb_eco2,bench_mixed_merged_per_kcycle,7562
+pfx_top_revb_eco2,cell_area_um2,5722.4
+pfx_top_revb_eco2,core_area_um2,93523.7
+pfx_top_revb_eco2,die_area_um2,94309
+pfx_top_revb_eco2,excepted_endpoints,17473
+pfx_top_revb_eco2,exceptions,17
+pfx_top_revb_eco2,hold_slack_ns,0.012365
+pfx_top_revb_eco2,max_delays_ns,11.176
+pfx_top_revb_eco2,period_ns,1.176
+pfx_top_revb_eco2,power_mw,125.811
+pfx_top_revb_eco2,setup_slack_ns,0.048057
+pfx_top_revb_eco2,synth_cells,22904
+pfx_top_revb_eco2,timed_endpoints,42723
+pfx_top_revb_eco2,wire_length_um,622759

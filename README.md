@@ -8,7 +8,7 @@ The full-size pictures of both levels and both revisions are in runs/pictures.
 
 ## Targets and results
 
-Every figure comes from the release 1.5 run, `make signoff` on commit 58401d1 (2026-12-25, runs/release_1_5.rst), which gave the six levels of release 1.4 (commit 3856384) byte for byte with unchanged figures. Where the grade's specification differs, it is given in the specification column. ECO1's figures follow in a table of their own.
+Every figure comes from the release 1.6 run, `make signoff` on commit cb03403 (2026-12-25, runs/release_1_6.rst), which gave the six levels of release 1.4 (commit 3856384) byte for byte with unchanged figures. Where the grade's specification differs, it is given in the specification column. ECO1's and ECO2's figures follow in tables of their own. The layouts of the current sources, with the new score unit, are not signed off (Status).
 
 | target | specification | revision A | revision B | 1 GHz grade | from |
 |---|---|---|---|---|---|
@@ -38,13 +38,13 @@ Every figure comes from the release 1.5 run, `make signoff` on commit 58401d1 (2
 | target | specification | revision A (`pfx_top_eco1`) | revision B (`pfx_top_revb_eco1`) | from |
 |---|---|---|---|---|
 | sign-off | SIGNOFF PASS, no pending row | PASS, 30 checks | PASS, 30 checks | sign-off |
-| setup, hold | not negative | +44.7 ps, +13.3 ps (released +53.0, +11.2) | +48.4 ps, +13.6 ps (released +56.3, +13.6) | sign-off slack |
-| flat timing | not negative | +37.5 ps, +10.7 ps over 232,383 cells | +35.2 ps, +12.0 ps over 234,889 cells | own flat timing check |
-| read path `access_address` to `read_data` | reported before and after | +154.9 ps before, +154.3 ps after | +134.9 ps before, +129.4 ps after | `make top-read-path` |
-| clock skew, taps | at most 50 ps, taps within 20 ps | 30.2 ps, taps 14.1 ps apart | 44.1 ps, taps 18.2 ps apart | sign-off clocks, own clock report |
-| released cells | none moved or removed | 362 added (197 the change, 165 hold buffers), 0 removed, 0 resized, 0 moved, 894 nets rerouted | 239 added (197, 42), 0, 0, 0, 615 nets rerouted | sign-off frozen |
-| scan | every chain shifted, at most 1,400 flops, every new flop in a chain | 35 chains of at most 1,357 flops, 45,854 flops, each shifted | 35 chains of at most 1,355 flops, 45,854 flops, each shifted | own scan shift check |
-| power, static drop | reported, drop at most 2% | 125.52 mW (released 125.46), 0.38% | 125.76 mW (released 125.70), 0.38% | sign-off power, ir |
+| setup, hold | not negative | +45.2 ps, +13.3 ps (released +53.0, +11.2) | +47.6 ps, +12.4 ps (released +56.3, +13.6) | sign-off slack |
+| flat timing | not negative | +37.5 ps, +10.7 ps over 233,135 cells | +35.2 ps, +12.0 ps over 235,611 cells | own flat timing check |
+| read path `access_address` to `read_data` | reported before and after | +154.9 ps before, +152.7 ps after | +134.9 ps before, +129.2 ps after | `make top-read-path` |
+| clock skew, taps | at most 50 ps, taps within 20 ps | 30.1 ps, taps 14.1 ps apart | 44.1 ps, taps 18.2 ps apart | sign-off clocks, own clock report |
+| released cells | none moved or removed | 1,114 added (722 spares, 197 the change, 195 hold buffers), 0 removed, 0 resized, 0 moved, 1,654 nets rerouted | 961 added (722, 197, 42), 0, 0, 0, 1,043 nets rerouted | sign-off frozen |
+| scan | every chain shifted, at most 1,400 flops, every new flop in a chain | 35 chains of at most 1,361 flops, 45,892 flops (38 of them spares), each shifted | 35 chains of at most 1,357 flops, 45,892 flops, each shifted | own scan shift check |
+| power, static drop | reported, drop at most 2% | 125.58 mW (released 125.46), 0.38% | 125.81 mW (released 125.70), 0.38% | sign-off power, ir |
 | throughput | at least 7,800 per 1,000 cycles, patched testbench | 7,929 | 7,929 | bench workload run |
 | pins, outline, lanes | the released top's; lane GDS release 1.4's | 587 pins, outline kept, lanes of revision A | 587 pins, outline kept, lanes of revision B | sign-off frozen, own pin comparison, sha256 |
 | equivalence, DRC, LVS | clean, routed netlist equal to the patched RTL | equiv, rtl, DRC, LVS pass; the equivalence job proves the routed netlist | the same | sign-off, `make equivalence` |
@@ -52,13 +52,13 @@ Every figure comes from the release 1.5 run, `make signoff` on commit 58401d1 (2
 
 ### Spare cells and ECO2
 
-These figures come from sign-off runs of the working build's layouts (ECO1 tops with spares of commit cf0ca8d, ECO2 tops of commit 5a54d87), not yet from a release run (runs/eco2.rst). Each of the four runs passed 30 checks and failed only `record`, whose rows release 1.6's run writes.
+These figures come from the release 1.6 run (runs/release_1_6.rst), whose ECO2 patch gates each clamp's select with an AND2 on that netlist.
 
 | target | specification | revision A | revision B | from |
 |---|---|---|---|---|
-| ECO1 tops with spares | SIGNOFF PASS; released cells not moved, removed or resized | 30 checks pass, `record` to be written; setup +45.2 ps, hold +13.3 ps; 1,114 cells added (722 spares, 197 the change, 195 hold buffers), 0 removed, resized or moved, 1,654 nets rerouted | the same; +47.6 ps, +12.4 ps; 961 added (722, 197, 42), 1,043 nets rerouted | sign-off |
+| ECO1 tops with spares | SIGNOFF PASS; released cells not moved, removed or resized | PASS, 30 checks; setup +45.2 ps, hold +13.3 ps; 1,114 cells added (722 spares, 197 the change, 195 hold buffers), 0 removed, resized or moved, 1,654 nets rerouted | the same; +47.6 ps, +12.4 ps; 961 added (722, 197, 42), 1,043 nets rerouted | sign-off |
 | spare rule | every spine site within R of 16 two-input and 5 four-input gates, 2 flops, 4 buffers | R = 25 um, worst reach 20.9 um; 19 groups, 722 spares, 2.19% of own cells; channels up to 87.3 um from a spare | worst reach 24.5 um; 2.20%; channels up to 83.8 um | `make check-spares` |
-| ECO2 sign-off | SIGNOFF PASS, no pending row | 30 checks pass, `record` to be written | the same | sign-off |
+| ECO2 sign-off | SIGNOFF PASS, no pending row | PASS, 30 checks | PASS, 30 checks | sign-off |
 | ECO2 frozen | base layers, pins, pin order, outline unchanged; no cell added, removed, resized or moved | 0 changes; V7, M8, V8, M9 unchanged; 0, 0, 0, 0 | the same | sign-off frozen |
 | ECO2 setup, hold | not negative | +44.5 ps, +13.3 ps | +48.1 ps, +12.4 ps | sign-off slack |
 | score path, read path | before and after | +157.1 to +101.3 ps; +152.7 to +152.7 ps | +107.6 to +52.4 ps; +129.2 to +129.2 ps | `make top-read-path` |
@@ -70,19 +70,25 @@ These figures come from sign-off runs of the working build's layouts (ECO1 tops 
 
 ## Status
 
-Release 1.5 is commit 58401d1, and its figures stand above (runs/release_1_5.rst). Release 1.6, with the ECO1 tops' spare cells and ECO2, has not been run: its `make signoff` builds and signs off all ten levels, which takes about five hours. Until it has run, spare cells and ECO2 are not signed off, and their figures above come from the working build. "Sign-off" is the installed `signoff` command. runs/eco2.rst records the spare and ECO2 layouts and their sign-off runs, doc/eco1.rst and doc/eco2.rst compare the tops.
+Release 1.6 is commit cb03403, and its figures stand above (runs/release_1_6.rst): one `make signoff` on a clean checkout built all ten levels and signed them off, with SIGNOFF PASS at all ten and every own check passing (exit 0, 15:22 to 19:49 UTC on 2026-12-25). The six released GDS files are release 1.4's byte for byte. "Sign-off" is the installed `signoff` command. runs/eco2.rst records how the spare and ECO2 layouts were made, doc/eco1.rst and doc/eco2.rst compare the tops.
 
-A clean checkout of commit 4cb0f91 built all ten levels and passed every own check without the sign-off command, with the four ECO tops' GDS equal to those signed off and the six released GDS equal to release 1.4's (runs/eco2.rst, Clean build). A clean checkout of commit fea0789 passed CI's 30 steps in 662 s on an otherwise idle machine. The RTL is frozen at commit 507e202 (doc/plan.rst, RTL freeze); ECO1 and ECO2 are sets of patches on a copy of it.
+The sources have moved on since release 1.6, and their layouts are not signed off. Commit 6de4a2e reads the score table's breakpoint `b[k]` at the edge of the comparisons that choose `k`, so that a table write while a record is scored gives the old or the new table's score; the `table_write` run (`make check-table-write`) fails on the earlier unit and passes on this one. Commit 059feec gives every level one plain SDC per mode in its hand-off set (`make check-handoff-sdc`). The RTL was frozen at commit 507e202 (doc/plan.rst, RTL freeze), and the score unit is its only change since, for that failing run; ECO1 and ECO2 are sets of patches on a copy of the sources. All ten levels were laid out again with both changes in the working build, and ECO2's logic patch was written anew for the new ECO1 netlist, proved equal to its RTL at both revisions (runs/score_table.rst). Of these layouts only the new `pfx_top` was put to sign-off, and that run had not ended when these figures were written.
+
+A clean checkout of commit 3da90c9 passed CI's 33 steps in 2,921 s with an empty HOME, at 4 jobs beside release 1.6's last sign-off runs; on an idle machine a clean checkout of commit fea0789 passed the 30 steps of that time in 662 s.
 
 ### Open items
 
-- Release 1.6's run, `make signoff` on a clean checkout for all ten levels, has not been made. The ECO1 tops with spares and the ECO2 tops fail only sign-off's `record` until it writes their rows.
-- Release 1.5's run as one command did not end clean: `pfx_top_revb`'s sign-off was killed for want of memory and was signed off alone on the same build (runs/release_1_5.rst).
+- The new score unit and the per-mode hand-off SDC are laid out at all ten levels in the working build but not signed off, except the new `pfx_top` (runs/score_table.rst). Their release, `make signoff` on a clean checkout of the current sources, has not been run, and the records of runs/signoff.csv are release 1.6's.
+- On the new RTL the mutants check draws anew and keeps two survivors besides 96: 11 (`u_collect_column1.third[0]` stuck at 1) and 98 (`u_lane5.u_decoder.busy` stuck at 1). Its search for an output that tells them apart did not finish in 45 minutes on a loaded machine, so neither is shown equivalent, and the locked testbench cannot take a test for them.
+- At 850 MHz the new stage-2 path (`distance_index` through the comparisons and `b[k]`'s multiplexer) is the new top's worst in the flow, +28.7 ps at SS; the grade's is +41.3 ps.
+- The new revision A top's register read path reads +31.3 ps in the flow against release 1.6's +152.7 ps; the fresh layout placed it differently, and the path was not traced.
+- The hand-off SDC holds one value per delay: the SS corner's mean clock arrival in `-max` delays and the FF corner's in `-min` delays. A timing run at TT, or of setup at FF, reads the SS values; at the top an output's `-max` delay is then up to 230 ps (SS less FF arrival) looser than the budget at that corner.
+- The `table_write` run accepts either table for every record that was in flight while a write was between request and acknowledge at the ports, a wider window than the record's scoring; outside it every record is compared exactly.
 - ECO2 adds V1 cuts with their landings on the cells' M1 pins, which sign-off counts as M1 changes, so its frozen layers are V7, M8, V8 and M9. M1 carries no wire in either top, and none is added.
 - At revision A the spare stage's routing of the clock leaves took hold to +2.6 ps in the flow, and 30 more hold buffers stand on released paths (195 against release 1.5's 165); the ECO1 tops' nets rerouted grow from 894 and 615 to 1,654 and 1,043. Routing the spares as ECO2 routes its nets, without repair, was not tried, since the ECO1 stage must add hold cells.
-- ECO2's select gate, on a spare 17 um from the select's driver, costs the score path 55 ps at revision B, half of its slack (+107.6 to +52.4 ps).
+- In release 1.6, ECO2's select gate, on a spare 17 um from the select's driver, costs the score path 55 ps at revision B, half of its slack (+107.6 to +52.4 ps). The new patch's OR gates cost it 51 and 55 ps in the flow (+121.9 to +70.7 ps, +180.7 to +125.4 ps).
 - ECO1 costs the top's worst setup path, `feat_ready` into the output stage, 8.3 ps at revision A and 7.9 ps at B, since the end event's gate loads the `feat_ready` net behind its input buffer. Reading `feat_ready` through a buffer of its own at the pin would spare that net; it was not tried with the spares either.
-- The register read path loses 5.5 ps at revision B's ECO1 top (0.6 ps at A); the cause at B was not traced.
+- The register read path loses 5.7 ps at revision B's ECO1 top with spares (2.2 ps at A); the cause at B was not traced.
 - The ECO1 testbench reaches 80 of the 96 documents that the block can hold (seed 9 of the status run); the in-flight assertion holds the bound, and the figure of 96 rests on the derivation in doc/plan.rst, ECO1. A fault in `IDLE`'s reset value is not seen at the ports, since no register access runs before the counter's first update.
 - The old read multiplexer's gate in front of `held_data[1:0]` stays in the ECO1 tops without a load, as no released cell may be removed.
 - Sign-off's rtl check rests 144 of about 24,800 compare points of the ECO1 tops with spares and of the ECO2 tops (the score unit's table index) on random runs, as at the released top; the equivalence job proves the routed ECO1 and ECO2 netlists in full.
