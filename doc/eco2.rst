@@ -99,12 +99,12 @@ The figures below are release 1.6's (commit cb03403, runs/release_1_6.rst), agai
      - clean
      - the same
 
-The select's gate, with its wires to a spare about 17 um away and back, costs the score path 56 ps at revision A and 55 ps at B. The worst setup path of each top is elsewhere and moves by under 1 ps. The testbench's ``missing_scores`` test and its reference's new scoring in every run pass on both routed ECO2 netlists in sign-off's gate-level runs (24 of 24).
+In release 1.6 the select's gate, with its wires to a spare about 17 um away and back, cost the score path 56 ps at revision A and 55 ps at B. The worst setup path of each top is elsewhere and moves by under 1 ps. The testbench's ``missing_scores`` test and its reference's new scoring in every run pass on both routed ECO2 netlists in sign-off's gate-level runs (24 of 24).
 
 Spares used
 -----------
 
-The patch takes 12 gates at each revision from groups 17 and 18, next to the score unit at the spine's east end. Distances run from the spare's centre to the farthest cell that drives it and to the farthest cell that it drives (``eco_edits.rpt`` in each ECO2 build folder).
+Release 1.6's patch took 12 gates at each revision from groups 17 and 18, next to the score unit at the spine's east end. Distances run from the spare's centre to the farthest cell that drives it and to the farthest cell that it drives (``eco_edits.rpt`` in each ECO2 build folder).
 
 .. list-table::
    :header-rows: 1
@@ -155,6 +155,6 @@ The compare gates reach registers up to 37 um away, beyond R, which their slack 
 Routing
 -------
 
-The ECO stage took up the wires of 34 existing nets, the two selects, the 26 register outputs that the compares read, four tie nets and the two nets of the rewired pin, and routed them with the 12 new nets. ``make check-eco2-wires`` compares every net's wires and vias with the ECO1 top. At revision A three more nets changed, ``_15613_``, ``_17981_`` and ``net30165``, each within 0.6 um of a new wire of a touched net in the score unit, where the router moved them to make room. At B two more changed, ``_15565_`` beside the gap select ``_15566_`` and ``eco1_net40``, which lost one M3 patch 0.4 um from the rewired pin's net.
+In release 1.6 the ECO stage took up the wires of 34 existing nets, the two selects, the 26 register outputs that the compares read, four tie nets and the two nets of the rewired pin, and routed them with the 12 new nets. ``make check-eco2-wires`` compares every net's wires and vias with the ECO1 top. At revision A three more nets changed, ``_15613_``, ``_17981_`` and ``net30165``, each within 0.6 um of a new wire of a touched net in the score unit, where the router moved them to make room. At B two more changed, ``_15565_`` beside the gap select ``_15566_`` and ``eco1_net40``, which lost one M3 patch 0.4 um from the rewired pin's net.
 
 The change's shapes lie on V1 and M2 to M7 with their vias. M1 has no wire in either top. It gains only the V1 cuts that land the new connections on the cells' M1 pins (42 at revision A, which sign-off counts as M1 changes by their landings), and V7, M8, V8, M9 and every supply wire are the ECO1 top's. A chip on an ECO1 top therefore takes ECO2 with new masks from V1 to M7.
