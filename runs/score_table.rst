@@ -125,4 +125,4 @@ Not done
 - No level with the new score unit or the new hand-off SDC has been signed off. Release 1.6 is the signed-off state.
 - The lanes' layouts are release 1.6's: the lane RTL did not change, and only their views stage ran again for the new SDC.
 - ``make signoff-checks`` was not run on these layouts; ``check-spares``, ``check-eco2-wires`` and ``check-handoff-sdc`` were.
-- ``signoff run signoff/pfx_top.toml --only lock,design,bench,coverage,mutants -j 2`` on the sources of commit 7932811, beside the release run, passed its five checks. The mutants check draws anew for the new RTL and passed with three survivors: 96 (``u_lane3.u_decoder.beat_last`` stuck at 0, held equivalent since release 1.3), 11 (``u_collect_column1.third[0]`` stuck at 1 in the collector's choice) and 98 (``u_lane5.u_decoder.busy`` stuck at 1 as the condition of ``base <= last_taken``). Its search for an output that tells 11 and 98 apart did not finish in 45 minutes on the loaded machine, so neither is shown equivalent, and the locked testbench cannot gain a test for them; both stay open.
+- ``signoff run signoff/pfx_top.toml --only lock,design,bench,coverage,mutants -j 2`` on the sources of commit 7932811, beside the release run, passed its five checks. The mutants check passed with three survivors: 96 (``u_lane3.u_decoder.beat_last`` stuck at 0, held equivalent since release 1.3), 11 (``u_collect_column1.third[0]`` stuck at 1 in the collector's choice) and 98 (``u_lane5.u_decoder.busy`` stuck at 1 as the condition of ``base <= last_taken``). Its search for an output that tells 11 and 98 apart did not finish in 45 minutes on the loaded machine. The full sign-off of the new ``pfx_top`` at 7 cores and CI's function run of commit 3da90c9 found both equivalent (``mutants.csv``: ``equivalent``) and left survivor 96 alone.

@@ -79,7 +79,6 @@ A clean checkout of commit 3da90c9 passed CI's 33 steps in 2,921 s with an empty
 ### Open items
 
 - The new score unit and the per-mode hand-off SDC are laid out at all ten levels in the working build but not signed off, except the new `pfx_top` (runs/score_table.rst). Their release, `make signoff` on a clean checkout of the current sources, has not been run, and the records of runs/signoff.csv are release 1.6's.
-- On the new RTL the mutants check draws anew and keeps two survivors besides 96: 11 (`u_collect_column1.third[0]` stuck at 1) and 98 (`u_lane5.u_decoder.busy` stuck at 1). Its search for an output that tells them apart did not finish in 45 minutes on a loaded machine, so neither is shown equivalent, and the locked testbench cannot take a test for them.
 - At 850 MHz the new stage-2 path (`distance_index` through the comparisons and `b[k]`'s multiplexer) is the new top's worst in the flow, +28.7 ps at SS; the grade's is +41.3 ps.
 - The new revision A top's register read path reads +31.3 ps in the flow against release 1.6's +152.7 ps; the fresh layout placed it differently, and the path was not traced.
 - The hand-off SDC holds one value per delay: the SS corner's mean clock arrival in `-max` delays and the FF corner's in `-min` delays. A timing run at TT, or of setup at FF, reads the SS values; at the top an output's `-max` delay is then up to 230 ps (SS less FF arrival) looser than the budget at that corner.
