@@ -119,6 +119,25 @@ Hand-off constraints
 
 ``make check-handoff-sdc`` read the func and shift SDC of all ten levels on their own: 20 of 20 pass. On the flow's constraint file, in place of both, it fails: ``line 44 sources a file``, and the read stops at ``source refused: /opt/signoff/sdc.tcl``. The top's mean clock arrival of ``clk`` is 543.9 ps at SS, 399.3 ps at TT and 314.3 ps at FF, so its hit input delays are 1,073.9 ps (``-max``) and 314.3 ps (``-min``).
 
+Sign-off of the new top
+-----------------------
+
+``signoff run signoff/pfx_top.toml -j 7`` on the working build's new ``pfx_top`` (19:25 to 20:08 UTC, beside release 1.6's last top) ended in SIGNOFF FAIL with 27 checks passed:
+
+::
+
+    FAIL  levels       0 of 1 items passed
+            fail pfx_lane: no run of its own has judged this GDS; see 'signoff help levels'
+    FAIL  goals        6 of 7 items passed
+            fail placed_cells: 34244 (at most 33000)
+    FAIL  record       14 of 18 items passed
+            fail excepted_endpoints: 17407, recorded as 17343 (within 0.02)
+            fail power_mw: 10.497, recorded as 125.46 (within 2.51)
+            fail synth_cells: 23885, recorded as 22791 (within 456)
+            fail wire_length_um: 6.516e+05, recorded as 6.0741e+05 (within 1.21e+04)
+
+Setup +45.0 ps, hold +12.2 ps, clock skew 33.1 ps; slack, sdc, clocks, equiv, rtl, bench, gatesim, DRC and LVS pass. The lane's GDS is release 1.6's, but no lane sign-off ran in this build folder, so ``levels`` fails and the power figure leaves the lanes out (10.5 mW against 125.46 mW); ``record`` compares with release 1.6's rows. The real miss is the cell goal: the new top has 34,244 own cells against 33,000 (release 1.6: 32,613). Synthesis gives 1,094 cells more than before (23,885 against 22,791): the 16-bit multiplexer of ``b[k]`` now follows the population count in stage 2 instead of a register, which makes it a timing-driven structure on the top's worst path, and the repairs add the rest. A fix that keeps the 33,000 cells would leave stage 2 as it was and, in stage 3, read ``b[k]`` at its old value when the entry was written at the edge before, from a register of the written entry and its old breakpoint (22 flops and a 2:1 multiplexer per pipeline). It was not tried in this session.
+
 Not done
 --------
 
