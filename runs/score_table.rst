@@ -136,7 +136,115 @@ Sign-off of the new top
             fail synth_cells: 23885, recorded as 22791 (within 456)
             fail wire_length_um: 6.516e+05, recorded as 6.0741e+05 (within 1.21e+04)
 
-Setup +45.0 ps, hold +12.2 ps, clock skew 33.1 ps; slack, sdc, clocks, equiv, rtl, bench, gatesim, DRC and LVS pass. The lane's GDS is release 1.6's, but no lane sign-off ran in this build folder, so ``levels`` fails and the power figure leaves the lanes out (10.5 mW against 125.46 mW); ``record`` compares with release 1.6's rows. The real miss is the cell goal: the new top has 34,244 own cells against 33,000 (release 1.6: 32,613). Synthesis gives 1,094 cells more than before (23,885 against 22,791): the 16-bit multiplexer of ``b[k]`` now follows the population count in stage 2 instead of a register, which makes it a timing-driven structure on the top's worst path, and the repairs add the rest. A fix that keeps the 33,000 cells would leave stage 2 as it was and, in stage 3, read ``b[k]`` at its old value when the entry was written at the edge before, from a register of the written entry and its old breakpoint (22 flops and a 2:1 multiplexer per pipeline). It was not tried in this session.
+Setup +45.0 ps, hold +12.2 ps, clock skew 33.1 ps; slack, sdc, clocks, equiv, rtl, bench, gatesim, DRC and LVS pass. The lane's GDS is release 1.6's, but no lane sign-off ran in this build folder, so ``levels`` fails and the power figure leaves the lanes out (10.5 mW against 125.46 mW); ``record`` compares with release 1.6's rows. The real miss is the cell goal: the new top has 34,244 own cells against 33,000 (release 1.6: 32,613). Synthesis gives 1,094 cells more than before (23,885 against 22,791): the 16-bit multiplexer of ``b[k]`` now follows the population count in stage 2 instead of a register, which makes it a timing-driven structure on the top's worst path, and the repairs add the rest. A fix that keeps the 33,000 cells would leave stage 2 as it was and, in stage 3, read ``b[k]`` at its old value when the entry was written at the edge before, from a register of the written entry and its old breakpoint (22 flops and a 2:1 multiplexer per pipeline). A first trial of that fix, in a scratch copy of commit a97c39d's sources and not in the repository, synthesized the top to 22,683 cells, against 22,799 for release 1.6's unit and 23,893 for the unit above. ``make check-table-write`` passed with it, seeds 11 and 12 in both simulators at 1.176 ns and in Verilator at 1.000 ns. The check's failing case could not build, because the earlier unit has no ports for the written entry, so the check failed there, as a check that cannot run must. No layout was made of it. The trial's change:
+
+::
+
+    diff --git a/rtl/pfx_config.sv b/rtl/pfx_config.sv
+    index a61fc88..d0ae5f5 100644
+    --- a/rtl/pfx_config.sv
+    +++ b/rtl/pfx_config.sv
+    @@ -25,6 +25,9 @@ module pfx_config
+     
+       // SCORE TABLE
+       output logic [31:0][15:0]     breakpoint,
+    +  output logic                  written,          // a breakpoint written at the last edge
+    +  output logic [4:0]            written_entry,
+    +  output logic [15:0]           written_old,
+       output logic [31:0][31:0]     slope,
+       output logic [31:0][15:0]     offset
+     );
+    @@ -175,6 +178,13 @@ module pfx_config
+         assign offset[entry]     = offset_word;
+       end
+     
+    +  // LAST BREAKPOINT WRITE
+    +  always_ff @(posedge clk) begin
+    +    written       <= reset_n && write && table_hit && table_part == 2'd0;
+    +    written_entry <= table_entry;
+    +    written_old   <= breakpoint[table_entry];
+    +  end
+    +
+       // READ
+       logic [31:0] read_value;
+     
+    diff --git a/rtl/pfx_score.sv b/rtl/pfx_score.sv
+    index 7f59c7d..3981edb 100644
+    --- a/rtl/pfx_score.sv
+    +++ b/rtl/pfx_score.sv
+    @@ -11,6 +11,9 @@ module pfx_score
+     
+       // SCORE TABLE
+       input  logic [31:0][15:0]     breakpoint,
+    +  input  logic                  written,
+    +  input  logic [4:0]            written_entry,
+    +  input  logic [15:0]           written_old,
+       input  logic [31:0][31:0]     slope,
+       input  logic [31:0][15:0]     offset,
+     
+    @@ -86,7 +89,6 @@ module pfx_score
+         logic [15:0]        distance_index;   // stage 1
+         logic [4:0]         index;            // stage 2
+         logic [15:0]        distance_table;
+    -    logic [15:0]        breakpoint_read;
+         logic signed [16:0] delta;            // stage 3
+         logic signed [31:0] slope_read;
+         logic [15:0]        offset_read;
+    @@ -112,16 +114,14 @@ module pfx_score
+             count = count + 5'(at_or_above[bit_index]);
+         end
+     
+    -    // b[k] is read in the cycle of the comparisons that choose k, so a
+    -    // breakpoint write between stages 2 and 3 can't mix two tables.
+         always_ff @(posedge clk) begin
+    -      index           <= count;
+    -      distance_table  <= distance_index;
+    -      breakpoint_read <= breakpoint[count];
+    +      index          <= count;
+    +      distance_table <= distance_index;
+         end
+     
+         always_ff @(posedge clk) begin
+    -      delta       <= signed'({1'b0, distance_table}) - signed'({1'b0, breakpoint_read});
+    +      delta       <= signed'({1'b0, distance_table}) -
+    +                     signed'({1'b0, written && written_entry == index ? written_old : breakpoint[index]});
+           slope_read  <= signed'(slope[index]);
+           offset_read <= offset[index];
+         end
+    diff --git a/rtl/pfx_top.sv b/rtl/pfx_top.sv
+    index 3ee2fd1..1d712d2 100644
+    --- a/rtl/pfx_top.sv
+    +++ b/rtl/pfx_top.sv
+    @@ -69,6 +69,9 @@ module pfx_top
+       logic [6:0]            active_pair_enable;
+       logic [15:0]           active_gap_limit;
+       logic [31:0][15:0]     breakpoint;
+    +  logic                  written;
+    +  logic [4:0]            written_entry;
+    +  logic [15:0]           written_old;
+       logic [31:0][31:0]     slope;
+       logic [31:0][15:0]     offset;
+     
+    @@ -107,6 +110,9 @@ module pfx_top
+         .active_pair_enable (active_pair_enable),
+         .active_gap_limit   (active_gap_limit),
+         .breakpoint         (breakpoint),
+    +    .written            (written),
+    +    .written_entry      (written_entry),
+    +    .written_old        (written_old),
+         .slope              (slope),
+         .offset             (offset)
+       );
+    @@ -507,6 +513,9 @@ module pfx_top
+         .record_valid (collect_ready[COLUMNS-1] && collect_valid[COLUMNS-1]),
+         .record_data  (collect_data[COLUMNS-1]),
+         .breakpoint   (breakpoint),
+    +    .written      (written),
+    +    .written_entry(written_entry),
+    +    .written_old  (written_old),
+         .slope        (slope),
+         .offset       (offset),
+         .result_valid (result_valid),
 
 Not done
 --------

@@ -79,7 +79,7 @@ A clean checkout of commit 3da90c9 passed CI's 33 steps in 2,921 s with an empty
 ### Open items
 
 - The new score unit and the per-mode hand-off SDC are laid out at all ten levels in the working build but not signed off, except the new `pfx_top` (runs/score_table.rst). Their release, `make signoff` on a clean checkout of the current sources, has not been run, and the records of runs/signoff.csv are release 1.6's.
-- The new score unit costs the top 1,631 own cells (34,244 against 32,613), over the goal of 33,000: its stage-2 multiplexer of `b[k]` follows the population count on the worst path. Reading the old `b[k]` in stage 3 from a register of the entry written at the edge before would keep stage 2 as it was; it was not tried.
+- The new score unit costs the top 1,631 own cells (34,244 against 32,613), over the goal of 33,000: its stage-2 multiplexer of `b[k]` follows the population count on the worst path. Reading the old `b[k]` in stage 3 from a register of the entry written at the edge before keeps stage 2 as it was: a trial in a scratch copy synthesized to 22,683 cells and passed `table_write`, but was not laid out (runs/score_table.rst).
 - At 850 MHz the new stage-2 path (`distance_index` through the comparisons and `b[k]`'s multiplexer) is the new top's worst in the flow, +28.7 ps at SS; the grade's is +41.3 ps.
 - The new revision A top's register read path reads +31.3 ps in the flow against release 1.6's +152.7 ps; the fresh layout placed it differently, and the path was not traced.
 - The hand-off SDC holds one value per delay: the SS corner's mean clock arrival in `-max` delays and the FF corner's in `-min` delays. A timing run at TT, or of setup at FF, reads the SS values; at the top an output's `-max` delay is then up to 230 ps (SS less FF arrival) looser than the budget at that corner.
