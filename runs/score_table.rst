@@ -136,7 +136,9 @@ Sign-off of the new top
             fail synth_cells: 23885, recorded as 22791 (within 456)
             fail wire_length_um: 6.516e+05, recorded as 6.0741e+05 (within 1.21e+04)
 
-Setup +45.0 ps, hold +12.2 ps, clock skew 33.1 ps; slack, sdc, clocks, equiv, rtl, bench, gatesim, DRC and LVS pass. The lane's GDS is release 1.6's, but no lane sign-off ran in this build folder, so ``levels`` fails and the power figure leaves the lanes out (10.5 mW against 125.46 mW); ``record`` compares with release 1.6's rows. The real miss is the cell goal: the new top has 34,244 own cells against 33,000 (release 1.6: 32,613). Synthesis gives 1,094 cells more than before (23,885 against 22,791): the 16-bit multiplexer of ``b[k]`` now follows the population count in stage 2 instead of a register, which makes it a timing-driven structure on the top's worst path, and the repairs add the rest. A fix that keeps the 33,000 cells would leave stage 2 as it was and, in stage 3, read ``b[k]`` at its old value when the entry was written at the edge before, from a register of the written entry and its old breakpoint (22 flops and a 2:1 multiplexer per pipeline). A first trial of that fix, in a scratch copy of commit a97c39d's sources and not in the repository, synthesized the top to 22,683 cells, against 22,799 for release 1.6's unit and 23,893 for the unit above. ``make check-table-write`` passed with it, seeds 11 and 12 in both simulators at 1.176 ns and in Verilator at 1.000 ns. The check's failing case could not build, because the earlier unit has no ports for the written entry, so the check failed there, as a check that cannot run must. No layout was made of it. The trial's change:
+Setup +45.0 ps, hold +12.2 ps, clock skew 33.1 ps; slack, sdc, clocks, equiv, rtl, bench, gatesim, DRC and LVS pass. The lane's GDS is release 1.6's, but no lane sign-off ran in this build folder, so ``levels`` fails and the power figure leaves the lanes out (10.5 mW against 125.46 mW); ``record`` compares with release 1.6's rows. The real miss is the cell goal: the new top has 34,244 own cells against 33,000 (release 1.6: 32,613). Synthesis gives 1,094 cells more than before (23,885 against 22,791): the 16-bit multiplexer of ``b[k]`` now follows the population count in stage 2 instead of a register, which makes it a timing-driven structure on the top's worst path, and the repairs add the rest. A fix that keeps the 33,000 cells would leave stage 2 as it was and, in stage 3, read ``b[k]`` at its old value when the entry was written at the edge before, from a register of the written entry and its old breakpoint (22 flops and a 2:1 multiplexer per pipeline). ``signoff run signoff/pfx_top_eco2.toml -j 8`` on the working build's new ``pfx_top_eco2`` (19:59 to 20:44 UTC) ended in SIGNOFF FAIL with 29 checks passed. It failed only ``levels`` and ``record``, for the same two reasons: no lane sign-off ran in this build folder, and ``record`` compares with release 1.6's rows, here with the power of the top alone (10.6 mW). ``frozen`` passed against the new ECO1 top: 0 cells added, removed, resized or moved, 51 nets rerouted. Setup was +37.7 ps, hold +12.3 ps and clock skew 32.6 ps. ``equiv``, ``rtl``, ``bench``, ``gatesim`` (24 of 24 on the routed netlist), DRC and LVS passed, and the mutants kept survivor 96 alone. The ECO tops have no own-cell goal, and this one has 35,440 cells with its spares.
+
+A first trial of that fix, in a scratch copy of commit a97c39d's sources and not in the repository, synthesized the top to 22,683 cells, against 22,799 for release 1.6's unit and 23,893 for the unit above. ``make check-table-write`` passed with it, seeds 11 and 12 in both simulators at 1.176 ns and in Verilator at 1.000 ns. The check's failing case could not build, because the earlier unit has no ports for the written entry, so the check failed there, as a check that cannot run must. No layout was made of it. The trial's change:
 
 ::
 

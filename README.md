@@ -72,13 +72,13 @@ These figures come from the release 1.6 run (runs/release_1_6.rst), whose ECO2 p
 
 Release 1.6 is commit cb03403, and its figures stand above (runs/release_1_6.rst): one `make signoff` on a clean checkout built all ten levels and signed them off, with SIGNOFF PASS at all ten and every own check passing (exit 0, 15:22 to 19:49 UTC on 2026-12-25). The six released GDS files are release 1.4's byte for byte. "Sign-off" is the installed `signoff` command. runs/eco2.rst records how the spare and ECO2 layouts were made, doc/eco1.rst and doc/eco2.rst compare the tops.
 
-The sources have moved on since release 1.6, and their layouts are not signed off. Commit 6de4a2e reads the score table's breakpoint `b[k]` at the edge of the comparisons that choose `k`, so that a table write while a record is scored gives the old or the new table's score; the `table_write` run (`make check-table-write`) fails on the earlier unit and passes on this one. Commit 059feec gives every level one plain SDC per mode in its hand-off set (`make check-handoff-sdc`). The RTL was frozen at commit 507e202 (doc/plan.rst, RTL freeze), and the score unit is its only change since, for that failing run; ECO1 and ECO2 are sets of patches on a copy of the sources. All ten levels were laid out again with both changes in the working build, and ECO2's logic patch was written anew for the new ECO1 netlist, proved equal to its RTL at both revisions (runs/score_table.rst). Of these layouts only the new `pfx_top` was signed off: SIGNOFF FAIL, with setup +45.0 ps, hold +12.2 ps, DRC, LVS and equivalence passing, but 34,244 own cells against the goal of 33,000, and `levels` and `record` failing because the working build holds no lane sign-off (runs/score_table.rst).
+The sources have moved on since release 1.6, and their layouts are not signed off. Commit 6de4a2e reads the score table's breakpoint `b[k]` at the edge of the comparisons that choose `k`, so that a table write while a record is scored gives the old or the new table's score; the `table_write` run (`make check-table-write`) fails on the earlier unit and passes on this one. Commit 059feec gives every level one plain SDC per mode in its hand-off set (`make check-handoff-sdc`). The RTL was frozen at commit 507e202 (doc/plan.rst, RTL freeze), and the score unit is its only change since, for that failing run; ECO1 and ECO2 are sets of patches on a copy of the sources. All ten levels were laid out again with both changes in the working build, and ECO2's logic patch was written anew for the new ECO1 netlist, proved equal to its RTL at both revisions (runs/score_table.rst). Of these layouts the new `pfx_top` and `pfx_top_eco2` were put to sign-off, and both ended in SIGNOFF FAIL (runs/score_table.rst). Both failed `levels` and `record`, because the working build holds no lane sign-off. `pfx_top` also misses its goal of 33,000 own cells with 34,244, while setup (+45.0 ps), hold (+12.2 ps), DRC, LVS and equivalence pass. `pfx_top_eco2` passes its other 29 checks, frozen included: 0 cells changed, setup +37.7 ps, hold +12.3 ps.
 
 A clean checkout of commit 3da90c9 passed CI's 33 steps in 2,921 s with an empty HOME, at 4 jobs beside release 1.6's last sign-off runs; on an idle machine a clean checkout of commit fea0789 passed the 30 steps of that time in 662 s.
 
 ### Open items
 
-- The new score unit and the per-mode hand-off SDC are laid out at all ten levels in the working build but not signed off, except the new `pfx_top` (runs/score_table.rst). Their release, `make signoff` on a clean checkout of the current sources, has not been run, and the records of runs/signoff.csv are release 1.6's.
+- The new score unit and the per-mode hand-off SDC are laid out at all ten levels in the working build but not signed off; `pfx_top` and `pfx_top_eco2` were run and fail as the Status says (runs/score_table.rst). Their release, `make signoff` on a clean checkout of the current sources, has not been run, and the records of runs/signoff.csv are release 1.6's.
 - The new score unit costs the top 1,631 own cells (34,244 against 32,613), over the goal of 33,000: its stage-2 multiplexer of `b[k]` follows the population count on the worst path. Reading the old `b[k]` in stage 3 from a register of the entry written at the edge before keeps stage 2 as it was: a trial in a scratch copy synthesized to 22,683 cells and passed `table_write`, but was not laid out (runs/score_table.rst).
 - At 850 MHz the new stage-2 path (`distance_index` through the comparisons and `b[k]`'s multiplexer) is the new top's worst in the flow, +28.7 ps at SS; the grade's is +41.3 ps.
 - The new revision A top's register read path reads +31.3 ps in the flow against release 1.6's +152.7 ps; the fresh layout placed it differently, and the path was not traced.
