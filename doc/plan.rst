@@ -209,15 +209,15 @@ The score unit forms the two distances of a record (PFX interface, section Score
    * - 1
      - distances from ``span``, ``min_gap`` and ``terms``, registered
    * - 2
-     - 31 comparisons of ``d`` against ``b[1]`` to ``b[31]``, population count to the index ``k``, read of ``b[k]``
+     - 31 comparisons of ``d`` against ``b[1]`` to ``b[31]``, population count to the index ``k``
    * - 3
-     - table read of ``c1[k]`` and ``c0[k]``, ``d - b[k]`` as a 17-bit signed number
+     - table read of ``b[k]``, ``c1[k]`` and ``c0[k]``, ``d - b[k]`` as a 17-bit signed number
    * - 4
      - two partial products of ``c1[k]`` with the low 9 and the high 8 bits of ``d - b[k]``
    * - output
      - sum of the partial products and ``c0[k]`` shifted up by 16, upper half clamped to 0 and 65535, into the output FIFO or register
 
-Every breakpoint that decides a record's score, the 31 compared and ``b[k]``, is read at the same edge, and ``c1[k]`` and ``c0[k]`` are read together one edge later. A table write that lands while a record is scored therefore gives it the old or the new entry (PFX interface note, Registers), since a write changes one word of one entry.
+A breakpoint written at the edge that registers ``k`` would give stage 3 a new ``b[k]`` for an index chosen by the old one. The configuration block therefore registers each breakpoint write with its entry and the entry's old value, and stage 3 takes that old value when the entry is ``k``. Every breakpoint that decides a record's score, the 31 compared and ``b[k]``, is then the value seen at one edge, and ``b[k]``, ``c1[k]`` and ``c0[k]`` are read together. A table write that lands while a record is scored gives it the old or the new entry (PFX interface note, Registers), since a write changes one word of one entry.
 
 The score unit drops ``terms`` and adds ``lane`` and both scores to form the 128-bit record.
 

@@ -25,6 +25,9 @@ module pfx_config
 
   // SCORE TABLE
   output logic [31:0][15:0]     breakpoint,
+  output logic                  written,          // a breakpoint written at the last edge
+  output logic [4:0]            written_entry,
+  output logic [15:0]           written_old,
   output logic [31:0][31:0]     slope,
   output logic [31:0][15:0]     offset
 );
@@ -173,6 +176,13 @@ module pfx_config
     assign breakpoint[entry] = breakpoint_word;
     assign slope[entry]      = slope_word;
     assign offset[entry]     = offset_word;
+  end
+
+  // LAST BREAKPOINT WRITE
+  always_ff @(posedge clk) begin
+    written       <= reset_n && write && table_hit && table_part == 2'd0;
+    written_entry <= table_entry;
+    written_old   <= breakpoint[table_entry];
   end
 
   // READ

@@ -11,6 +11,9 @@ module pfx_score
 
   // SCORE TABLE
   input  logic [31:0][15:0]     breakpoint,
+  input  logic                  written,
+  input  logic [4:0]            written_entry,
+  input  logic [15:0]           written_old,
   input  logic [31:0][31:0]     slope,
   input  logic [31:0][15:0]     offset,
 
@@ -86,7 +89,6 @@ module pfx_score
     logic [15:0]        distance_index;   // stage 1
     logic [4:0]         index;            // stage 2
     logic [15:0]        distance_table;
-    logic [15:0]        breakpoint_read;
     logic signed [16:0] delta;            // stage 3
     logic signed [31:0] slope_read;
     logic [15:0]        offset_read;
@@ -112,13 +114,16 @@ module pfx_score
         count = count + 5'(at_or_above[bit_index]);
     end
 
-    // b[k] is read in the cycle of the comparisons that choose k, so a
-    // breakpoint write between stages 2 and 3 can't mix two tables.
     always_ff @(posedge clk) begin
-      index           <= count;
-      distance_table  <= distance_index;
-      breakpoint_read <= breakpoint[count];
+      index          <= count;
+      distance_table <= distance_index;
     end
+
+    // An entry written at the edge that registered k gives its old
+    // breakpoint, which the comparisons saw, so no record mixes two tables.
+    logic [15:0] breakpoint_read;
+
+    assign breakpoint_read = written && written_entry == index ? written_old : breakpoint[index];
 
     always_ff @(posedge clk) begin
       delta       <= signed'({1'b0, distance_table}) - signed'({1'b0, breakpoint_read});

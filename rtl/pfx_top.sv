@@ -69,6 +69,9 @@ module pfx_top
   logic [6:0]            active_pair_enable;
   logic [15:0]           active_gap_limit;
   logic [31:0][15:0]     breakpoint;
+  logic                  written;
+  logic [4:0]            written_entry;
+  logic [15:0]           written_old;
   logic [31:0][31:0]     slope;
   logic [31:0][15:0]     offset;
 
@@ -107,6 +110,9 @@ module pfx_top
     .active_pair_enable (active_pair_enable),
     .active_gap_limit   (active_gap_limit),
     .breakpoint         (breakpoint),
+    .written            (written),
+    .written_entry      (written_entry),
+    .written_old        (written_old),
     .slope              (slope),
     .offset             (offset)
   );
@@ -507,6 +513,9 @@ module pfx_top
     .record_valid (collect_ready[COLUMNS-1] && collect_valid[COLUMNS-1]),
     .record_data  (collect_data[COLUMNS-1]),
     .breakpoint   (breakpoint),
+    .written      (written),
+    .written_entry(written_entry),
+    .written_old  (written_old),
     .slope        (slope),
     .offset       (offset),
     .result_valid (result_valid),

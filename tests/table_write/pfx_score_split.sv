@@ -11,6 +11,9 @@ module pfx_score
 
   // SCORE TABLE
   input  logic [31:0][15:0]     breakpoint,
+  input  logic                  written,
+  input  logic [4:0]            written_entry,
+  input  logic [15:0]           written_old,
   input  logic [31:0][31:0]     slope,
   input  logic [31:0][15:0]     offset,
 
