@@ -137,12 +137,38 @@ puts "tap balance: with [llength [lsearch -all [lmap inst [$block getInsts] { $i
 # SIZING
 # The last buffer of each delayed tap, and then each tap's own buffer, take
 # the master that brings the tap nearest to the latest tap's mean, each one
-# routed and timed in turn.
+# routed and timed in turn. A tap stays where it is, so it only tries masters
+# that fit there; revision B's taps sit on other rows than revision A's, and
+# a wider master ran over a tap cell.
+proc fits_in_place {inst master_name} {
+  global block
+  set box [$inst getBBox]
+  set master [[ord::get_db] findMaster $master_name]
+  set x_low [$box xMin]
+  set y_low [$box yMin]
+  set x_high [expr {$x_low + [$master getWidth]}]
+  set y_high [expr {$y_low + [$master getHeight]}]
+  foreach other [$block getInsts] {
+    if {$other eq $inst} continue
+    set other_box [$other getBBox]
+    if {[$other_box xMin] < $x_high && [$other_box xMax] > $x_low &&
+        [$other_box yMin] < $y_high && [$other_box yMax] > $y_low} {
+      return 0
+    }
+  }
+  return 1
+}
+
 proc size_toward {column inst masters latest} {
   set best ""
+  set original [[$inst getMaster] getName]
+  set fixed [expr {![string match clock_balance_* [$inst getName]]}]
   foreach master [concat $masters [list ""]] {
     if {$master eq ""} {
-      set master $best
+      set master [expr {$best eq "" ? $original : $best}]
+    } elseif {$fixed && ![fits_in_place $inst $master]} {
+      puts "tap balance: $master does not fit at [$inst getName]"
+      continue
     }
     global_route -start_incremental
     unset_dont_touch [$inst getName]
