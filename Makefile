@@ -339,7 +339,7 @@ check-eco2-wires:
 	$(call eco_wires,) --plant tests/cases/eco2/m8_via.txt > build/checks_eco2/wires_m8_via.rpt; test $$? -eq 1
 	grep -q "^FAIL net _05483_ changed V7, which must stay as routed" build/checks_eco2/wires_m8_via.rpt
 	$(call eco_wires,) --plant tests/cases/eco2/pin_moved.txt > build/checks_eco2/wires_pin.rpt; test $$? -eq 1
-	grep -q "^FAIL pin _36950_/A moved from _05483_ to eco2_gap_none, but _36950_ is neither" \
+	grep -q "^FAIL pin _34592_/A moved from _05483_ to eco2_gap_none, but _34592_ is neither" \
 	  build/checks_eco2/wires_pin.rpt
 	$(call eco_wires,) --plant tests/cases/eco2/rail.txt > build/checks_eco2/wires_rail.rpt; test $$? -eq 1
 	grep -q "^FAIL special net VDD changed: 0 shapes added, 1 removed on M1" build/checks_eco2/wires_rail.rpt

@@ -22,14 +22,14 @@ gate gap_hits2 NAND2 u_score.features[326]$_DFF_P_/QN u_score.features[327]$_DFF
 gate gap_none NOR3 gap_hits0 gap_hits1 gap_hits2
 
 # CLAMP SELECTS
-# Each pipeline's clamp ends in one gate per score bit that gives the bit
-# inverted, as (pass AND sum bit) OR zero, and the output stage turns it
-# back. Held high, the zero net gives 0 in all 16 bits.
+# Each pipeline's clamp gives every score bit from one zero net: as (pass
+# AND sum bit) OR zero ahead of an inverter, or through the zero net's
+# inverse into an OR-AND gate. Held high, the zero net gives 0 in all 16 bits.
 gate span_missing INV span_kept
-insert span_zero OR2 _34163_/Y span_missing
-insert gap_zero OR2 _33872_/Y gap_none
+insert span_zero OR2 _31455_/Y span_missing
+insert gap_zero OR2 _31189_/Y gap_none
 
 # IDENTIFIER
 # held_data[0] takes read_data[0] only without access_identifier; read for
 # the identifier too, bit 0 of 32'h5046_5801 makes 32'h5046_5803.
-rewire eco1_26896/B3 eco1_26896/B2
+rewire eco1_25865/B3 eco1_25865/B2
