@@ -34,6 +34,11 @@ endif
 ifeq ($(DESIGN),pfx_top)
 LANE_VIEWS = build/pfx_lane_1ghz
 
+# REPAIR
+# After the taps are balanced, the ports' reference register is picked again
+# on the routed wires before the routed repair.
+ROUTED_CLOCK_TCL = top/routed_reference.tcl
+
 # Every signal pin at revision A's place, from its pin definition.
 PIN_PLACES = build/pfx_top/pfx_top.pins.def
 endif
