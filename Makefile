@@ -323,8 +323,8 @@ checks-eco2:
 # pins only on spare cells and on cells that the edits disconnect, extra
 # rerouted nets close to the new wires, and M1, M8, M9 and the supply wires
 # as they were. The planted cases move a spare, strap two pins on M1, add a
-# via to M8, move a pin of a cell outside the edits and drop a rail, and each
-# must fail with exit 1.
+# via to M8, move a pin of a cell outside the edits, drop a rail and add a
+# wire far from the edits, and each must fail with exit 1.
 eco_wires = python3 scripts/eco_wires.py --before build/pfx_top$(1)_eco1/final.def \
   --after build/pfx_top$(1)_eco2/final.def --edits build/pfx_top$(1)_eco2/eco_edits.tcl --lef $(TECH_LEF)
 .PHONY: check-eco2-wires
@@ -343,6 +343,8 @@ check-eco2-wires:
 	  build/checks_eco2/wires_pin.rpt
 	$(call eco_wires,) --plant tests/cases/eco2/rail.txt > build/checks_eco2/wires_rail.rpt; test $$? -eq 1
 	grep -q "^FAIL special net VDD changed: 0 shapes added, 1 removed on M1" build/checks_eco2/wires_rail.rpt
+	$(call eco_wires,) --plant tests/cases/eco2/far_wire.txt > build/checks_eco2/wires_far.rpt; test $$? -eq 1
+	grep -q "^FAIL extra net _00068_ changed farther than 2.000 um" build/checks_eco2/wires_far.rpt
 	@echo "the wire check fails on every planted case as it must"
 
 else

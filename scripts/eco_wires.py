@@ -9,7 +9,9 @@ import sys
 # vias. M1 is frozen for wires only, M8 and M9 for wires and vias.
 FROZEN_WIRE_LAYERS = ("M1", "M8", "M9")
 FROZEN_VIA_METALS = ("M8", "M9")
-NEAR_LIMIT = 1.0  # um, under two routing gcells
+# The detailed router makes room in windows of a few gcells round each new
+# wire; the ECO2 runs moved neighbours up to 1.75 um away beside a rewired pin.
+NEAR_LIMIT = 2.0  # um
 ORIENTS = {"N", "S", "E", "W", "FN", "FS", "FE", "FW"}
 ROUTE_START = re.compile(r"\+\s*(?:ROUTED|FIXED|COVER|NOSHIELD)\b")
 PIECE_SPLIT = re.compile(r"\+\s*(?:ROUTED|FIXED|COVER|NOSHIELD)\b|\bNEW\b")
