@@ -179,10 +179,13 @@ endif
 endif
 
 # FILL, GDS AND FINAL DATABASE
+# A level may name further scripts and settings of its final stage.
 FINAL_SETTINGS = $(VIEW_SETTINGS) FILL_CELLS SC_GDS MACRO_GDS GDS_ALLOW_EMPTY MACRO_POWER
+FINAL_LEVEL_SETTINGS ?=
+FINAL_TCL_FILES ?=
 $(RESULTS_DIR)/6_final.inputs: FORCE $(RESULTS_DIR)/5_route.odb
-	$(call stage_inputs,6_final,$(FINAL_SETTINGS),$(RESULTS_DIR)/5_route.odb $(COMMON_TCL) $(FLOW_DIR)/$(FINAL_TCL) \
-	  $(MACRO_GDS))
+	$(call stage_inputs,6_final,$(FINAL_SETTINGS) $(FINAL_LEVEL_SETTINGS),$(RESULTS_DIR)/5_route.odb $(COMMON_TCL) \
+	  $(FLOW_DIR)/$(FINAL_TCL) $(addprefix $(FLOW_DIR)/,$(FINAL_TCL_FILES)) $(MACRO_GDS))
 
 $(RESULTS_DIR)/6_final.odb: $(RESULTS_DIR)/6_final.inputs
 	@echo "fill and GDS of $(DESIGN)"

@@ -52,12 +52,13 @@ ECO_EDITS_RECIPE = python3 scripts/spare_map.py --patch eco/eco2/logic.txt --net
 ECO_ROUTE_TCL = eco/eco2/eco.tcl
 ECO_USED_REPORT = $(REPORTS_DIR)/eco_edits.rpt
 ECO_KEEP_LOGIC = 1
+ECO_METAL_ONLY = 1
 LEVEL_PARTS = synth final views equivalence
 EQUIV_NETLIST = $(RESULTS_DIR)/5_route.v
 
-ECO_SETTINGS = ECO_START_DB ECO_START_DEF ECO_KEEP_LOGIC ECO_CLOCK
+ECO_SETTINGS = ECO_START_DB ECO_START_DEF ECO_KEEP_LOGIC ECO_METAL_ONLY ECO_CLOCK
 LEVEL_SETTINGS += $(ECO_SETTINGS)
-export ECO_START_DB ECO_START_DEF ECO_KEEP_LOGIC
+export ECO_START_DB ECO_START_DEF ECO_KEEP_LOGIC ECO_METAL_ONLY
 
 # A patch whose context no longer matches the sources must stop the build.
 .PHONY: eco2-sources-fails

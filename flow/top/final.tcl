@@ -3,6 +3,11 @@ source $::env(FLOW_DIR)/top/views.tcl
 
 load_stage 5_route 1
 
+# A metal-only ECO adds no cell, so it takes no slew buffer.
+if {!([info exists ::env(ECO_METAL_ONLY)] && $::env(ECO_METAL_ONLY))} {
+  source $::env(FLOW_DIR)/top/slew_buffers.tcl
+}
+
 # FILL
 filler_placement $::env(FILL_CELLS)
 global_connect
