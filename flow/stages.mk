@@ -233,9 +233,9 @@ $(RESULTS_DIR)/equivalence.ok: $(SYNTH_NETLIST) $(RESULTS_DIR)/synth.inputs
 	@grep Verdict $(LOG_DIR)/equiv.log
 	@touch $@
 else
-# The routed netlist against the RTL, or the netlist that EQUIV_NETLIST
+# The final netlist against the RTL, or the netlist that EQUIV_NETLIST
 # names, such as the placed one.
-EQUIV_NETLIST ?= $(RESULTS_DIR)/5_route.v
+EQUIV_NETLIST ?= $(RESULTS_DIR)/6_final.v
 $(RESULTS_DIR)/equivalence.ok: $(EQUIV_NETLIST:.v=.odb)
 	@echo "equivalence of $(DESIGN), $(notdir $(EQUIV_NETLIST))"
 	@rm -f $@

@@ -57,7 +57,7 @@ SPARE_REACH = 25
 SPARE_SPREAD = 6
 ECO_KEEP_LOGIC = 1
 LEVEL_PARTS = final views equivalence
-EQUIV_NETLIST = $(RESULTS_DIR)/5_route.v
+EQUIV_NETLIST = $(RESULTS_DIR)/6_final.v
 
 ECO_SETTINGS = ECO_START_DB ECO_START_DEF ECO_KEEP_LOGIC ECO_CHANGED ECO_CLOCK
 LEVEL_SETTINGS += $(ECO_SETTINGS)

@@ -54,7 +54,7 @@ ECO_USED_REPORT = $(REPORTS_DIR)/eco_edits.rpt
 ECO_KEEP_LOGIC = 1
 ECO_METAL_ONLY = 1
 LEVEL_PARTS = synth final views equivalence
-EQUIV_NETLIST = $(RESULTS_DIR)/5_route.v
+EQUIV_NETLIST = $(RESULTS_DIR)/6_final.v
 
 ECO_SETTINGS = ECO_START_DB ECO_START_DEF ECO_KEEP_LOGIC ECO_METAL_ONLY ECO_CLOCK
 LEVEL_SETTINGS += $(ECO_SETTINGS)

@@ -25,8 +25,8 @@ foreach line [split $text "\n"] {
       error "slew buffers: no instance $name"
     }
     set iterm [$inst findITerm $pin]
-    if {$iterm ne "NULL" && [$iterm isInputSignal]} {
-      dict lappend slow_loads [[$iterm getNet] getName] $iterm
+    if {$iterm ne "NULL" && [$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      dict lappend slow_loads [$iterm getNet] $iterm
     }
   }
 }
@@ -48,8 +48,8 @@ proc distance {from to} {
 
 begin_layout_edits
 set buffered {}
-dict for {name loads} $slow_loads {
-  set net [$block findNet $name]
+dict for {net loads} $slow_loads {
+  set name [$net getName]
   set driver [driver_of $net]
   if {$driver eq ""} {
     puts "slew buffers: $name has no driving cell, left as it is"
@@ -63,7 +63,11 @@ dict for {name loads} $slow_loads {
     }
   }
 
+  # Buffers of an earlier level keep their names.
   set index [llength $buffered]
+  while {[$block findInst slew_buffer_$index] ne "NULL"} {
+    incr index
+  }
   set buffer [odb::dbInst_create $block [$db findMaster $slew_buffer] slew_buffer_$index]
   set output [odb::dbNet_create $block slew_buffer_${index}_net]
   [$buffer findITerm A] connect $net
