@@ -652,6 +652,8 @@ The top's hold is repaired only after detailed routing, on extracted wires, beca
 
 The repair aims at 10 ps of hold slack at both revisions. The margin covers what the flow and sign-off read differently on the same paths, which is the input ports' reference register. Each tool picks the register nearest the mean arrival when it reads the constraints. The routed repair picks it on the tree stage's database, before any wires, and sign-off on its own extraction. In the release 1.2 run the worst hold path, from ``hit_tvalid`` to ``u_dispatch.entry_valid[0]``, read +16.2 ps in the repair's session, +8.8 ps in the flow's timing of the fast corner alone and +5.1 ps at sign-off. The flat check, which takes the mean over the lanes' registers too, read +3.6 ps (runs/clock_trace.rst). Paths between the top's own registers agree within 1 ps. The flow's timing reports pick the reference again on the extracted wires. The routed repair does not, because that cost 55 to 170 hold cells in the trials (runs/top_clock.rst).
 
+The 1 GHz grade's top is the exception. Its routed repair picks the reference again once the taps are balanced on the routed wires (``flow/top/routed_reference.tcl``). On the layout of the stage-3 score unit the register picked on the bare tree sat 20 ps off the grade's routed mean at SS, and the flow's final timing read -10.3 ps of hold from ``feat_ready`` to the feature output registers. Picked on the routed wires, the repair left +10.2 ps (runs/score_table.rst).
+
 The hit inputs still take most of the hold cells. Their budgets count from a register on another tap, and no timer gives pessimism removal on a port path with a reference register. The 5% derates therefore act on both whole clock paths and cost 31 to 32 ps at FF and about twice that at SS, which binds. Clocking the inputs' registers one tree level early took 200 of their hold cells away. But they then stood 36 ps ahead of the mean, and the top's skew rose to 62 ps against 50 ps, so the tree stays balanced. The top may use the platform's four-stage delay buffer ``HB4xp67`` (about 35 ps at FF) as a hold cell, and no other fractional-drive cell.
 
 The setup margin is derived at each revision from two offsets on the same paths, over the top's 200 worst setup endpoints at SS, with port paths and register paths taken apart. These are sign-off's slack against the flow's, and the flat check's against the flow's:
@@ -681,6 +683,8 @@ The setup margin is derived at each revision from two offsets on the same paths,
      - 27 ps
 
 The offsets come from release 1.2's layouts. The flat check reads register paths as the flow does, except where a gate has several inputs on one net, which the flow times as switching together and the flat check does not (up to 12 ps in the flow's disfavour). For port paths the flat check picks a lane register as the reference, 8 to 9 ps later than the flow's. Sign-off extracts about 4% less capacitance on data nets. At revision B it reads the register bridge's clock 10 ps later than the flow, which costs a bridge-to-configuration path 4.5 ps. The routed repair of revision A therefore aims at 25 ps, and revision B's at 30 ps (``SETUP_MARGIN`` in flow/pfx_top.mk and eco/revb.mk). Ahead of routing, setup is repaired to 20 ps (``PLACED_SETUP_MARGIN``). The routed top met 25 ps from that in every trial, and 25 ps there added 380 cells (runs/top_clock.rst).
+
+At the top the routed repair mends timing alone (``ROUTED_DESIGN_REPAIR``), so a cone that it rebuilds far from its inputs can leave a long wire behind a weak cell. The top's final stage therefore moves each load within 10% of the 320 ps slew limit on extracted wires, with the loads of its net that lie as far from the driver, to a ``BUFx6f`` at the driver, and places and routes these buffers with every other cell fixed (``flow/top/slew_buffers.tcl``). The metal-only ECO2 adds no cell and skips the step.
 
 Area and cells
 ~~~~~~~~~~~~~~
@@ -1059,7 +1063,7 @@ Function
 Logic patch
 ~~~~~~~~~~~
 
-The change is written against the ECO1 netlist (``eco/eco2/logic.txt``) and reuses its nets. The stage-4 span and pair-hit registers hold each bit inverted on QN. Each pipeline's clamp ends in one gate per score bit, which gives the bit inverted as the OR of a pass term and a zero net, and the output stage turns it back. A single OR gate behind the zero net's driver, high for a missing span or gap, forces all 16 bits to 0.
+The change is written against the ECO1 netlist (``eco/eco2/logic.txt``) and reuses its nets. The stage-4 span and pair-hit registers hold each bit inverted on QN. Each pipeline's clamp gives every score bit from one zero net, either as the OR of a pass term and the zero net ahead of an inverter or through the zero net's inverse into an OR-AND gate. A single OR gate behind the zero net's driver, high for a missing span or gap, forces all 16 bits to 0.
 
 .. list-table::
    :header-rows: 1
@@ -1074,16 +1078,16 @@ The change is written against the ECO1 netlist (``eco/eco2/logic.txt``) and reus
      - two NAND4, one NAND2, one NOR3
      - QN of ``u_score.features[318]`` to ``[327]``
    * - span clamp's zero net
-     - one OR2 behind ``_34163_/Y``
+     - one OR2 behind ``_31455_/Y``
      - the zero net and the span's condition
    * - gap clamp's zero net
-     - one OR2 behind ``_33872_/Y``
+     - one OR2 behind ``_31189_/Y``
      - the zero net and the gap's condition
    * - identifier bit 0
      - none
-     - pin B3 of ``eco1_26896`` (the held data's next state) moves from the ``access_identifier`` term to the ``read_data[0]`` net on pin B2
+     - pin B3 of ``eco1_25865`` (the held data's next state) moves from the ``access_identifier`` term to the ``read_data[0]`` net on pin B2
 
-``scripts/spare_map.py`` gives each gate the nearest free spare of its function, the inserted gates first, nearest their drivers and loads, and then each gate nearest its inputs and the gate it feeds. The 12 gates come from the two groups nearest the score unit's east end. At revision A the OR gates stand 9 and 12 um from the zero nets' drivers and 7 and 8 um from their loads, within the rule's R.
+``scripts/spare_map.py`` gives each gate the nearest free spare of its function, the inserted gates first, nearest their drivers and loads, and then each gate nearest its inputs and the gate it feeds. The 12 gates come from the two groups nearest the score unit's east end. At revision A the OR gates stand 8.5 and 12.7 um from their inputs and 8.6 and 12.0 um from their loads, within the rule's R.
 
 Layout
 ~~~~~~
@@ -1093,4 +1097,4 @@ The ECO stage (``eco/eco2/eco.tcl``) starts from the ECO1 top's final database, 
 Timing
 ~~~~~~
 
-The OR gate and its wires cost the score path about 51 ps at SS: at revision A the worst path through a zero net went from +121.9 to +70.7 ps in the flow's timing (runs/score_table.rst). The compare gates read registers of the stage before and are far off the critical path. Timing is met with no spare buffer. A fix that needed one would take it from the same groups and route it like any other gate.
+The OR gate and its wires cost the score path about 60 ps at SS: the worst path through a zero net went from +165.4 to +106.5 ps at revision A and from +163.0 to +102.8 ps at B in the flow's timing (runs/score_table.rst). The compare gates read registers of the stage before and are far off the critical path. Timing is met with no spare buffer. A fix that needed one would take it from the same groups and route it like any other gate.
