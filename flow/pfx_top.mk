@@ -32,7 +32,9 @@ CTS_TCL = top/cts.tcl
 FINAL_TCL = top/final.tcl
 # Loads over the slew limit after the routed repair get a buffer of their own.
 FINAL_TCL_FILES = top/slew_buffers.tcl
-FINAL_LEVEL_SETTINGS = SETUP_MARGIN HOLD_MARGIN TOP_LAYER
+SLEW_BUFFER = BUFx6f_ASAP7_75t_R
+FINAL_LEVEL_SETTINGS = SETUP_MARGIN HOLD_MARGIN TOP_LAYER SLEW_BUFFER
+export SLEW_BUFFER
 # Helpers that the stages source; reports and pictures leave the stages be.
 LEVEL_TCL_FILES = $(addprefix $(FLOW_DIR)/top/,views.tcl clock_taps.tcl tap_balance.tcl geometry.tcl scan.tcl spine.tcl spine_groups.tcl pdn.tcl pins.tcl)
 

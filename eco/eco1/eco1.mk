@@ -57,6 +57,11 @@ SPARE_REACH = 25
 SPARE_SPREAD = 6
 ECO_KEEP_LOGIC = 1
 LEVEL_PARTS = final views equivalence
+
+# ECO1's taps reach across the spine on released nets, and a BUFx6f at the
+# driver still left 322 ps at sign-off on one of them, so the final stage's
+# slew buffers are stronger here.
+SLEW_BUFFER = BUFx12f_ASAP7_75t_R
 EQUIV_NETLIST = $(RESULTS_DIR)/6_final.v
 
 ECO_SETTINGS = ECO_START_DB ECO_START_DEF ECO_KEEP_LOGIC ECO_CHANGED ECO_CLOCK

@@ -8,7 +8,7 @@ source $::env(ECO_ROUTE_HOOK)
 # at the driver. Every other cell keeps its master and place.
 set block [ord::get_db_block]
 set db [ord::get_db]
-set slew_buffer BUFx6f_ASAP7_75t_R
+set slew_buffer $::env(SLEW_BUFFER)
 set slew_limit 320.0
 set slew_share 0.9
 
@@ -105,3 +105,9 @@ if {[llength $buffered]} {
   }
 }
 puts "slew buffers: [llength $buffered] added"
+
+# What the next extraction reads near the limit is left for sign-off to judge.
+extract_for_timing
+set_max_transition [expr {$slew_limit * $slew_share}] [current_design]
+report_check_types -max_slew -violators -digits 1
+set_max_transition $slew_limit [current_design]
