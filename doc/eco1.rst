@@ -1,7 +1,7 @@
 PFX ECO1
 ========
 
-ECO1 adds the ``STATUS`` register, whose bit 0 ``IDLE`` tells the chip's firmware when no document is in flight, so that it can write the score table without a worst-case wait. ``ID`` becomes 0x50465802. The change is a functional ECO on the released routed top of each revision, ``pfx_top_eco1`` from revision A and ``pfx_top_revb_eco1`` from revision B. The RTL stays frozen at commit 507e202, the released tops, the lanes and the 1 GHz grade stay as release 1.4 has them, and ``make eco1`` builds both ECO1 tops.
+ECO1 adds the ``STATUS`` register, whose bit 0 ``IDLE`` tells the chip's firmware when no document is in flight, so that it can write the score table without a worst-case wait. ``ID`` becomes 0x50465802. The change is a functional ECO on the released routed top of each revision, ``pfx_top_eco1`` from revision A and ``pfx_top_revb_eco1`` from revision B. The patches apply to the released RTL, frozen at commit 507e202 but for the score unit's fix of commit 25fe19a, and ``make eco1`` builds both ECO1 tops.
 
 What changed
 ------------
@@ -16,7 +16,7 @@ What changed
 Figures
 -------
 
-All figures are from the release run of release 1.5 (``make signoff`` on commit 58401d1, runs/release_1_5.rst), against the released tops of release 1.4 from the same run, whose GDS files are release 1.4's byte for byte.
+The table below is release 1.5's ECO1, without spare cells, on release 1.4's tops with the earlier score unit (``make signoff`` on commit 58401d1, runs/release_1_5.rst). It shows what the change itself costs a released top. The current ECO1 tops, with spare cells, follow in the next section.
 
 .. list-table::
    :header-rows: 1
@@ -107,7 +107,7 @@ runs/pictures/pfx_top_eco1_cells.png and pfx_top_revb_eco1_cells.png show the ad
 With spare cells
 ----------------
 
-Since commit cf0ca8d the ECO1 stage places 19 spare groups in the spine after ECO1's own cells (PFX design specification, Spare cells), and the ECO1 tops are the base of ECO2. ECO1's own change and its routing stage are release 1.5's. The figures below are release 1.6's (commit cb03403, runs/release_1_6.rst), and equal those of the working build's sign-off runs of commit cf0ca8d (runs/eco2.rst).
+Since commit cf0ca8d the ECO1 stage places 19 spare groups in the spine after ECO1's own cells (PFX design specification, Spare cells), and the ECO1 tops are the base of ECO2. The figures below are the sign-off runs of the ECO1 tops of commit fbb6712's sources in the working build (runs/score_table.rst), on released tops with the stage-3 score unit. The final stage's slew buffers take a BUFx12f here: at revision A, ECO1's taps had left the 14 loads of ``net37692`` over the slew limit, and one buffer at the driver mends them.
 
 .. list-table::
    :header-rows: 1
@@ -116,31 +116,31 @@ Since commit cf0ca8d the ECO1 stage places 19 spare groups in the spine after EC
      - ``pfx_top_eco1``
      - ``pfx_top_revb_eco1``
    * - setup, hold at sign-off
-     - +45.2, +13.3 ps
-     - +47.6, +12.4 ps
+     - +65.4, +9.3 ps
+     - +72.4, +8.7 ps
    * - clock skew, taps' means
-     - 30.1 ps, taps 14.1 ps apart
-     - 44.1 ps, taps 18.2 ps apart
+     - 36.4 ps, taps 8.9 ps apart
+     - 32.7 ps, taps 9.8 ps apart
    * - cells added, removed, resized, moved
-     - 1,114 (722 spares, 197 the change, 195 hold buffers), 0, 0, 0
-     - 961 (722, 197, 42), 0, 0, 0
-   * - nets rerouted (release 1.5: 894 and 615)
-     - 1,654
-     - 1,043
+     - 926 (722 spares, 197 the change, 1 slew buffer, 6 hold buffers), 0, 0, 0
+     - 921, 0, 0, 0
+   * - nets rerouted
+     - 1,724
+     - 1,619
    * - spare reach, worst over the spine's sites (``make check-spares``)
-     - 20.9 um, within R = 25 um
-     - 24.5 um
+     - 21.2 um, within R = 25 um
+     - 24.0 um
    * - spare cells, share of the top's own cells
-     - 722, 2.19%
+     - 722, 2.24%
      - 722, 2.20%
    * - scan
-     - 35 chains of at most 1,361 flops, 45,892 flops, each shifted
-     - 35 chains of at most 1,357 flops, 45,892 flops, each shifted
+     - 35 chains of at most 1,359 flops, 45,914 flops, each shifted
+     - the same
    * - power on the workload, static drop
-     - 125.58 mW, 0.38%
-     - 125.81 mW, 0.38%
+     - 125.68 mW, 0.38%
+     - 125.99 mW, 0.39%
    * - flat timing, read path
-     - +37.5, +10.7 ps, +152.7 ps
-     - +35.2, +12.0 ps, +129.2 ps
+     - +37.5, +4.2 ps, +122.0 ps
+     - +35.2, +3.7 ps, +124.1 ps
 
-The spares' leakage is about 0.18 uW at TT with their inputs low (library values), far below the power figures' last digit. At revision A the spare stage's routing of the clock leaves that gained a spare flop took hold down to +2.6 ps in the flow, and 30 further hold buffers brought it back to the 10 ps margin, so 195 hold buffers stand on released paths against release 1.5's 165. Revision B needed no more than its 42. runs/pictures/pfx_top_eco1_cells.png and pfx_top_revb_eco1_cells.png show the ECO's cells in red and the spare groups in orange.
+The spares' leakage is about 0.18 uW at TT with their inputs low (library values), far below the power figures' last digit. runs/pictures/pfx_top_eco1_cells.png and pfx_top_revb_eco1_cells.png show the ECO's cells in red and the spare groups in orange.

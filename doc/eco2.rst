@@ -15,7 +15,7 @@ What changed
 Figures
 -------
 
-The figures below are release 1.6's (commit cb03403, runs/release_1_6.rst), against the ECO1 tops with spares of the same run, and equal those of the working build's sign-off runs (runs/eco2.rst). Release 1.6's patch forced each pipeline's clamp select low with an AND2 on that netlist's select; the OR2 patch above, written for the new score unit's netlist, is recorded with its flow figures in runs/score_table.rst and is not signed off.
+The figures below are the sign-off runs of the ECO1 and ECO2 tops of commit fbb6712's sources in the working build (runs/score_table.rst). Release 1.6's patch, which gated each clamp's select with an AND2 on that ECO1 netlist, runs at commit cb03403 (runs/release_1_6.rst).
 
 .. list-table::
    :header-rows: 1
@@ -28,34 +28,34 @@ The figures below are release 1.6's (commit cb03403, runs/release_1_6.rst), agai
      - ``pfx_top_revb_eco2``
    * - setup, hold at sign-off
      - not negative
-     - +45.2, +13.3 ps
-     - +44.5, +13.3 ps
-     - +47.6, +12.4 ps
-     - +48.1, +12.4 ps
-   * - score path through a clamp select, SS
+     - +65.4, +9.3 ps
+     - +65.4, +9.3 ps
+     - +72.4, +8.7 ps
+     - +72.4, +8.7 ps
+   * - score path through a zero net, SS
      - reported before and after
-     - +157.1 ps
-     - +101.3 ps
-     - +107.6 ps
-     - +52.4 ps
+     - +165.4 ps
+     - +106.5 ps
+     - +163.0 ps
+     - +102.8 ps
    * - read path, ``access_address`` to ``read_data``
      - reported before and after
-     - +152.7 ps
-     - +152.7 ps
-     - +129.2 ps
-     - +129.2 ps
+     - +122.0 ps
+     - +122.0 ps
+     - +124.1 ps
+     - +124.1 ps
    * - flat timing, setup and hold
      - not negative
-     - +37.5, +10.7 ps
-     - +37.5, +10.7 ps
-     - +35.2, +12.0 ps
-     - +35.2, +12.0 ps
+     - +37.5, +4.2 ps
+     - +37.5, +3.9 ps
+     - +35.2, +3.7 ps
+     - +35.2, +3.7 ps
    * - clock skew, taps' means
      - at most 50 ps, within 20 ps
-     - 30.1 ps, 14.1 ps
-     - 29.9 ps, 14.1 ps
-     - 44.1 ps, 18.2 ps
-     - 44.2 ps, 18.2 ps
+     - 36.4 ps, 8.9 ps
+     - 36.4 ps, 8.9 ps
+     - 32.7 ps, 9.8 ps
+     - 32.7 ps, 9.8 ps
    * - frozen against the ECO1 top
      - base layers, pins, pin order, outline: 0 changes
      -
@@ -71,21 +71,21 @@ The figures below are release 1.6's (commit cb03403, runs/release_1_6.rst), agai
    * - nets touched, rerouted
      - reported, each extra net with its reason
      -
-     - 46, 49
+     - 46, 62
      -
-     - 46, 48
+     - 46, 49
    * - scan
      - chains unchanged, each shifted
-     - 35 chains of at most 1,361 flops
+     - 35 chains of at most 1,359 flops
      - the same, each shifted
-     - 35 chains of at most 1,357 flops
+     - 35 chains of at most 1,359 flops
      - the same, each shifted
    * - power on the workload, static drop
      - reported, drop at most 2%
-     - 125.58 mW, 0.38%
-     - 125.58 mW, 0.38%
-     - 125.81 mW, 0.38%
-     - 125.81 mW, 0.38%
+     - 125.68 mW, 0.38%
+     - 125.68 mW, 0.38%
+     - 125.99 mW, 0.39%
+     - 125.99 mW, 0.39%
    * - throughput, positions per 1,000 cycles
      - at least 7,800, ECO2 testbench
      - 7,929
@@ -93,18 +93,18 @@ The figures below are release 1.6's (commit cb03403, runs/release_1_6.rst), agai
      - 7,929
      - 7,929
    * - equivalence, DRC, LVS
-     - clean, routed netlist proved equal to the patched RTL
+     - clean, final netlist proved equal to the patched RTL
      - clean
-     - equiv, rtl, DRC and LVS pass; the equivalence job proves the routed ECO2 netlist
+     - equiv, rtl, DRC and LVS pass; the equivalence job proves the final ECO2 netlist
      - clean
      - the same
 
-In release 1.6 the select's gate, with its wires to a spare about 17 um away and back, cost the score path 56 ps at revision A and 55 ps at B. The worst setup path of each top is elsewhere and moves by under 1 ps. The testbench's ``missing_scores`` test and its reference's new scoring in every run pass on both routed ECO2 netlists in sign-off's gate-level runs (24 of 24).
+The OR gate with its wires costs the score path 59 ps at revision A (+165.4 to +106.5 ps) and 60 ps at B (+163.0 to +102.8 ps) in the flow's timing. The worst setup path of each top is elsewhere. The testbench's ``missing_scores`` test and its reference's new scoring in every run pass on both routed ECO2 netlists in sign-off's gate-level runs.
 
 Spares used
 -----------
 
-Release 1.6's patch took 12 gates at each revision from groups 17 and 18, next to the score unit at the spine's east end. Distances run from the spare's centre to the farthest cell that drives it and to the farthest cell that it drives (``eco_edits.rpt`` in each ECO2 build folder).
+The patch takes 12 gates at each revision from groups 17 and 18, next to the score unit at the spine's east end. Distances run from the spare's centre to the farthest cell that drives it and to the farthest cell that it drives (``eco_edits.rpt`` in each ECO2 build folder).
 
 .. list-table::
    :header-rows: 1
@@ -117,44 +117,44 @@ Release 1.6's patch took 12 gates at each revision from groups 17 and 18, next t
    * - ``span_ones0`` to ``span_ones3``
      - NOR4
      - g17 and g18
-     - 11.5 to 36.9 um, 0.3 to 30.2 um
-     - 9.2 to 36.8 um, 2.0 to 29.1 um
+     - 9.2 to 34.4 um, 2.6 to 29.4 um
+     - 7.1 to 34.5 um, 0.9 to 30.4 um
    * - ``span_kept``
      - NAND4
      - g17
-     - 30.2 um, 1.3 um
-     - 29.1 um, 0.5 um
+     - 29.4 um, 0.5 um
+     - 30.4 um, 1.1 um
    * - ``gap_hits0``, ``gap_hits1``
      - NAND4
      - g18
-     - 11.2 to 32.2 um, 28.3 to 28.7 um
-     - 11.6 to 30.7 um, 25.9 to 27.6 um
+     - 17.7 to 22.7 um, 30.2 to 30.3 um
+     - 17.3 to 24.1 um, 27.5 to 29.1 um
    * - ``gap_hits2``
      - NAND2
      - g18
-     - 10.0 um, 28.2 um
-     - 12.0 um, 29.3 um
-   * - ``gap_none``, ``gap_kept``
+     - 17.7 um, 29.0 um
+     - 18.2 um, 27.7 um
+   * - ``gap_none``, ``span_missing``
      - NOR3, INV
      - g17
-     - 28.7 and 1.2 um, 1.2 and 1.0 um
-     - 29.3 and 1.3 um, 1.3 and 0.9 um
-   * - ``span_select``
-     - AND2
+     - 30.3 and 0.5 um, 2.8 and 1.4 um
+     - 29.1 and 1.1 um, 1.2 and 2.0 um
+   * - ``span_zero``
+     - OR2
      - g17
-     - 17.1 um, 15.8 um
-     - 17.2 um, 15.3 um
-   * - ``gap_select``
-     - AND2
+     - 12.7 um, 12.0 um
+     - 9.3 um, 9.8 um
+   * - ``gap_zero``
+     - OR2
      - g17
-     - 16.5 um, 11.8 um
-     - 16.5 um, 11.7 um
+     - 8.5 um, 8.6 um
+     - 8.5 um, 7.6 um
 
-The compare gates reach registers up to 37 um away, beyond R, which their slack of several hundred ps allows. 710 spares are left at each revision: 634 gates (74 AND2, 75 NAND2, 76 NOR2, 76 OR2, 75 inverters, 76 buffers, 35 NAND4, 34 NOR4, 18 NOR3, 19 each of NAND3, AOI22, OAI22, XOR2 and XNOR2), 38 flops and 38 ties.
+The compare gates reach registers up to 35 um away, beyond R, which their slack of several hundred ps allows. 710 spares are left at each revision: 634 gates, 38 flops and 38 ties.
 
 Routing
 -------
 
-In release 1.6 the ECO stage took up the wires of 34 existing nets, the two selects, the 26 register outputs that the compares read, four tie nets and the two nets of the rewired pin, and routed them with the 12 new nets. ``make check-eco2-wires`` compares every net's wires and vias with the ECO1 top. At revision A three more nets changed, ``_15613_``, ``_17981_`` and ``net30165``, each within 0.6 um of a new wire of a touched net in the score unit, where the router moved them to make room. At B two more changed, ``_15565_`` beside the gap select ``_15566_`` and ``eco1_net40``, which lost one M3 patch 0.4 um from the rewired pin's net.
+The ECO stage takes up the wires of 34 existing nets, the two zero nets, the 26 register outputs that the compares read, four tie nets and the two nets of the rewired pin, and routes them with the 12 new nets. ``make check-eco2-wires`` compares every net's wires and vias with the ECO1 top. The router also moved 16 other nets at revision A and 3 at B, each to make room beside a new wire. All but one lie within 1 um of one; the farthest, beside the rewired pin's net ``eco1_net53`` at A, lies 1.512 um away, and the check allows 2 um (runs/score_table.rst).
 
-The change's shapes lie on V1 and M2 to M7 with their vias. M1 has no wire in either top. It gains only the V1 cuts that land the new connections on the cells' M1 pins (42 at revision A, which sign-off counts as M1 changes by their landings), and V7, M8, V8, M9 and every supply wire are the ECO1 top's. A chip on an ECO1 top therefore takes ECO2 with new masks from V1 to M7.
+The change's shapes lie on V1 and M2 to M7 with their vias. M1 has no wire in either top. It gains only the V1 cuts that land the new connections on the cells' M1 pins (which sign-off counts as M1 changes by their landings), and V7, M8, V8, M9 and every supply wire are the ECO1 top's. A chip on an ECO1 top therefore takes ECO2 with new masks from V1 to M7.

@@ -702,18 +702,18 @@ Area and cells
      - 24,924
    * - top's own logic
      - 22,791 cells at synthesis, at most 33,000 routed
-     - 22,791 cells: 7,300 flops, 111 clock gates
-     - 32,613
+     - 22,675 cells, 7,322 registers
+     - 32,087
    * - block
      - about 224,000 cells and 16 SRAMs
-     - 191,471
-     - 232,005
+     - 191,319
+     - 231,479
 
-Cells are counted without taps, fill and the SRAMs, as sign-off counts them (synthesis) and as the own SLVT check counts them (routed, release 1.3). The lane is below its estimate at every stage.
+Cells are counted without taps, fill and the SRAMs, as sign-off counts them (synthesis) and as the own SLVT check counts them (routed), on the layouts of commit fbb6712's sources (runs/score_table.rst). The lane is below its estimate at every stage.
 
 The top's first estimate, 16,000 cells with about 8,000 flops, was made before the RTL. Its synthesis has fewer flops but about twice the combinational logic, and we now plan the top by its synthesis: 22,791 cells, within the ceiling of 32,000 synthesized cells. The largest register groups are the score table (2,048 flops in 96 words, read back through a 96-word mux), the output FIFO (640), the skid (584), the score unit (766), the four dispatch columns (288 each), the four collector stages (200 each) and the error and drop counters (512).
 
-Layout adds buffers along the 560 um spine, the scan enable and reset trees, the clock tree and hold cells. The routed top must stay within 33,000 cells, a goal of both sign-off configurations. Release 1.3 has 32,613 at revision A and 32,538 at revision B (runs/release_1_3.rst), where release 1.2 had 33,131 and 33,397. runs/top_breakdown.rst and the release records sort the cells by origin.
+Layout adds buffers along the 560 um spine, the scan enable and reset trees, the clock tree and hold cells. The routed top must stay within 33,000 cells, a goal of both sign-off configurations. The current layouts have 32,087 at revision A and 32,592 at revision B; release 1.3 had 32,613 and 32,538 (runs/release_1_3.rst), and release 1.2 33,131 and 33,397. runs/top_breakdown.rst and the release records sort the cells by origin.
 
 .. list-table::
    :header-rows: 1
