@@ -1,7 +1,7 @@
 PFX 1 GHz grade
 ===============
 
-The 1 GHz grade is the same block as the 850 MHz release, built again from the same RTL for a derivative chip that clocks it at 1.000 ns. It has revision A's outline, ports, pins and pin order, so a chip wires it exactly as revision A. Its levels are ``pfx_lane_1ghz`` (the lane, placed eight times) and ``pfx_top_1ghz``, built by ``make grade`` into ``build/pfx_lane_1ghz`` and ``build/pfx_top_1ghz``. The 850 MHz levels keep their settings, and their GDS files are release 1.3's byte for byte. The grade keeps release 1.4's function: ECO1's ``STATUS`` register and its new ``ID`` are in the ECO1 tops of the 850 MHz release alone (PFX ECO1).
+The 1 GHz grade is the same block as the 850 MHz release, built again from the same RTL for a derivative chip that clocks it at 1.000 ns. It has revision A's outline, ports, pins and pin order, so a chip wires it exactly as revision A. Its levels are ``pfx_lane_1ghz`` (the lane, placed eight times) and ``pfx_top_1ghz``, built by ``make grade`` into ``build/pfx_lane_1ghz`` and ``build/pfx_top_1ghz``. The 850 MHz levels keep their settings. The grade keeps release 1.4's function: ECO1's ``STATUS`` register and its new ``ID`` are in the ECO1 tops of the 850 MHz release alone (PFX ECO1).
 
 What differs
 ------------
@@ -18,7 +18,7 @@ PFX design specification, section The 1 GHz grade, derives each of these. runs/g
 Figures
 -------
 
-All figures are from the release run of release 1.4 (``make signoff`` on commit 3856384, runs/release_1_4.rst), whose 850 MHz figures are release 1.3's unchanged.
+The figures below are from the release run of release 1.4 (``make signoff`` on commit 3856384, runs/release_1_4.rst), with the earlier score unit. The current layouts, with the stage-3 score unit, are signed off with the figures that the README gives (runs/score_table.rst).
 
 .. list-table::
    :header-rows: 1

@@ -17,7 +17,7 @@ Revision B is an ECO on revision A's final layouts, scripted in eco/ and run by 
 Figures
 -------
 
-All figures are from the release run of release 1.3 (``make signoff`` on commit a687a9c, runs/release_1_3.rst), read from each level's sign-off report by ``scripts/revision_table.py``. Cells added, removed, resized and moved are counted against revision A's final layout of the same level. runs/release_1_3.rst also compares them with release 1.2.
+The figures below are from the release run of release 1.3 (``make signoff`` on commit a687a9c, runs/release_1_3.rst), with the earlier score unit, read from each level's sign-off report by ``scripts/revision_table.py``. The current layouts' figures are in the README (runs/score_table.rst). Cells added, removed, resized and moved are counted against revision A's final layout of the same level. runs/release_1_3.rst also compares them with release 1.2.
 
 .. list-table::
    :header-rows: 1
