@@ -225,10 +225,14 @@ Own checks
     taps (mean of the top's registers): 0 576.3, 1 571.6, 2 566.5, 3 576.4 ps, spread 9.9 ps   (pfx_top_revb, SS)
     table_write passes on the score unit and fails on the earlier one, as it must
 
+CI
+--
+
+``.ci/run`` on a clean checkout of commit aab3a01, with an empty HOME and 4 jobs, passed its 33 steps from 01:55 to 02:18 UTC (``ci: 33 passed, 0 failed``; the steps after the lock took 1,006 s).
+
 Not done
 --------
 
 - ``make signoff`` on a clean checkout of these sources, the release run, was not made. Revision A's and the grade's final stages ran again from the committed scripts to the signed-off GDS byte for byte (441d3b1b, 178085ba), and so did revision B's top and its ECO1 and ECO2 tops (54f10f89, a0b6105b, 2cbedaeb).
-- CI was not run on a clean checkout of these sources in this session.
 - The flat check's hold on the hit inputs (+4.3 ps at A, +3.2 ps at B, against +10.7 and +12.0 ps on lane paths in release 1.6) was not traced.
 - ``make drc-draws`` was not run on these layouts.
